@@ -1,0 +1,563 @@
+Salween-PRC specification
+=========================
+
+Salween-PRC is the downlink precoder of a 64T64R massive-MIMO radio unit. It takes
+four layers of frequency-domain samples from the fronthaul termination, multiplies
+each subcarrier's layer vector by a regularized zero-forcing weight matrix, and
+drives 64 antenna streams to the IFFT chains. The weights are formed on chip from
+channel coefficients that the SRS estimator sends.
+
+The design is one clock domain at 983.04 MHz (1017.25 ps) in ASAP7. It is built as
+eight instances of one hardened partition, the slice (``prc_slice``), under a top
+level (``prc_top``) that runs as a spine along the south of the die. Slice *n*
+owns antennas 8n to 8n+7. Ports, bus encodings and packet fields are tabled in
+the interface description; this document gives the behaviour, the arithmetic and
+the timing.
+
+Levels and units
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - unit
+     - job
+   * - top
+     - ``prc_ingress``
+     - parses both streams, keeps both group tables, finds each subcarrier's
+       group, drives the ready signals and the status pulses
+   * - top
+     - ``prc_scheduler``
+     - frame commands, forming queue and jobs, set swap, coefficient slots
+   * - top
+     - ``prc_bcast_stage``
+     - one register stage of the broadcast tree (bus, inverse and reset)
+   * - top
+     - ``prc_gram_add``
+     - one adder stage of the Gram reduction tree
+   * - top
+     - ``prc_inverse``
+     - regularization and 4x4 Hermitian inversion (section Inversion engine)
+   * - slice
+     - ``prc_slice_ctrl``
+     - command decode, buffer select, SRAM addresses
+   * - slice
+     - ``prc_cmac``
+     - complex multiply-accumulate, 12-bit by 24-bit operands
+   * - slice
+     - ``prc_coef_store``
+     - coefficient rounding and channel word assembly
+   * - slice
+     - ``prc_gram_out``
+     - partial Gram scaling and output
+   * - slice
+     - ``prc_weight_form``
+     - inverse store, weight rounding and idle buffer writes
+   * - slice
+     - ``prc_out_stage``
+     - four-layer sum register, output conversion, pairing, antenna bus
+   * - both
+     - ``prc_sram_256x96``
+     - three fakeram7_256x32 side by side with shared address and enables
+   * - both
+     - ``prc_clock_gate``
+     - wrapper of the ICG cell, test enable from ``scan_en``
+
+The slice has ``MAC_UNITS`` = 4 complex MAC units, one per layer (see the
+trial synthesis record for the choice).
+
+Data formats
+------------
+
+Every value is two's complement with I in the low half of its field.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - format
+   * - layer sample
+     - 16-bit I/Q in 32 bits
+   * - layer beat
+     - layer 2k in bits 31:0, layer 2k+1 in bits 63:32 (beat 0: layers 0 and 1,
+       beat 1: layers 2 and 3)
+   * - coefficient on the stream
+     - 16-bit I/Q, same beat layout as a layer beat
+   * - stored coefficient and weight
+     - 12-bit I/Q in 24 bits
+   * - buffer word (96 bits)
+     - one antenna's four layer values, layer *l* in bits 24l+23:24l
+   * - buffer address
+     - 8g + a for group g and local antenna a
+   * - antenna sample
+     - 16-bit I/Q in 32 bits
+   * - antenna beat
+     - local antenna 2k in bits 31:0, 2k+1 in bits 63:32, four beats per
+       subcarrier (antennas 0 and 1 first)
+   * - Gram and inverse element
+     - 24-bit I/Q in 48 bits
+
+The channel of a group is H (4 x 64) with column h_a for antenna a. A slice's
+partial Gram matrix is the sum of h_a h_a^H over its eight antennas, the top forms
+A = sum of partials + lambda I and its inverse, and the weight row of antenna a is
+w_a = h_a^H A^-1 up to a per-group scale.
+
+Streams and packets
+-------------------
+
+The layer stream (``lyr_``) and the coefficient stream (``coef_``) carry 64-bit
+beats under valid/ready, with ``last`` on the final beat of a packet. The first
+beat of a packet is its header, with a type and an 8-bit slot number that wraps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - packet
+     - stream
+     - beats
+     - contents
+   * - CONFIG
+     - layer
+     - 1 + G
+     - group count G (1 to 32), then one beat per group with first PRB, last PRB
+       and regularization term lambda
+   * - SYMBOL
+     - layer
+     - 1 + 24 N
+     - symbol number, first PRB, PRB count N (1 to 273) and the slot start flag,
+       then two beats per subcarrier, 12 subcarriers per PRB
+   * - SRS
+     - coefficient
+     - 129
+     - group index, then 128 beats for antennas 0 to 63 in order, two beats each
+       (layers 0 and 1, then layers 2 and 3)
+
+A SYMBOL packet carries one whole OFDM symbol and must start at PRB 0. Its first
+antenna beat is marked by ``antN_first``, and the IFFT chain knows the carrier's
+PRB count from its own configuration. A packet with a first PRB other than 0 is
+malformed, so the antenna bus never has to say which subcarriers it carries.
+
+Subcarrier i of a symbol is in PRB i/12 (integer division). It is precoded with
+the lowest-numbered configured group of the active set whose PRB range
+(first to last, inclusive) holds its PRB. A subcarrier whose PRB is in no group,
+or any subcarrier while the active set is unconfigured, leaves as zero samples in
+its normal place, so the antenna streams keep their timing.
+
+Malformed and dropped packets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every case below pulses ``sts_error`` once. Beats of a dropped packet are accepted
+and discarded up to and including its ``last`` beat.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - unknown type on either stream, or SRS on the layer stream, or CONFIG or
+       SYMBOL on the coefficient stream
+     - packet dropped
+   * - CONFIG with G = 0 or G > 32
+     - packet dropped, idle set left unconfigured
+   * - CONFIG group beat with first PRB > last PRB or last PRB > 272
+     - rest of the packet dropped, idle set left unconfigured
+   * - CONFIG whose ``last`` is not on beat G
+     - idle set left unconfigured; beats after beat G are dropped
+   * - SYMBOL with first PRB not 0, or N = 0, or N > 273
+     - packet dropped, no swap, no ``sts_stale``
+   * - SYMBOL whose ``last`` falls on beat 0 of a subcarrier
+     - that beat is discarded (no partial subcarrier is precoded), packet ends
+   * - SYMBOL whose ``last`` falls on beat 1 of a subcarrier other than the final
+       one
+     - that subcarrier is precoded, packet ends
+   * - SYMBOL without ``last`` on beat 1 of its final subcarrier
+     - the final subcarrier is precoded, the beats after it are dropped
+   * - SRS of an earlier slot (see rule 2)
+     - packet dropped
+   * - SRS for a group at or above the idle set's G
+     - packet dropped
+   * - SRS whose ``last`` is not on beat 128
+     - group stays unformed and is never queued; beats after beat 128 are dropped
+
+A malformed CONFIG has already applied rule 1 at its header. The pulse comes at
+most 16 cycles after the beat that shows the fault is accepted. When faults of
+both streams fall in the same cycle, the two pulses leave in different cycles.
+
+Weight sets and the slot sequence
+---------------------------------
+
+There are two weight sets, active and idle. A set is a group table at the top
+(slot number, group count, PRB ranges and lambda) and one of the two weight
+buffers in every slice. Precoding reads only the active set and forming writes
+only the idle set. The idle set is unconfigured or configured for one slot, and
+each of its groups is formed or unformed. After reset both sets are unconfigured.
+
+1. A CONFIG header for slot s makes the idle set unconfigured, marks every group
+   unformed, empties the forming queue, and cancels any SRS packet whose header
+   has been accepted (rule 2), whether it is streaming or waiting. A cancelled
+   packet's remaining beats are accepted and discarded, and its group is never
+   queued. Forming jobs in flight finish but mark nothing formed. When the last
+   beat of a well-formed CONFIG is accepted, the idle set is configured for s
+   with its G groups.
+2. An SRS header is taken into a holding register and compared with the
+   reference slot r, which is the idle set's slot when it is configured and
+   otherwise the active set's. With d = (s - r) mod 256:
+
+   - idle set configured and d = 0: the header is accepted if the group is below
+     G, else the packet is dropped;
+   - d from 1 to 127, or no set has ever been configured since reset: the packet
+     waits with ``coef_ready`` low and is compared again whenever a set changes;
+   - otherwise (d = 0 with the idle set unconfigured, or d from 128 to 255) the
+     packet is dropped.
+
+   An accepted header marks its group unformed and takes it out of the queue.
+   If the group is in forming, the packet waits with ``coef_ready`` low until
+   that job ends; the job then marks nothing formed.
+3. Each slice keeps its own 16 beats of an accepted packet in its channel buffer
+   at words 8g to 8g+7. The group is queued once its last word has been written
+   in every slice.
+4. A forming job for group g runs four gram frames in every slice, sums the
+   partials in the reduction tree, regularizes and inverts at the top,
+   broadcasts the inverse, then runs four weight frames in which every slice
+   writes w_a for its eight antennas into the idle buffer. The job marks g
+   formed once its last weight word has been written in every slice, unless a
+   CONFIG header or an accepted SRS header for g came after the job started.
+5. A SYMBOL header for slot s with the slot start flag swaps the sets before its
+   first subcarrier if the idle set is configured for s and every one of its G
+   groups is formed. The new idle set is then unconfigured. Otherwise nothing
+   changes and ``sts_stale`` is high for one cycle, at most 8 cycles after the
+   header is accepted. A SYMBOL without the flag never swaps.
+
+The layer stream never waits on the coefficient stream, so these rules cannot
+deadlock. A swap needs every configured group formed, so no forming job is in
+flight when it happens, and the first precode frame after it reads only words
+that have been written.
+
+Frames and the scheduler
+------------------------
+
+The top divides time into frames of eight cycles and sends every slice the same
+command for each frame. A frame phase counter runs from 0 to 7 at the top; it
+is 0 in the first cycle after reset in which the top logic is out of reset. A
+frame's command is in the root stage of the broadcast tree in phase 0. Slices
+act only on commands and keep no frame count, so the eight slices stay in step.
+
+.. list-table::
+   :header-rows: 1
+
+   * - frame
+     - bus items (root phase)
+     - slice work
+   * - precode
+     - PRECODE with layer beat 0 (0), LAYER with beat 1 (1)
+     - reads the group's eight weight words from the active buffer, one per
+       cycle, and computes one antenna per cycle
+   * - gram
+     - GRAM (0)
+     - reads the group's eight channel words and sends one row of its partial
+       Gram matrix
+   * - weight
+     - WEIGHT (0)
+     - reads two channel words and writes two weight words into the idle buffer
+   * - idle
+     - none
+     - nothing new; earlier work drains
+
+Coefficient beats travel as COEF items in root phases 2 to 6 of precode and
+idle frames only, never in gram or weight frames, so the channel buffer is never
+written in a cycle that reads it (section Slice timing).
+
+Layer stream windows
+~~~~~~~~~~~~~~~~~~~~
+
+The scheduler grants each frame one frame ahead. While the ingress is inside a
+SYMBOL packet with subcarriers to come, the next frame is granted to precoding
+unless forming work waits and the three frames before it were precode frames.
+Sample beats are accepted only in the two cycles that load a granted frame,
+phases 5 and 6 of the frame before it:
+
+- phase 5: ``lyr_ready`` is high if the ingress waits for beat 0 of a
+  subcarrier, or for beat 1 of one whose beat 0 it already holds;
+- phase 6: ``lyr_ready`` is high only if beat 0 was accepted in phase 5.
+
+So a source that starts in the second cycle of a window is not split: its
+beat 0 waits for the next window. In phase 7 the scheduler launches the frame.
+With both beats held it sends a precode frame. Otherwise the frame goes to
+forming work if any is ready, else it is idle, and a held beat 0 waits for the
+next window, which then opens for beat 1 alone.
+
+Headers and CONFIG beats are accepted in any cycle in which the ingress can take
+them. ``lyr_ready`` is low in the cycle after a header is accepted.
+
+Coefficient stream
+~~~~~~~~~~~~~~~~~~
+
+Beats of an accepted SRS packet enter a small queue at the west end and leave
+it into free coefficient slots in order. ``coef_ready`` is a register output. It
+is low in the cycle after a header is accepted, while a header waits (rule 2),
+and while the queue cannot take two more beats.
+
+Forming
+~~~~~~~
+
+Forming work is the sequence of frames of the forming jobs. A job takes the
+group at the head of the queue when the inversion engine can take a new Gram
+matrix, and at most two jobs are in flight. A job runs:
+
+1. four gram frames, rows 0 to 3;
+2. the inversion, when its ten Gram sums have reached the engine;
+3. the inverse broadcast on the inverse bus, ten beats in consecutive cycles,
+   no earlier than 16 cycles after the previous job's last WEIGHT item left the
+   root stage;
+4. four weight frames, pairs 0 to 3;
+5. formed, 24 cycles after its last WEIGHT item left the root stage.
+
+When both jobs have a frame ready, the older job's weight frame goes first.
+With four MAC units a group needs eight forming frames. Precoding therefore never
+drops below 3/4 of 122.88 M/s (92.16 M/s) while forming waits, and runs at
+122.88 M/s otherwise.
+
+Slice timing
+------------
+
+Slice cycle 0 of a bus item is the cycle in which it is in the slice's input
+register. All numbers below are exact unless given as a bound.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - slice work
+     - cycles
+   * - PRECODE (group g, buffer b)
+     - reads word 8g+a of weight buffer b in cycle a (a = 0 to 7); antenna beat
+       j (antennas 2j and 2j+1) is on ``ant_*`` in cycle 9 + 2j
+     - 0 to 15
+   * - GRAM (group g, row k)
+     - reads channel word 8g+a in cycle a; element (k, u) for u = k to 3 is on
+       ``gram_data`` in cycle 14 + u - k
+     - 0 to 17
+   * - WEIGHT (group g, pair f, buffer b)
+     - reads channel words 8g+2f in cycle 0 and 8g+2f+1 in cycle 4; writes their
+       weight words into buffer b no later than cycles 12 and 16
+     - 0 to 16
+   * - COEF (local antenna a, half p, ``bc_keep``)
+     - with p = 1 and ``bc_keep``, writes channel word 8g+a in cycle 1
+     - 0 to 1
+   * - inverse beat e (``inv_first`` on e = 0)
+     - stores element e for the next weight frames
+     - 0
+
+``ant_valid`` is high only in the four cycles that carry antenna beats, and
+``gram_valid`` only in the cycles that carry elements.
+
+Scales and rounding
+-------------------
+
+All shifts are arithmetic (toward minus infinity), and I and Q are treated
+alike unless stated.
+
+Coefficient rounding (``prc_coef_store``)
+   c = sat12((x + 8) >> 4) for each 16-bit component x, where sat12 clamps to
+   -2048 to 2047.
+
+Partial Gram element (``prc_gram_out``)
+   For row k and column u >= k, S = sum over the slice's antennas a of
+   c_a[k] conj(c_a[u]), exact (Re = cI_k cI_u + cQ_k cQ_u,
+   Im = cQ_k cI_u - cI_k cQ_u). The slice sends S >> 4 in 24 bits. It cannot
+   overflow: each component of S lies in [-2^26, 2^26].
+
+Reduction
+   The eight partials are added exactly, giving 27-bit components in
+   [-2^25, 2^25].
+
+Regularization and inversion
+   A = G + lambda I on the diagonal real parts. The inverse's ten mantissas M
+   (24-bit I/Q) follow the section Inversion engine.
+
+Weight (``prc_weight_form``)
+   For antenna a and layer l, S = sum over k of conj(c_a[k]) M[k][l], exact,
+   where M[k][l] = conj(M[l][k]) for k > l. Then w = sat12((S + 2^25) >> 26).
+
+Precoding (``prc_cmac``, ``prc_out_stage``)
+   For antenna a, P = sum over l of w_a[l] x_l, exact, with
+   Re = wI xI - wQ xQ and Im = wI xQ + wQ xI. Each component fits 31 bits, and
+   the conversion input register holds all 31 bits of I and Q.
+
+Output conversion (``prc_out_stage``)
+   y = P[26:11], two's complement truncation that keeps the low 16 bits of
+   P >> 11 (no saturation). The rounding change planned for later replaces only
+   the logic between the conversion input register and the conversion output
+   register.
+
+Pipeline and latency
+--------------------
+
+Cycle 0 is the cycle in which beat 0 of a subcarrier is accepted, with beat 1
+accepted in cycle 1. A value is "in" a register in the cycle that follows the
+clock edge that loads it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - step
+   * - 0, 1
+     - layer beats 0 and 1 accepted at the west end (phases 5 and 6)
+   * - 2
+     - both beats held in the ingress, frame launched (phase 7)
+   * - 3, 4, 5
+     - broadcast tree: root, quarter point, leaf
+   * - 6
+     - slice input register (slice cycle 0), weight word 0 read
+   * - 8
+     - weight register and both layer beats held; multiply stage 1
+   * - 9 to 11
+     - multiply stage 2, complex sum, four-layer sum
+   * - 12
+     - conversion input register (31-bit I and Q)
+   * - 13
+     - conversion output register
+   * - 15, 17, 19, 21
+     - antenna beats 0 to 3 on ``ant_*`` (antennas 1 to 7 follow antenna 0 one
+       per cycle and leave two per beat)
+
+The last antenna sample of a subcarrier is on the antenna bus 21 cycles after
+its beat 0 was accepted, against the specification's limit of 24, in every
+slice in the same cycle. This holds for every subcarrier whose beats come back
+to back in a window. When beat 1 misses the window, the subcarrier launches one
+frame later (or more, if that frame goes to forming), and its latency counts
+from its beat 0 as usual.
+
+Reset
+-----
+
+``rst_n`` is synchronous and active low. It is registered once at the west end,
+and the top logic is reset in every cycle in which that register is low. The
+broadcast tree carries the reset to every slice through the same three stages as
+the bus, so each slice is reset exactly four cycles after the pin and all slices
+together.
+
+A reset clears every valid, first and state register: both group tables become
+unconfigured, every group unformed, the queue empty, no job in flight, the
+holding register empty and the frame phase 0. Beats and subcarriers in flight
+are lost, and the SRAM contents are kept but unused, because no set is
+configured. Antenna beats of subcarriers already in a slice can leave until the
+reset reaches that slice, so the last subcarrier before a reset may be cut
+short; ``ant_valid`` is low from the fifth cycle after ``rst_n`` is first low
+until the first subcarrier launched after the reset. The status outputs are low
+while the top logic is in reset.
+
+The minimum reset is 16 cycles with ``rst_n`` low. That clears the broadcast
+tree, the slices' pipelines and the Gram reduction tree before the top logic
+leaves reset, so no partial Gram matrix from before the reset reaches the
+inversion engine.
+
+No port accepts a transfer while the logic behind it is in reset:
+``lyr_ready`` and ``coef_ready`` are low in every cycle whose previous cycle or
+the one before had ``rst_n`` low. Both rise no later than 16 cycles after
+``rst_n`` returns high if the streams have work for them.
+
+Clocking, clock gating and test
+-------------------------------
+
+The only clock is ``clk``, entering at the middle of the die's south edge. The
+top's tree balances its registers against each slice's insertion delay taken
+from the slice's timing views. There is nothing asynchronous.
+
+Clock gates are instantiated through ``prc_clock_gate`` on register groups that
+share an enable, and synthesis infers more from enables. A pipeline stage's
+enable is the valid bit that travels with its data, never the current frame's
+command, so a draining pipeline keeps its clock. Valid, first and state
+registers are never gated, so the synchronous reset reaches them. The gate's
+test enable is ``scan_en``.
+
+Scan is full, with mux-D scan flops. Each slice has four chains on its
+``scan_in[3:0]`` and ``scan_out[3:0]``; at the top, chain i of slice n uses
+``scan_in[4n+i]`` and ``scan_out[4n+i]``, and the top's own four chains use
+``scan_in[35:32]`` and ``scan_out[35:32]``. Chains are stitched by placement
+order after the first global placement. Mode ``func`` holds ``scan_en`` at 0;
+mode ``shift`` holds it at 1 with ``clk`` at 10 ns.
+
+Memories
+--------
+
+Each slice holds nine fakeram7_256x32 (8.36 x 42.0 um, single port, pins on the
+west edge on M4) in three ``prc_sram_256x96`` wrappers: weight buffers 0 and 1
+and the channel buffer. A wrapper drives its three macros with one address and
+enables and splits the 96-bit word into bits 31:0, 63:32 and 95:64. Read data
+is registered before any logic. A read and a write never meet on one buffer:
+weight buffers are read only by precode frames of the active set and written
+only by weight frames of the idle set, and the channel buffer is written only in
+the cycles given above. The macro's only timing view is typical, so its timing
+is derated by 10% and its figures are estimates. The project uses its own
+simulation model of the macro, because the kit's model ORs writes.
+
+Floorplan
+---------
+
+The slice is a rectangle of about 114 x 100 um, sized from the first synthesis
+so that cells, taps and macros fill 56% of its core. The nine macros stand in one
+row along its north edge, mirrored in pairs so that two pin edges share one
+channel. The MAC units sit under the weight buffers, control and forming near the
+south pins, and the output stage under the middle of the macro row. The antenna
+bus leaves through the north edge in antenna order from the west, crossing the
+macro row on M5. Every other pin is on the south edge. Signals and supplies stay
+on M1 to M6.
+
+The die is about 960 x 125 um. The slices stand in one row along its north edge,
+all in orientation R0, with channels of at most 10 um. The spine below them is
+about 20 um tall. The ingress sits at the west end with both stream inputs, the
+inversion engine and the tree roots in the middle, and tree stages at the quarter
+points and under each slice. The top's antenna pins continue the slices' pins
+straight north.
+
+Power
+-----
+
+The slice uses M1 rails and M5 and M6 straps, with its supply pins on M6, and
+M5 straps over the macros join their M4 pins. The top adds M7 straps over the
+whole die at a pitch of 12 um for each net, joined to the slices' M6 straps.
+The slice pitch (width plus channel) is a multiple of 12 um, so every slice sees
+the same M7 landing points. The chip grid above feeds the M7 straps where its
+M8 straps cross them, every 24 um (integration notes).
+
+The static drop limit of 2.5% per rail is shared as 1.0% in the slice and 1.5%
+at the top, at 3 mW for each active SRAM. Each level is fed in sign-off only
+where the chip feeds it: the slice at the M7 landing points on its M6 straps, and
+the top at the M8 crossings.
+
+Performance figures
+-------------------
+
+The testbench's workload prints these lines, which the specification's goals
+read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - line
+     - measured over
+     - goal
+   * - ``FIGURE subcarrier_cycles X``
+     - cycles from the first to the last accepted beat 0 of a 273-PRB symbol at
+       full input rate with no forming waiting, divided by the subcarrier count
+       less one
+     - at most 8.0
+   * - ``FIGURE loaded_msps X``
+     - subcarriers per microsecond at the run's clock period over the first 512
+       subcarriers of a 273-PRB symbol at full input rate that starts together
+       with the SRS packets of a slot's 32 groups
+     - at least 91.7
+   * - ``FIGURE latency_cycles N``
+     - largest latency of any subcarrier in the run, in cycles from the
+       acceptance of its beat 0 to the cycle in which its last antenna beat is
+       on the bus
+     - at most 24
+   * - ``FIGURE forming_cycles N``
+     - cycles from the acceptance of the last beat of a slot's last SRS packet
+       to the acceptance of the first SYMBOL header of that slot that swaps;
+       probe headers follow each other as closely as their symbols allow, so
+       the figure is an upper bound on the time to the last weight write
+     - at most 40000
