@@ -138,7 +138,9 @@ antenna beat is marked by ``antN_first``, and the IFFT chain knows the carrier's
 PRB count from its own configuration. A packet with a first PRB other than 0 is
 malformed, so the antenna bus never has to say which subcarriers it carries.
 
-Subcarrier i of a symbol is in PRB i/12 (integer division). It is precoded with
+Subcarrier i of a symbol is in PRB i/12 (integer division). ``antN_first`` is
+set on the first antenna beat of a symbol even when that subcarrier leaves as
+zeros. It is precoded with
 the lowest-numbered configured group of the active set whose PRB range
 (first to last, inclusive) holds its PRB. A subcarrier whose PRB is in no group,
 or any subcarrier while the active set is unconfigured, leaves as zero samples in
@@ -179,10 +181,15 @@ and discarded up to and including its ``last`` beat.
      - packet dropped
    * - SRS whose ``last`` is not on beat 128
      - group stays unformed and is never queued; beats after beat 128 are dropped
+   * - any header with ``last`` set
+     - packet ends at once (a CONFIG header has applied rule 1; an SRS header
+       is not compared with the slots)
 
-A malformed CONFIG has already applied rule 1 at its header. The pulse comes at
-most 16 cycles after the beat that shows the fault is accepted. When faults of
-both streams fall in the same cycle, the two pulses leave in different cycles.
+A malformed CONFIG has already applied rule 1 at its header. A packet gives one
+pulse, for its first fault, at most 16 cycles after the beat that shows the
+fault is accepted. When faults of both streams fall in the same cycle, the two
+pulses leave in different cycles. An SRS packet cancelled by rule 1 gives no
+pulse, whatever its length.
 
 Weight sets and the slot sequence
 ---------------------------------
@@ -206,8 +213,9 @@ each of its groups is formed or unformed. After reset both sets are unconfigured
 
    - idle set configured and d = 0: the header is accepted if the group is below
      G, else the packet is dropped;
-   - d from 1 to 127, or no set has ever been configured since reset: the packet
-     waits with ``coef_ready`` low and is compared again whenever a set changes;
+   - d from 1 to 127, or both sets unconfigured (no reference slot): the
+     packet waits with ``coef_ready`` low and is compared again whenever a set
+     changes (a CONFIG header, a CONFIG's last beat, a swap);
    - otherwise (d = 0 with the idle set unconfigured, or d from 128 to 255) the
      packet is dropped.
 
