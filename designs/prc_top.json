@@ -1,0 +1,85 @@
+{
+  "top": "prc_top",
+  "files": [
+    "rtl/prc_clock_gate.sv",
+    "rtl/prc_sram_256x96.sv",
+    "rtl/prc_cmac.sv",
+    "rtl/prc_coef_store.sv",
+    "rtl/prc_gram_out.sv",
+    "rtl/prc_weight_form.sv",
+    "rtl/prc_out_stage.sv",
+    "rtl/prc_slice_ctrl.sv",
+    "rtl/prc_slice.sv",
+    "rtl/prc_ingress.sv",
+    "rtl/prc_scheduler.sv",
+    "rtl/prc_bcast_stage.sv",
+    "rtl/prc_gram_add.sv",
+    "rtl/prc_recip.sv",
+    "rtl/prc_inverse.sv",
+    "rtl/prc_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.01725,
+      "target_ns": 1.01725
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "prc_tb",
+    "files": [
+      "rtl/prc_clock_gate.sv",
+      "rtl/prc_sram_256x96.sv",
+      "rtl/prc_cmac.sv",
+      "rtl/prc_coef_store.sv",
+      "rtl/prc_gram_out.sv",
+      "rtl/prc_weight_form.sv",
+      "rtl/prc_out_stage.sv",
+      "rtl/prc_slice_ctrl.sv",
+      "rtl/prc_slice.sv",
+      "rtl/prc_ingress.sv",
+      "rtl/prc_scheduler.sv",
+      "rtl/prc_bcast_stage.sv",
+      "rtl/prc_gram_add.sv",
+      "rtl/prc_recip.sv",
+      "rtl/prc_inverse.sv",
+      "rtl/prc_top.sv",
+      "tb/prc_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/prc_model.py",
+  "macros": [
+    "prc_slice",
+    "fakeram7_256x32"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/prc_top.mk",
+    "sdc": [
+      "constraints/prc_top.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_loaded_msps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
