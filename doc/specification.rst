@@ -182,8 +182,9 @@ and discarded up to and including its ``last`` beat.
    * - SRS whose ``last`` is not on beat 128
      - group stays unformed and is never queued; beats after beat 128 are dropped
    * - any header with ``last`` set
-     - packet ends at once (a CONFIG header has applied rule 1; an SRS header
-       is not compared with the slots)
+     - packet ends at once; the header still acts as usual (a CONFIG applies
+       rule 1, a SYMBOL swaps or pulses ``sts_stale``, an SRS goes through
+       rule 2), and an SRS group is never queued
 
 A malformed CONFIG has already applied rule 1 at its header. A packet gives one
 pulse, for its first fault, at most 16 cycles after the beat that shows the
@@ -443,6 +444,8 @@ Reset
 
 ``rst_n`` is synchronous and active low. It is registered once at the west end,
 and the top logic is reset in every cycle in which that register is low. The
+inversion engine and the Gram adders take their reset from the tree stage next
+to them, one or two cycles later, to avoid a long reset wire. The
 broadcast tree carries the reset to every slice through the same three stages as
 the bus, so each slice is reset exactly four cycles after the pin and all slices
 together.

@@ -1,0 +1,947 @@
+// Top level of the precoder spine with its eight slices.
+module prc_top (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        lyr_valid,
+  output logic        lyr_ready,
+  input  logic [63:0] lyr_data,
+  input  logic        lyr_last,
+
+  input  logic        coef_valid,
+  output logic        coef_ready,
+  input  logic [63:0] coef_data,
+  input  logic        coef_last,
+
+  output logic        ant0_valid,
+  output logic        ant0_first,
+  output logic [63:0] ant0_data,
+
+  output logic        ant1_valid,
+  output logic        ant1_first,
+  output logic [63:0] ant1_data,
+
+  output logic        ant2_valid,
+  output logic        ant2_first,
+  output logic [63:0] ant2_data,
+
+  output logic        ant3_valid,
+  output logic        ant3_first,
+  output logic [63:0] ant3_data,
+
+  output logic        ant4_valid,
+  output logic        ant4_first,
+  output logic [63:0] ant4_data,
+
+  output logic        ant5_valid,
+  output logic        ant5_first,
+  output logic [63:0] ant5_data,
+
+  output logic        ant6_valid,
+  output logic        ant6_first,
+  output logic [63:0] ant6_data,
+
+  output logic        ant7_valid,
+  output logic        ant7_first,
+  output logic [63:0] ant7_data,
+
+  output logic        sts_stale,
+  output logic        sts_error,
+
+  input  logic        scan_en,
+  input  logic [35:0] scan_in,
+  output logic [35:0] scan_out
+);
+
+  // TOP LOGIC RESET
+  logic rst_q;
+
+  always_ff @(posedge clk) begin
+    rst_q <= rst_n;
+  end
+
+  // INGRESS AND SCHEDULER
+  logic [2:0]  phase;
+  logic        grant;
+  logic        precode_launch;
+  logic        symbol_open;
+  logic        subcarrier_ready;
+  logic [63:0] beat0;
+  logic [63:0] beat1;
+  logic [4:0]  sub_group;
+  logic        sub_zero;
+  logic        sub_first;
+  logic        coef_head_valid;
+  logic        coef_next_valid;
+  logic [63:0] coef_head_data;
+  logic [6:0]  coef_head_index;
+  logic [4:0]  coef_head_group;
+  logic        coef_head_complete;
+  logic        coef_pop;
+  logic        config_start;
+  logic        swap;
+  logic        srs_accept;
+  logic [4:0]  srs_group;
+  logic        srs_group_busy;
+  logic        enqueue_pending;
+  logic [31:0] formed;
+  logic [4:0]  lambda_group;
+  logic [15:0] lambda;
+
+  prc_ingress u_ingress (
+    .clk                (clk),
+    .rst_n              (rst_q),
+    .pin_rst_n          (rst_n),
+    .lyr_valid          (lyr_valid),
+    .lyr_ready          (lyr_ready),
+    .lyr_data           (lyr_data),
+    .lyr_last           (lyr_last),
+    .coef_valid         (coef_valid),
+    .coef_ready         (coef_ready),
+    .coef_data          (coef_data),
+    .coef_last          (coef_last),
+    .sts_stale          (sts_stale),
+    .sts_error          (sts_error),
+    .phase              (phase),
+    .grant              (grant),
+    .precode_launch     (precode_launch),
+    .symbol_open        (symbol_open),
+    .subcarrier_ready   (subcarrier_ready),
+    .beat0              (beat0),
+    .beat1              (beat1),
+    .sub_group          (sub_group),
+    .sub_zero           (sub_zero),
+    .sub_first          (sub_first),
+    .coef_head_valid    (coef_head_valid),
+    .coef_next_valid    (coef_next_valid),
+    .coef_head_data     (coef_head_data),
+    .coef_head_index    (coef_head_index),
+    .coef_head_group    (coef_head_group),
+    .coef_head_complete (coef_head_complete),
+    .coef_pop           (coef_pop),
+    .config_start       (config_start),
+    .swap               (swap),
+    .srs_accept         (srs_accept),
+    .srs_group          (srs_group),
+    .srs_group_busy     (srs_group_busy),
+    .enqueue_pending    (enqueue_pending),
+    .formed             (formed),
+    .lambda_group       (lambda_group),
+    .lambda             (lambda)
+  );
+
+  // Bus item and inverse lanes into the root stage
+  logic        bus_valid;
+  logic [2:0]  bus_kind;
+  logic [4:0]  bus_group;
+  logic [6:0]  bus_index;
+  logic        bus_keep;
+  logic [63:0] bus_data;
+  logic         inv_in_ready;
+  logic         inv_out_valid;
+  logic [479:0] inv_out_data;
+  logic         inv_out_take;
+  logic [15:0]  inv_lambda;
+  logic        inv_valid;
+  logic        inv_first;
+  logic [47:0] inv_data;
+
+  prc_scheduler u_scheduler (
+    .clk                (clk),
+    .rst_n              (rst_q),
+    .phase              (phase),
+    .grant              (grant),
+    .precode_launch     (precode_launch),
+    .symbol_open        (symbol_open),
+    .subcarrier_ready   (subcarrier_ready),
+    .beat0              (beat0),
+    .beat1              (beat1),
+    .sub_group          (sub_group),
+    .sub_zero           (sub_zero),
+    .sub_first          (sub_first),
+    .coef_head_valid    (coef_head_valid),
+    .coef_next_valid    (coef_next_valid),
+    .coef_head_data     (coef_head_data),
+    .coef_head_index    (coef_head_index),
+    .coef_head_group    (coef_head_group),
+    .coef_head_complete (coef_head_complete),
+    .coef_pop           (coef_pop),
+    .config_start       (config_start),
+    .swap               (swap),
+    .srs_accept         (srs_accept),
+    .srs_group          (srs_group),
+    .srs_group_busy     (srs_group_busy),
+    .enqueue_pending    (enqueue_pending),
+    .formed             (formed),
+    .lambda_group       (lambda_group),
+    .lambda             (lambda),
+    .bus_valid          (bus_valid),
+    .bus_kind           (bus_kind),
+    .bus_group          (bus_group),
+    .bus_index          (bus_index),
+    .bus_keep           (bus_keep),
+    .bus_data           (bus_data),
+    .inv_in_ready       (inv_in_ready),
+    .inv_out_valid      (inv_out_valid),
+    .inv_out_data       (inv_out_data),
+    .inv_out_take       (inv_out_take),
+    .inv_lambda         (inv_lambda),
+    .inv_valid          (inv_valid),
+    .inv_first          (inv_first),
+    .inv_data           (inv_data)
+  );
+
+  // BROADCAST TREE
+  logic        root_rst_n;
+  logic        root_valid;
+  logic [2:0]  root_kind;
+  logic [4:0]  root_group;
+  logic [6:0]  root_index;
+  logic        root_keep;
+  logic [63:0] root_data;
+  logic        root_inv_valid;
+  logic        root_inv_first;
+  logic [47:0] root_inv_data;
+
+  logic        west_rst_n;
+  logic        west_valid;
+  logic [2:0]  west_kind;
+  logic [4:0]  west_group;
+  logic [6:0]  west_index;
+  logic        west_keep;
+  logic [63:0] west_data;
+  logic        west_inv_valid;
+  logic        west_inv_first;
+  logic [47:0] west_inv_data;
+
+  logic        east_rst_n;
+  logic        east_valid;
+  logic [2:0]  east_kind;
+  logic [4:0]  east_group;
+  logic [6:0]  east_index;
+  logic        east_keep;
+  logic [63:0] east_data;
+  logic        east_inv_valid;
+  logic        east_inv_first;
+  logic [47:0] east_inv_data;
+
+  logic        leaf0_rst_n;
+  logic        leaf0_valid;
+  logic [2:0]  leaf0_kind;
+  logic [4:0]  leaf0_group;
+  logic [3:0]  leaf0_index;
+  logic        leaf0_keep;
+  logic [63:0] leaf0_data;
+  logic        leaf0_inv_valid;
+  logic        leaf0_inv_first;
+  logic [47:0] leaf0_inv_data;
+
+  logic        leaf1_rst_n;
+  logic        leaf1_valid;
+  logic [2:0]  leaf1_kind;
+  logic [4:0]  leaf1_group;
+  logic [3:0]  leaf1_index;
+  logic        leaf1_keep;
+  logic [63:0] leaf1_data;
+  logic        leaf1_inv_valid;
+  logic        leaf1_inv_first;
+  logic [47:0] leaf1_inv_data;
+
+  logic        leaf2_rst_n;
+  logic        leaf2_valid;
+  logic [2:0]  leaf2_kind;
+  logic [4:0]  leaf2_group;
+  logic [3:0]  leaf2_index;
+  logic        leaf2_keep;
+  logic [63:0] leaf2_data;
+  logic        leaf2_inv_valid;
+  logic        leaf2_inv_first;
+  logic [47:0] leaf2_inv_data;
+
+  logic        leaf3_rst_n;
+  logic        leaf3_valid;
+  logic [2:0]  leaf3_kind;
+  logic [4:0]  leaf3_group;
+  logic [3:0]  leaf3_index;
+  logic        leaf3_keep;
+  logic [63:0] leaf3_data;
+  logic        leaf3_inv_valid;
+  logic        leaf3_inv_first;
+  logic [47:0] leaf3_inv_data;
+
+  logic        leaf4_rst_n;
+  logic        leaf4_valid;
+  logic [2:0]  leaf4_kind;
+  logic [4:0]  leaf4_group;
+  logic [3:0]  leaf4_index;
+  logic        leaf4_keep;
+  logic [63:0] leaf4_data;
+  logic        leaf4_inv_valid;
+  logic        leaf4_inv_first;
+  logic [47:0] leaf4_inv_data;
+
+  logic        leaf5_rst_n;
+  logic        leaf5_valid;
+  logic [2:0]  leaf5_kind;
+  logic [4:0]  leaf5_group;
+  logic [3:0]  leaf5_index;
+  logic        leaf5_keep;
+  logic [63:0] leaf5_data;
+  logic        leaf5_inv_valid;
+  logic        leaf5_inv_first;
+  logic [47:0] leaf5_inv_data;
+
+  logic        leaf6_rst_n;
+  logic        leaf6_valid;
+  logic [2:0]  leaf6_kind;
+  logic [4:0]  leaf6_group;
+  logic [3:0]  leaf6_index;
+  logic        leaf6_keep;
+  logic [63:0] leaf6_data;
+  logic        leaf6_inv_valid;
+  logic        leaf6_inv_first;
+  logic [47:0] leaf6_inv_data;
+
+  logic        leaf7_rst_n;
+  logic        leaf7_valid;
+  logic [2:0]  leaf7_kind;
+  logic [4:0]  leaf7_group;
+  logic [3:0]  leaf7_index;
+  logic        leaf7_keep;
+  logic [63:0] leaf7_data;
+  logic        leaf7_inv_valid;
+  logic        leaf7_inv_first;
+  logic [47:0] leaf7_inv_data;
+
+  prc_bcast_stage #(
+    .LEVEL(0),
+    .SLICE(3'd0)
+  ) u_bc_root (
+    .clk           (clk),
+    .scan_en       (scan_en),
+    .in_rst_n      (rst_q),
+    .in_valid      (bus_valid),
+    .in_kind       (bus_kind),
+    .in_group      (bus_group),
+    .in_index      (bus_index),
+    .in_keep       (bus_keep),
+    .in_data       (bus_data),
+    .in_inv_valid  (inv_valid),
+    .in_inv_first  (inv_first),
+    .in_inv_data   (inv_data),
+    .out_rst_n     (root_rst_n),
+    .out_valid     (root_valid),
+    .out_kind      (root_kind),
+    .out_group     (root_group),
+    .out_index     (root_index),
+    .out_keep      (root_keep),
+    .out_data      (root_data),
+    .out_inv_valid (root_inv_valid),
+    .out_inv_first (root_inv_first),
+    .out_inv_data  (root_inv_data)
+  );
+
+  prc_bcast_stage #(
+    .LEVEL(1),
+    .SLICE(3'd0)
+  ) u_bc_west (
+    .clk           (clk),
+    .scan_en       (scan_en),
+    .in_rst_n      (root_rst_n),
+    .in_valid      (root_valid),
+    .in_kind       (root_kind),
+    .in_group      (root_group),
+    .in_index      (root_index),
+    .in_keep       (root_keep),
+    .in_data       (root_data),
+    .in_inv_valid  (root_inv_valid),
+    .in_inv_first  (root_inv_first),
+    .in_inv_data   (root_inv_data),
+    .out_rst_n     (west_rst_n),
+    .out_valid     (west_valid),
+    .out_kind      (west_kind),
+    .out_group     (west_group),
+    .out_index     (west_index),
+    .out_keep      (west_keep),
+    .out_data      (west_data),
+    .out_inv_valid (west_inv_valid),
+    .out_inv_first (west_inv_first),
+    .out_inv_data  (west_inv_data)
+  );
+
+  prc_bcast_stage #(
+    .LEVEL(1),
+    .SLICE(3'd4)
+  ) u_bc_east (
+    .clk           (clk),
+    .scan_en       (scan_en),
+    .in_rst_n      (root_rst_n),
+    .in_valid      (root_valid),
+    .in_kind       (root_kind),
+    .in_group      (root_group),
+    .in_index      (root_index),
+    .in_keep       (root_keep),
+    .in_data       (root_data),
+    .in_inv_valid  (root_inv_valid),
+    .in_inv_first  (root_inv_first),
+    .in_inv_data   (root_inv_data),
+    .out_rst_n     (east_rst_n),
+    .out_valid     (east_valid),
+    .out_kind      (east_kind),
+    .out_group     (east_group),
+    .out_index     (east_index),
+    .out_keep      (east_keep),
+    .out_data      (east_data),
+    .out_inv_valid (east_inv_valid),
+    .out_inv_first (east_inv_first),
+    .out_inv_data  (east_inv_data)
+  );
+
+  prc_bcast_stage #(
+    .LEVEL(2),
+    .SLICE(3'd0)
+  ) u_bc_leaf0 (
+    .clk           (clk),
+    .scan_en       (scan_en),
+    .in_rst_n      (west_rst_n),
+    .in_valid      (west_valid),
+    .in_kind       (west_kind),
+    .in_group      (west_group),
+    .in_index      (west_index),
+    .in_keep       (west_keep),
+    .in_data       (west_data),
+    .in_inv_valid  (west_inv_valid),
+    .in_inv_first  (west_inv_first),
+    .in_inv_data   (west_inv_data),
+    .out_rst_n     (leaf0_rst_n),
+    .out_valid     (leaf0_valid),
+    .out_kind      (leaf0_kind),
+    .out_group     (leaf0_group),
+    .out_index     (leaf0_index),
+    .out_keep      (leaf0_keep),
+    .out_data      (leaf0_data),
+    .out_inv_valid (leaf0_inv_valid),
+    .out_inv_first (leaf0_inv_first),
+    .out_inv_data  (leaf0_inv_data)
+  );
+
+  prc_bcast_stage #(
+    .LEVEL(2),
+    .SLICE(3'd1)
+  ) u_bc_leaf1 (
+    .clk           (clk),
+    .scan_en       (scan_en),
+    .in_rst_n      (west_rst_n),
+    .in_valid      (west_valid),
+    .in_kind       (west_kind),
+    .in_group      (west_group),
+    .in_index      (west_index),
+    .in_keep       (west_keep),
+    .in_data       (west_data),
+    .in_inv_valid  (west_inv_valid),
+    .in_inv_first  (west_inv_first),
+    .in_inv_data   (west_inv_data),
+    .out_rst_n     (leaf1_rst_n),
+    .out_valid     (leaf1_valid),
+    .out_kind      (leaf1_kind),
+    .out_group     (leaf1_group),
+    .out_index     (leaf1_index),
+    .out_keep      (leaf1_keep),
+    .out_data      (leaf1_data),
+    .out_inv_valid (leaf1_inv_valid),
+    .out_inv_first (leaf1_inv_first),
+    .out_inv_data  (leaf1_inv_data)
+  );
+
+  prc_bcast_stage #(
+    .LEVEL(2),
+    .SLICE(3'd2)
+  ) u_bc_leaf2 (
+    .clk           (clk),
+    .scan_en       (scan_en),
+    .in_rst_n      (west_rst_n),
+    .in_valid      (west_valid),
+    .in_kind       (west_kind),
+    .in_group      (west_group),
+    .in_index      (west_index),
+    .in_keep       (west_keep),
+    .in_data       (west_data),
+    .in_inv_valid  (west_inv_valid),
+    .in_inv_first  (west_inv_first),
+    .in_inv_data   (west_inv_data),
+    .out_rst_n     (leaf2_rst_n),
+    .out_valid     (leaf2_valid),
+    .out_kind      (leaf2_kind),
+    .out_group     (leaf2_group),
+    .out_index     (leaf2_index),
+    .out_keep      (leaf2_keep),
+    .out_data      (leaf2_data),
+    .out_inv_valid (leaf2_inv_valid),
+    .out_inv_first (leaf2_inv_first),
+    .out_inv_data  (leaf2_inv_data)
+  );
+
+  prc_bcast_stage #(
+    .LEVEL(2),
+    .SLICE(3'd3)
+  ) u_bc_leaf3 (
+    .clk           (clk),
+    .scan_en       (scan_en),
+    .in_rst_n      (west_rst_n),
+    .in_valid      (west_valid),
+    .in_kind       (west_kind),
+    .in_group      (west_group),
+    .in_index      (west_index),
+    .in_keep       (west_keep),
+    .in_data       (west_data),
+    .in_inv_valid  (west_inv_valid),
+    .in_inv_first  (west_inv_first),
+    .in_inv_data   (west_inv_data),
+    .out_rst_n     (leaf3_rst_n),
+    .out_valid     (leaf3_valid),
+    .out_kind      (leaf3_kind),
+    .out_group     (leaf3_group),
+    .out_index     (leaf3_index),
+    .out_keep      (leaf3_keep),
+    .out_data      (leaf3_data),
+    .out_inv_valid (leaf3_inv_valid),
+    .out_inv_first (leaf3_inv_first),
+    .out_inv_data  (leaf3_inv_data)
+  );
+
+  prc_bcast_stage #(
+    .LEVEL(2),
+    .SLICE(3'd4)
+  ) u_bc_leaf4 (
+    .clk           (clk),
+    .scan_en       (scan_en),
+    .in_rst_n      (east_rst_n),
+    .in_valid      (east_valid),
+    .in_kind       (east_kind),
+    .in_group      (east_group),
+    .in_index      (east_index),
+    .in_keep       (east_keep),
+    .in_data       (east_data),
+    .in_inv_valid  (east_inv_valid),
+    .in_inv_first  (east_inv_first),
+    .in_inv_data   (east_inv_data),
+    .out_rst_n     (leaf4_rst_n),
+    .out_valid     (leaf4_valid),
+    .out_kind      (leaf4_kind),
+    .out_group     (leaf4_group),
+    .out_index     (leaf4_index),
+    .out_keep      (leaf4_keep),
+    .out_data      (leaf4_data),
+    .out_inv_valid (leaf4_inv_valid),
+    .out_inv_first (leaf4_inv_first),
+    .out_inv_data  (leaf4_inv_data)
+  );
+
+  prc_bcast_stage #(
+    .LEVEL(2),
+    .SLICE(3'd5)
+  ) u_bc_leaf5 (
+    .clk           (clk),
+    .scan_en       (scan_en),
+    .in_rst_n      (east_rst_n),
+    .in_valid      (east_valid),
+    .in_kind       (east_kind),
+    .in_group      (east_group),
+    .in_index      (east_index),
+    .in_keep       (east_keep),
+    .in_data       (east_data),
+    .in_inv_valid  (east_inv_valid),
+    .in_inv_first  (east_inv_first),
+    .in_inv_data   (east_inv_data),
+    .out_rst_n     (leaf5_rst_n),
+    .out_valid     (leaf5_valid),
+    .out_kind      (leaf5_kind),
+    .out_group     (leaf5_group),
+    .out_index     (leaf5_index),
+    .out_keep      (leaf5_keep),
+    .out_data      (leaf5_data),
+    .out_inv_valid (leaf5_inv_valid),
+    .out_inv_first (leaf5_inv_first),
+    .out_inv_data  (leaf5_inv_data)
+  );
+
+  prc_bcast_stage #(
+    .LEVEL(2),
+    .SLICE(3'd6)
+  ) u_bc_leaf6 (
+    .clk           (clk),
+    .scan_en       (scan_en),
+    .in_rst_n      (east_rst_n),
+    .in_valid      (east_valid),
+    .in_kind       (east_kind),
+    .in_group      (east_group),
+    .in_index      (east_index),
+    .in_keep       (east_keep),
+    .in_data       (east_data),
+    .in_inv_valid  (east_inv_valid),
+    .in_inv_first  (east_inv_first),
+    .in_inv_data   (east_inv_data),
+    .out_rst_n     (leaf6_rst_n),
+    .out_valid     (leaf6_valid),
+    .out_kind      (leaf6_kind),
+    .out_group     (leaf6_group),
+    .out_index     (leaf6_index),
+    .out_keep      (leaf6_keep),
+    .out_data      (leaf6_data),
+    .out_inv_valid (leaf6_inv_valid),
+    .out_inv_first (leaf6_inv_first),
+    .out_inv_data  (leaf6_inv_data)
+  );
+
+  prc_bcast_stage #(
+    .LEVEL(2),
+    .SLICE(3'd7)
+  ) u_bc_leaf7 (
+    .clk           (clk),
+    .scan_en       (scan_en),
+    .in_rst_n      (east_rst_n),
+    .in_valid      (east_valid),
+    .in_kind       (east_kind),
+    .in_group      (east_group),
+    .in_index      (east_index),
+    .in_keep       (east_keep),
+    .in_data       (east_data),
+    .in_inv_valid  (east_inv_valid),
+    .in_inv_first  (east_inv_first),
+    .in_inv_data   (east_inv_data),
+    .out_rst_n     (leaf7_rst_n),
+    .out_valid     (leaf7_valid),
+    .out_kind      (leaf7_kind),
+    .out_group     (leaf7_group),
+    .out_index     (leaf7_index),
+    .out_keep      (leaf7_keep),
+    .out_data      (leaf7_data),
+    .out_inv_valid (leaf7_inv_valid),
+    .out_inv_first (leaf7_inv_first),
+    .out_inv_data  (leaf7_inv_data)
+  );
+
+  // SLICES
+  logic        gram0_valid;
+  logic [47:0] gram0_data;
+  logic        gram1_valid;
+  logic [47:0] gram1_data;
+  logic        gram2_valid;
+  logic [47:0] gram2_data;
+  logic        gram3_valid;
+  logic [47:0] gram3_data;
+  logic        gram4_valid;
+  logic [47:0] gram4_data;
+  logic        gram5_valid;
+  logic [47:0] gram5_data;
+  logic        gram6_valid;
+  logic [47:0] gram6_data;
+  logic        gram7_valid;
+  logic [47:0] gram7_data;
+
+  prc_slice u_slice0 (
+    .clk        (clk),
+    .rst_n      (leaf0_rst_n),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in[3:0]),
+    .scan_out   (scan_out[3:0]),
+    .bc_valid   (leaf0_valid),
+    .bc_kind    (leaf0_kind),
+    .bc_group   (leaf0_group),
+    .bc_index   (leaf0_index),
+    .bc_data    (leaf0_data),
+    .bc_keep    (leaf0_keep),
+    .inv_valid  (leaf0_inv_valid),
+    .inv_first  (leaf0_inv_first),
+    .inv_data   (leaf0_inv_data),
+    .gram_valid (gram0_valid),
+    .gram_data  (gram0_data),
+    .ant_valid  (ant0_valid),
+    .ant_first  (ant0_first),
+    .ant_data   (ant0_data)
+  );
+
+  prc_slice u_slice1 (
+    .clk        (clk),
+    .rst_n      (leaf1_rst_n),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in[7:4]),
+    .scan_out   (scan_out[7:4]),
+    .bc_valid   (leaf1_valid),
+    .bc_kind    (leaf1_kind),
+    .bc_group   (leaf1_group),
+    .bc_index   (leaf1_index),
+    .bc_data    (leaf1_data),
+    .bc_keep    (leaf1_keep),
+    .inv_valid  (leaf1_inv_valid),
+    .inv_first  (leaf1_inv_first),
+    .inv_data   (leaf1_inv_data),
+    .gram_valid (gram1_valid),
+    .gram_data  (gram1_data),
+    .ant_valid  (ant1_valid),
+    .ant_first  (ant1_first),
+    .ant_data   (ant1_data)
+  );
+
+  prc_slice u_slice2 (
+    .clk        (clk),
+    .rst_n      (leaf2_rst_n),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in[11:8]),
+    .scan_out   (scan_out[11:8]),
+    .bc_valid   (leaf2_valid),
+    .bc_kind    (leaf2_kind),
+    .bc_group   (leaf2_group),
+    .bc_index   (leaf2_index),
+    .bc_data    (leaf2_data),
+    .bc_keep    (leaf2_keep),
+    .inv_valid  (leaf2_inv_valid),
+    .inv_first  (leaf2_inv_first),
+    .inv_data   (leaf2_inv_data),
+    .gram_valid (gram2_valid),
+    .gram_data  (gram2_data),
+    .ant_valid  (ant2_valid),
+    .ant_first  (ant2_first),
+    .ant_data   (ant2_data)
+  );
+
+  prc_slice u_slice3 (
+    .clk        (clk),
+    .rst_n      (leaf3_rst_n),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in[15:12]),
+    .scan_out   (scan_out[15:12]),
+    .bc_valid   (leaf3_valid),
+    .bc_kind    (leaf3_kind),
+    .bc_group   (leaf3_group),
+    .bc_index   (leaf3_index),
+    .bc_data    (leaf3_data),
+    .bc_keep    (leaf3_keep),
+    .inv_valid  (leaf3_inv_valid),
+    .inv_first  (leaf3_inv_first),
+    .inv_data   (leaf3_inv_data),
+    .gram_valid (gram3_valid),
+    .gram_data  (gram3_data),
+    .ant_valid  (ant3_valid),
+    .ant_first  (ant3_first),
+    .ant_data   (ant3_data)
+  );
+
+  prc_slice u_slice4 (
+    .clk        (clk),
+    .rst_n      (leaf4_rst_n),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in[19:16]),
+    .scan_out   (scan_out[19:16]),
+    .bc_valid   (leaf4_valid),
+    .bc_kind    (leaf4_kind),
+    .bc_group   (leaf4_group),
+    .bc_index   (leaf4_index),
+    .bc_data    (leaf4_data),
+    .bc_keep    (leaf4_keep),
+    .inv_valid  (leaf4_inv_valid),
+    .inv_first  (leaf4_inv_first),
+    .inv_data   (leaf4_inv_data),
+    .gram_valid (gram4_valid),
+    .gram_data  (gram4_data),
+    .ant_valid  (ant4_valid),
+    .ant_first  (ant4_first),
+    .ant_data   (ant4_data)
+  );
+
+  prc_slice u_slice5 (
+    .clk        (clk),
+    .rst_n      (leaf5_rst_n),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in[23:20]),
+    .scan_out   (scan_out[23:20]),
+    .bc_valid   (leaf5_valid),
+    .bc_kind    (leaf5_kind),
+    .bc_group   (leaf5_group),
+    .bc_index   (leaf5_index),
+    .bc_data    (leaf5_data),
+    .bc_keep    (leaf5_keep),
+    .inv_valid  (leaf5_inv_valid),
+    .inv_first  (leaf5_inv_first),
+    .inv_data   (leaf5_inv_data),
+    .gram_valid (gram5_valid),
+    .gram_data  (gram5_data),
+    .ant_valid  (ant5_valid),
+    .ant_first  (ant5_first),
+    .ant_data   (ant5_data)
+  );
+
+  prc_slice u_slice6 (
+    .clk        (clk),
+    .rst_n      (leaf6_rst_n),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in[27:24]),
+    .scan_out   (scan_out[27:24]),
+    .bc_valid   (leaf6_valid),
+    .bc_kind    (leaf6_kind),
+    .bc_group   (leaf6_group),
+    .bc_index   (leaf6_index),
+    .bc_data    (leaf6_data),
+    .bc_keep    (leaf6_keep),
+    .inv_valid  (leaf6_inv_valid),
+    .inv_first  (leaf6_inv_first),
+    .inv_data   (leaf6_inv_data),
+    .gram_valid (gram6_valid),
+    .gram_data  (gram6_data),
+    .ant_valid  (ant6_valid),
+    .ant_first  (ant6_first),
+    .ant_data   (ant6_data)
+  );
+
+  prc_slice u_slice7 (
+    .clk        (clk),
+    .rst_n      (leaf7_rst_n),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in[31:28]),
+    .scan_out   (scan_out[31:28]),
+    .bc_valid   (leaf7_valid),
+    .bc_kind    (leaf7_kind),
+    .bc_group   (leaf7_group),
+    .bc_index   (leaf7_index),
+    .bc_data    (leaf7_data),
+    .bc_keep    (leaf7_keep),
+    .inv_valid  (leaf7_inv_valid),
+    .inv_first  (leaf7_inv_first),
+    .inv_data   (leaf7_inv_data),
+    .gram_valid (gram7_valid),
+    .gram_data  (gram7_data),
+    .ant_valid  (ant7_valid),
+    .ant_first  (ant7_first),
+    .ant_data   (ant7_data)
+  );
+
+  // The top's own scan chains are stitched after placement
+  assign scan_out[35:32] = 4'd0;
+
+  // GRAM REDUCTION TREE
+  logic        sum1_0_valid;
+  logic [49:0] sum1_0_data;
+  logic        sum1_1_valid;
+  logic [49:0] sum1_1_data;
+  logic        sum1_2_valid;
+  logic [49:0] sum1_2_data;
+  logic        sum1_3_valid;
+  logic [49:0] sum1_3_data;
+  logic        sum2_0_valid;
+  logic [51:0] sum2_0_data;
+  logic        sum2_1_valid;
+  logic [51:0] sum2_1_data;
+  logic        sum3_valid;
+  logic [53:0] sum3_data;
+
+  prc_gram_add #(
+    .WIDTH(24)
+  ) u_gram_add_l1_0 (
+    .clk       (clk),
+    .rst_n     (west_rst_n),
+    .scan_en   (scan_en),
+    .a_valid   (gram0_valid),
+    .a_data    (gram0_data),
+    .b_valid   (gram1_valid),
+    .b_data    (gram1_data),
+    .sum_valid (sum1_0_valid),
+    .sum_data  (sum1_0_data)
+  );
+
+  prc_gram_add #(
+    .WIDTH(24)
+  ) u_gram_add_l1_1 (
+    .clk       (clk),
+    .rst_n     (west_rst_n),
+    .scan_en   (scan_en),
+    .a_valid   (gram2_valid),
+    .a_data    (gram2_data),
+    .b_valid   (gram3_valid),
+    .b_data    (gram3_data),
+    .sum_valid (sum1_1_valid),
+    .sum_data  (sum1_1_data)
+  );
+
+  prc_gram_add #(
+    .WIDTH(24)
+  ) u_gram_add_l1_2 (
+    .clk       (clk),
+    .rst_n     (east_rst_n),
+    .scan_en   (scan_en),
+    .a_valid   (gram4_valid),
+    .a_data    (gram4_data),
+    .b_valid   (gram5_valid),
+    .b_data    (gram5_data),
+    .sum_valid (sum1_2_valid),
+    .sum_data  (sum1_2_data)
+  );
+
+  prc_gram_add #(
+    .WIDTH(24)
+  ) u_gram_add_l1_3 (
+    .clk       (clk),
+    .rst_n     (east_rst_n),
+    .scan_en   (scan_en),
+    .a_valid   (gram6_valid),
+    .a_data    (gram6_data),
+    .b_valid   (gram7_valid),
+    .b_data    (gram7_data),
+    .sum_valid (sum1_3_valid),
+    .sum_data  (sum1_3_data)
+  );
+
+  prc_gram_add #(
+    .WIDTH(25)
+  ) u_gram_add_l2_0 (
+    .clk       (clk),
+    .rst_n     (west_rst_n),
+    .scan_en   (scan_en),
+    .a_valid   (sum1_0_valid),
+    .a_data    (sum1_0_data),
+    .b_valid   (sum1_1_valid),
+    .b_data    (sum1_1_data),
+    .sum_valid (sum2_0_valid),
+    .sum_data  (sum2_0_data)
+  );
+
+  prc_gram_add #(
+    .WIDTH(25)
+  ) u_gram_add_l2_1 (
+    .clk       (clk),
+    .rst_n     (east_rst_n),
+    .scan_en   (scan_en),
+    .a_valid   (sum1_2_valid),
+    .a_data    (sum1_2_data),
+    .b_valid   (sum1_3_valid),
+    .b_data    (sum1_3_data),
+    .sum_valid (sum2_1_valid),
+    .sum_data  (sum2_1_data)
+  );
+
+  prc_gram_add #(
+    .WIDTH(26)
+  ) u_gram_add_l3 (
+    .clk       (clk),
+    .rst_n     (root_rst_n),
+    .scan_en   (scan_en),
+    .a_valid   (sum2_0_valid),
+    .a_data    (sum2_0_data),
+    .b_valid   (sum2_1_valid),
+    .b_data    (sum2_1_data),
+    .sum_valid (sum3_valid),
+    .sum_data  (sum3_data)
+  );
+
+  // INVERSION ENGINE
+  prc_inverse u_inverse (
+    .clk       (clk),
+    .rst_n     (root_rst_n),
+    .in_valid  (sum3_valid),
+    .in_data   (sum3_data),
+    .in_lambda (inv_lambda),
+    .in_ready  (inv_in_ready),
+    .out_valid (inv_out_valid),
+    .out_data  (inv_out_data),
+    .out_take  (inv_out_take)
+  );
+endmodule
