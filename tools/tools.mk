@@ -1,0 +1,29 @@
+# TOOL SET
+# Synthesis gatesyn, placement and routing laypnr, simulation poppy,
+# equivalence eqcheck. Versions and steps are listed in tools/README.rst.
+
+THREADS ?= 8
+CPUS ?= 0-7
+PIN := taskset -c $(CPUS)
+
+TOOL_VERSIONS := $(shell gatesyn --version 2>/dev/null | head -1; laypnr --version 2>/dev/null | head -1; eqcheck --version 2>/dev/null | head -1)
+
+# Wall time of each step, appended beside its log
+timed = /usr/bin/time -f "$(notdir $(basename $(1))) %e s" -a -o $(dir $(1))times.txt
+
+# SYNTHESIS
+# $(call run_synth,LOG): the script takes its inputs from the environment.
+SYNTH_SCRIPT := tools/synth.tcl
+run_synth = $(call timed,$(1)) $(PIN) gatesyn --run-record $(basename $(1)).json $(SYNTH_SCRIPT) > $(1) 2>&1 \
+	|| { tail -20 $(1); exit 1; }
+
+# PLACEMENT AND ROUTING
+# $(call run_pnr,SCRIPT,LOG): OpenROAD commands, with a fixed thread count.
+run_pnr = $(call timed,$(2)) $(PIN) laypnr -threads $(THREADS) -no_init -no_splash -exit -log $(2) $(1) > /dev/null 2>&1 \
+	|| { grep -E 'Error|ERROR' $(2) | tail -20; exit 1; }
+
+# EQUIVALENCE
+# $(call run_equivalence,WORK,NETLIST,SYNTH_DIR,RTL_FILES): the reference from the
+# RTL, with the scan outputs taken off, against a netlist that lacks them too.
+# The synthesis stages and hints in SYNTH_DIR guide the proof.
+run_equivalence = SYNTH_DIR=$(abspath $(3)) CPUS=$(CPUS) tools/eqcheck.sh $(1) $(2) $(4)
