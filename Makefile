@@ -1,0 +1,174 @@
+include tools/tools.mk
+
+PYTHON ?= python3
+DESIGN := prc_slice
+B := build/slice
+SETTINGS := flow/prc_slice.cfg
+STAMP := $(PYTHON) flow/stamp.py
+
+# RTL named by the design description, or SLICE_RTL for a stand-in
+SLICE_RTL ?=
+RTL_FILES := $(or $(SLICE_RTL),$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/$(DESIGN).json"))["files"]))'))
+SDC_FUNC ?= constraints/$(DESIGN).func.sdc
+SDC_SHIFT ?= constraints/$(DESIGN).shift.sdc
+
+# PLATFORM
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+NLDM := $(PLATFORM_DIR)/lib/NLDM
+LEF := $(PLATFORM_DIR)/lef
+VTS := RVT LVT SLVT
+corner_libs = $(foreach vt,$(VTS),$(foreach group,AO OA SIMPLE,$(NLDM)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_211120.lib.gz) \
+	$(NLDM)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz $(NLDM)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+
+export DESIGN PLATFORM_DIR THREADS
+export SLICE_SETTINGS := $(abspath $(SETTINGS))
+export BUILD_DIR := $(abspath $(B))
+export LIB_FILES := $(call corner_libs,SS)
+export FAST_LIB_FILES := $(call corner_libs,FF)
+export MACRO_LIBS := $(NLDM)/fakeram7_256x32.lib
+export TECH_LEF := $(LEF)/asap7_tech_1x_201209.lef
+export CELL_LEFS := $(foreach vt,R L SL,$(LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(LEF)/fakeram7_256x32.lef
+export SDC_FILE := $(abspath $(SDC_FUNC))
+
+PLATFORM_WORDS := $(LIB_FILES) $(FAST_LIB_FILES) $(MACRO_LIBS) $(TECH_LEF) $(CELL_LEFS)
+FLOW_TCL := flow/common.tcl flow/settings.tcl
+
+.PHONY: help slice-synth slice-floorplan slice-pdn slice-scan slice-place slice-stitch slice-detail \
+	slice-ci slice-def slice-equiv slice-picture check-floorplan check-floorplan-negative FORCE
+
+help:
+	@echo "slice-synth slice-floorplan slice-pdn slice-scan slice-place slice-stitch slice-detail"
+	@echo "slice-ci slice-def slice-equiv slice-picture check-floorplan check-floorplan-negative"
+
+$(B) $(B)/stamps $(B)/logs:
+	mkdir -p $@
+
+# SYNTHESIS
+setting = $(shell $(PYTHON) flow/settings.py $(SETTINGS) $(1) $(2))
+SYNTH_ENV = OUT_DIR=$(abspath $(B)/synth) RTL_FILES="$(RTL_FILES)" SDC_READ_DIR=/opt/signoff \
+	DONT_USE="$(call setting,synthesis,dont_use)" CLOCK_GATE_CELL=$(call setting,synthesis,clock_gate) \
+	EFFORT=$(call setting,synthesis,effort) RESET_PORT=$(call setting,synthesis,reset) \
+	KEEP_REGISTERS="$(call setting,synthesis,keep_registers)"
+
+$(B)/stamps/synth: FORCE | $(B)/stamps
+	@$(STAMP) $@ $(RTL_FILES) $(SDC_FUNC) $(SYNTH_SCRIPT) --settings $(SETTINGS) synthesis \
+		-- $(TOOL_VERSIONS) $(PLATFORM_WORDS)
+
+$(B)/synth/$(DESIGN).v: $(B)/stamps/synth | $(B)/logs
+	mkdir -p $(B)/synth
+	$(SYNTH_ENV) $(call run_synth,$(B)/logs/synth.log)
+	cp $(B)/synth/synth.v $@
+	$(PYTHON) flow/cell_counts.py $@ --settings $(SETTINGS) --json $(B)/synth/counts.json
+
+slice-synth: $(B)/synth/$(DESIGN).v
+
+# FLOORPLAN
+# Every stage leaves $(B)/STAGE/$(DESIGN).odb and a DEF beside it.
+NETLIST := $(B)/synth/$(DESIGN).v
+FP := $(B)/floorplan
+
+$(B)/stamps/floorplan: FORCE $(NETLIST)
+	@$(STAMP) $@ $(NETLIST) $(SDC_FUNC) flow/floorplan.tcl flow/outline.py flow/pins.py flow/settings.py \
+		flow/cell_counts.py $(FLOW_TCL) --settings $(SETTINGS) floorplan,pdn,pins,placement \
+		-- $(TOOL_VERSIONS) $(PLATFORM_WORDS)
+
+$(FP)/$(DESIGN).odb: $(B)/stamps/floorplan
+	mkdir -p $(FP)
+	$(PYTHON) flow/outline.py --netlist $(NETLIST) --settings $(SETTINGS) --lef $(CELL_LEFS) \
+		--json $(FP)/plan.json --tcl $(FP)/plan.tcl
+	$(PYTHON) flow/pins.py --netlist $(NETLIST) --plan $(FP)/plan.json --settings $(SETTINGS) --tcl $(FP)/pins.tcl
+	$(call run_pnr,flow/floorplan.tcl,$(B)/logs/floorplan.log)
+
+slice-floorplan: $(FP)/$(DESIGN).odb
+
+# POWER GRID
+$(B)/stamps/pdn: FORCE $(FP)/$(DESIGN).odb
+	@$(STAMP) $@ $(FP)/$(DESIGN).odb $(SDC_FUNC) flow/pdn.tcl $(FLOW_TCL) --settings $(SETTINGS) floorplan,pdn,placement \
+		-- $(TOOL_VERSIONS) $(PLATFORM_WORDS)
+
+$(B)/pdn/$(DESIGN).odb: $(B)/stamps/pdn
+	$(call run_pnr,flow/pdn.tcl,$(B)/logs/pdn.log)
+
+slice-pdn: $(B)/pdn/$(DESIGN).odb
+
+# SCAN FLOPS
+$(B)/stamps/scan: FORCE $(B)/pdn/$(DESIGN).odb
+	@$(STAMP) $@ $(B)/pdn/$(DESIGN).odb $(SDC_FUNC) flow/scan_swap.tcl $(FLOW_TCL) --settings $(SETTINGS) scan,placement \
+		-- $(TOOL_VERSIONS) $(PLATFORM_WORDS)
+
+$(B)/scan/$(DESIGN).odb: $(B)/stamps/scan
+	$(call run_pnr,flow/scan_swap.tcl,$(B)/logs/scan.log)
+
+slice-scan: $(B)/scan/$(DESIGN).odb
+
+# GLOBAL PLACEMENT
+$(B)/stamps/global_place: FORCE $(B)/scan/$(DESIGN).odb
+	@$(STAMP) $@ $(B)/scan/$(DESIGN).odb $(SDC_FUNC) flow/place_global.tcl $(FLOW_TCL) --settings $(SETTINGS) scan,placement \
+		-- $(TOOL_VERSIONS) $(PLATFORM_WORDS)
+
+$(B)/global_place/$(DESIGN).odb: $(B)/stamps/global_place
+	$(call run_pnr,flow/place_global.tcl,$(B)/logs/global_place.log)
+
+slice-place: $(B)/global_place/$(DESIGN).odb
+
+# SCAN STITCHING
+$(B)/stamps/stitched: FORCE $(B)/global_place/$(DESIGN).odb
+	@$(STAMP) $@ $(B)/global_place/$(DESIGN).odb $(B)/global_place/scan_cells.txt $(SDC_FUNC) flow/stitch.tcl \
+		flow/scan_chains.py $(FLOW_TCL) --settings $(SETTINGS) scan,placement -- $(TOOL_VERSIONS) $(PLATFORM_WORDS)
+
+$(B)/stitched/$(DESIGN).odb: $(B)/stamps/stitched
+	mkdir -p $(B)/stitched
+	$(PYTHON) flow/scan_chains.py --cells $(B)/global_place/scan_cells.txt --settings $(SETTINGS) \
+		--tcl $(B)/stitched/scan_chains.tcl --json $(B)/stitched/scan_chains.json
+	$(call run_pnr,flow/stitch.tcl,$(B)/logs/stitched.log)
+
+slice-stitch: $(B)/stitched/$(DESIGN).odb
+
+# DETAILED PLACEMENT AND PLACED TIMING
+PLACED := $(B)/placed/$(DESIGN)
+
+$(B)/stamps/placed: FORCE $(B)/stitched/$(DESIGN).odb
+	@$(STAMP) $@ $(B)/stitched/$(DESIGN).odb $(SDC_FUNC) flow/place_detail.tcl $(FLOW_TCL) --settings $(SETTINGS) \
+		scan,placement -- $(TOOL_VERSIONS) $(PLATFORM_WORDS)
+
+$(PLACED).odb: $(B)/stamps/placed
+	$(call run_pnr,flow/place_detail.tcl,$(B)/logs/placed.log)
+	$(PYTHON) flow/cell_counts.py $(PLACED).def --settings $(SETTINGS) --json $(B)/placed/counts.json
+
+slice-detail: $(PLACED).odb
+
+# CHECKS
+# Constraints are read in both modes, and the placed design is held to the floorplan and scan targets.
+CHECK_FLOORPLAN = $(PYTHON) flow/check_floorplan.py --plan $(FP)/plan.json --settings $(SETTINGS) --lef $(CELL_LEFS) \
+	--chains $(B)/stitched/scan_chains.json --def
+
+slice-ci: $(PLACED).odb
+	SDC_FILE=$(abspath $(SDC_FUNC)) CHECK_MODE=func $(call run_pnr,flow/check_placed.tcl,$(B)/logs/check_func.log)
+	SDC_FILE=$(abspath $(SDC_SHIFT)) CHECK_MODE=shift $(call run_pnr,flow/check_placed.tcl,$(B)/logs/check_shift.log)
+	$(CHECK_FLOORPLAN) $(PLACED).def
+
+check-floorplan: $(PLACED).odb
+	$(CHECK_FLOORPLAN) $(PLACED).def
+
+# A copy of the placed design with one macro turned the wrong way must fail the check.
+check-floorplan-negative: $(PLACED).odb
+	$(PYTHON) flow/tests/break_floorplan.py $(PLACED).def $(B)/negative/$(DESIGN).def
+	! $(CHECK_FLOORPLAN) $(B)/negative/$(DESIGN).def > $(B)/negative/check.log 2>&1
+	grep -q "^FAIL  macro orientation" $(B)/negative/check.log
+	@echo "negative floorplan check: failed as it should"
+
+# OUTPUTS
+slice-def: $(PLACED).odb
+	mkdir -p $(B)/early
+	cp $(PLACED).def $(B)/early/$(DESIGN).def
+
+slice-picture: $(PLACED).odb
+	PICTURE_DEF=$(abspath $(PLACED).def) PICTURE_PNG=$(abspath $(PLACED).png) QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -no_splash -exit flow/picture.tcl > $(B)/logs/picture.log 2>&1
+
+# EQUIVALENCE
+slice-equiv: $(PLACED).odb
+	$(call run_pnr,flow/write_netlist.tcl,$(B)/logs/write_netlist.log)
+	$(call run_equivalence,$(B)/equivalence,$(PLACED).v,$(B)/synth,$(RTL_FILES))
+
+FORCE:

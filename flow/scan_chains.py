@@ -1,0 +1,96 @@
+#!/usr/bin/env python3
+"""Order the scan flops into balanced chains by their placed location."""
+
+import argparse
+import json
+import sys
+
+from settings import read_settings
+
+
+def read_cells(path):
+    cells, ports = [], {}
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if not words:
+                continue
+            if len(words) != 4 or words[0] not in ("cell", "port"):
+                sys.exit(f"{path}: cannot read '{line.strip()}'")
+            kind, name, x, y = words[0], words[1], int(words[2]), int(words[3])
+            if kind == "cell":
+                cells.append((name, x, y))
+            else:
+                ports[name] = (x, y)
+    return cells, ports
+
+
+def split(items, parts, key):
+    """Cut a sorted list into parts whose sizes differ by one at most."""
+    items = sorted(items, key=key)
+    size, extra = divmod(len(items), parts)
+    out, start = [], 0
+    for part in range(parts):
+        end = start + size + (1 if part < extra else 0)
+        out.append(items[start:end])
+        start = end
+    return out
+
+
+def order_strip(strip):
+    """Up the western half of a strip and down the eastern half, so a chain starts and ends at the south edge."""
+    west, east = split(strip, 2, key=lambda c: (c[1], c[2], c[0]))
+    return sorted(west, key=lambda c: (c[2], c[1], c[0])) + sorted(east, key=lambda c: (-c[2], -c[1], c[0]))
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--cells", required=True)
+    parser.add_argument("--settings", required=True)
+    parser.add_argument("--tcl", required=True)
+    parser.add_argument("--json", required=True)
+    args = parser.parse_args()
+    scan = read_settings(args.settings)["scan"]
+    args.chains = scan.getint("chains")
+    args.port_in = scan["ports_in"]
+    args.port_out = scan["ports_out"]
+
+    cells, ports = read_cells(args.cells)
+    if len(cells) < args.chains:
+        sys.exit(f"{len(cells)} scan cells for {args.chains} chains")
+    for index in range(args.chains):
+        for port in (f"{args.port_in}[{index}]", f"{args.port_out}[{index}]"):
+            if port not in ports:
+                sys.exit(f"no port {port}")
+
+    strips = split(cells, args.chains, key=lambda c: (c[1], c[2], c[0]))
+    chains = [[c[0] for c in order_strip(strip)] for strip in strips]
+
+    with open(args.tcl, "w") as tcl:
+        for index, chain in enumerate(chains):
+            tcl.write(f"set scan_chain({index}) {{\n")
+            for name in chain:
+                tcl.write(f"  {{{name}}}\n")
+            tcl.write("}\n")
+
+    # Every SDFH stores and passes on the complement, so a bit shifted in
+    # reaches cell k inverted k + 1 times.
+    report = {
+        "chains": [
+            {
+                "scan_in": f"{args.port_in}[{index}]",
+                "scan_out": f"{args.port_out}[{index}]",
+                "length": len(chain),
+                "cells": chain,
+                "output_inverted": len(chain) % 2 == 1,
+            }
+            for index, chain in enumerate(chains)
+        ]
+    }
+    with open(args.json, "w") as out:
+        json.dump(report, out, indent=1)
+    print("chain lengths " + " ".join(str(len(c)) for c in chains))
+
+
+if __name__ == "__main__":
+    main()
