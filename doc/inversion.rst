@@ -219,7 +219,7 @@ registers and the output register.
 - When the bank holds a complete group and the working registers are free,
   the group is copied into them, one element per cycle, with the shift of
   the input conditioning. The bank is free for the next group from the
-  first cycle of the copy.
+  cycle before the copy.
 - When the inverse is complete and out_valid is low, it is normalized into
   the output register, one element per cycle, and out_valid rises. The
   working registers are then free.
@@ -247,25 +247,26 @@ Latency and throughput
 
 The schedule does not depend on the data, apart from the early stop at a
 pivot that is not positive. With free working registers and an empty output
-register, out_valid rises on the 276th rising edge after the edge that
+register, out_valid rises on the 277th rising edge after the edge that
 takes element 9. The budget is 400 cycles.
 
 ===========================  ==========
 Step                         Cycles
 ===========================  ==========
-start and copy               11
+start and copy               12
 factorization and inverse    254
 normalization into output    11
-total                        276
+total                        277
 ===========================  ==========
 
 The next group can be sent while one is computed, and it starts as soon as
 the working registers are free. With prompt out_take this gives one group
-every 276 cycles.
+every 277 cycles.
 
 The multiplier and accumulator form a pipeline of five stages. These are
-operand read, three partial products of 24 x 9 bits, their sum, the shift
-and accumulation, and the writeback with R_w. An operation that reads a
+operand read with the sign of the term, four partial products of 25 x 7
+bits, their sum with the shift by whole bytes, the rest of the shift and
+accumulation, and the writeback with R_w. An operation that reads a
 component which is still being computed waits in the read stage. The
 reciprocal of d(j) runs alongside the rest of row j. Row j + 1 waits only
 for the reciprocal.

@@ -13,6 +13,7 @@ module prc_inverse (
 
   typedef enum logic [2:0] {
     IDLE,
+    SCALE,
     LOAD,
     RUN,
     HOLD,
@@ -70,38 +71,15 @@ module prc_inverse (
   logic signed [26:0] bank_im [10];
   logic [3:0]         bank_count;
   logic               bank_full;
-  logic [27:0]        bank_peak;
+  logic               bank_diagonal;     // element at bank_count is on the diagonal
+  logic [27:0]        bank_peak;         // OR of the magnitudes, which has the bit length of the largest
   logic [15:0]        lambda_reg;
   logic               accept;
-  logic [15:0]        lambda_now;
-  logic signed [27:0] arrive_re;
-  logic signed [26:0] arrive_im;
-  logic [27:0]        arrive_mag_re;
-  logic [27:0]        arrive_mag_im;
-  logic signed [27:0] arrive_wide_im;
-  logic [27:0]        arrive_peak;
   logic               load_start;
   logic               bank_full_next;
   logic [3:0]         bank_count_next;
 
   assign accept = in_valid && (bank_count != 4'd0 || in_ready);
-  assign lambda_now = bank_count == 4'd0 ? in_lambda : lambda_reg;
-
-  always_comb begin
-    arrive_re = 28'(signed'(in_data[26:0]));
-    arrive_im = signed'(in_data[53:27]);
-    if (diagonal(bank_count)) begin
-      arrive_re = arrive_re + signed'({12'd0, lambda_now});
-      arrive_im = '0;
-    end
-    arrive_mag_re = arrive_re[27] ? 28'(-arrive_re) : 28'(arrive_re);
-    arrive_wide_im = 28'(arrive_im);
-    arrive_mag_im = arrive_wide_im[27] ? 28'(-arrive_wide_im) : 28'(arrive_wide_im);
-    arrive_peak = arrive_mag_re > arrive_mag_im ? arrive_mag_re : arrive_mag_im;
-    if (bank_count != 4'd0 && bank_peak > arrive_peak) begin
-      arrive_peak = bank_peak;
-    end
-  end
 
   always_comb begin
     bank_count_next = bank_count;
@@ -123,23 +101,73 @@ module prc_inverse (
     if (!rst_n) begin
       bank_count <= 4'd0;
       bank_full <= 1'b0;
+      bank_diagonal <= 1'b1;
       in_ready <= 1'b0;
     end else begin
       bank_count <= bank_count_next;
       bank_full <= bank_full_next;
+      bank_diagonal <= diagonal(bank_count_next);
       in_ready <= !bank_full_next && bank_count_next == 4'd0;
     end
   end
 
-  // A new group can overwrite the bank while it is copied, because each element is read before its slot can be written again.
+  // ARRIVAL REGISTER
+  logic               arrive_valid;
+  logic               arrive_first;
+  logic               arrive_diagonal;
+  logic [3:0]         arrive_index;
+  logic signed [26:0] arrive_data_re;
+  logic signed [26:0] arrive_data_im;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      arrive_valid <= 1'b0;
+    end else begin
+      arrive_valid <= accept;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (accept) begin
-      bank_re[bank_count] <= arrive_re;
-      bank_im[bank_count] <= arrive_im;
-      bank_peak <= arrive_peak;
+      arrive_first <= bank_count == 4'd0;
+      arrive_diagonal <= bank_diagonal;
+      arrive_index <= bank_count;
+      arrive_data_re <= signed'(in_data[26:0]);
+      arrive_data_im <= signed'(in_data[53:27]);
       if (bank_count == 4'd0) begin
         lambda_reg <= in_lambda;
       end
+    end
+  end
+
+  // LAMBDA AND PEAK
+  logic signed [27:0] arrive_re;
+  logic signed [26:0] arrive_im;
+  logic signed [27:0] arrive_wide_im;
+  logic [27:0]        arrive_mag_re;
+  logic [27:0]        arrive_mag_im;
+  logic [27:0]        peak_base;
+
+  always_comb begin
+    arrive_re = 28'(arrive_data_re);
+    arrive_im = arrive_data_im;
+    if (arrive_diagonal) begin
+      arrive_re = arrive_re + signed'({12'd0, lambda_reg});
+      arrive_im = '0;
+    end
+    arrive_mag_re = arrive_re[27] ? 28'(-arrive_re) : 28'(arrive_re);
+    arrive_wide_im = 28'(arrive_im);
+    arrive_mag_im = arrive_wide_im[27] ? 28'(-arrive_wide_im) : 28'(arrive_wide_im);
+    peak_base = arrive_first ? 28'd0 : bank_peak;
+  end
+
+  // The bank is written one cycle after the beat, and the copy also starts one cycle later. A new group can
+  // therefore still overwrite the bank while it is copied, because each element is read before its slot is written.
+  always_ff @(posedge clk) begin
+    if (arrive_valid) begin
+      bank_re[arrive_index] <= arrive_re;
+      bank_im[arrive_index] <= arrive_im;
+      bank_peak <= peak_base | arrive_mag_re | arrive_mag_im;
     end
   end
 
@@ -167,7 +195,7 @@ module prc_inverse (
   logic [3:0]  index;
   logic [4:0]  load_left;
   logic [2:0]  load_right;
-  logic [23:0] out_peak;
+  logic [23:0] out_peak;     // OR of the result magnitudes
 
   assign load_start = state == IDLE && bank_full;
 
@@ -463,27 +491,25 @@ module prc_inverse (
   end
 
   // MULTIPLY AND ACCUMULATE PIPELINE
-  logic signed [23:0] s1_a;
+  logic signed [24:0] s1_a;             // operand A with the sign of the term
   logic signed [23:0] s1_b;
   logic               s1_first;
-  logic               s1_negate;
   logic [4:0]         s1_shift;
   logic               s1_pivot;
   logic               s1_track;
   logic [1:0]         s1_writeback;
-  logic signed [32:0] s2_low;
-  logic signed [32:0] s2_middle;
-  logic signed [31:0] s2_high;
+  logic signed [31:0] s2_digit0;
+  logic signed [31:0] s2_digit1;
+  logic signed [31:0] s2_digit2;
+  logic signed [30:0] s2_digit3;
   logic               s2_first;
-  logic               s2_negate;
   logic [4:0]         s2_shift;
   logic               s2_pivot;
   logic               s2_track;
   logic [1:0]         s2_writeback;
-  logic signed [47:0] s3_product;
+  logic signed [55:0] s3_product;       // shifted by whole bytes
   logic               s3_first;
-  logic               s3_negate;
-  logic [4:0]         s3_shift;
+  logic [2:0]         s3_shift;         // rest of the shift
   logic               s3_pivot;
   logic               s3_track;
   logic [1:0]         s3_writeback;
@@ -491,8 +517,8 @@ module prc_inverse (
   logic               wb_pivot;
   logic               wb_track;
   logic [1:0]         wb_writeback;
+  logic signed [47:0] product;
   logic signed [55:0] shifted;
-  logic signed [55:0] addend;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -509,11 +535,10 @@ module prc_inverse (
   end
 
   always_ff @(posedge clk) begin
-    s1_a <= read_a;
+    s1_a <= d_negate ? -25'(read_a) : 25'(read_a);
     s1_b <= read_b;
     s1_first <= d_first;
     s1_last <= d_last;
-    s1_negate <= d_negate;
     s1_shift <= d_shift;
     s1_dest_upper <= d_dest_upper;
     s1_dest_slot <= d_dest_slot;
@@ -523,14 +548,14 @@ module prc_inverse (
     s1_writeback <= d_writeback;
   end
 
-  // Stage 1: products with three digits of operand B
+  // Stage 1: products with four digits of operand B
   always_ff @(posedge clk) begin
-    s2_low <= s1_a * signed'({1'b0, s1_b[7:0]});
-    s2_middle <= s1_a * signed'({1'b0, s1_b[15:8]});
-    s2_high <= s1_a * signed'(s1_b[23:16]);
+    s2_digit0 <= s1_a * signed'({1'b0, s1_b[5:0]});
+    s2_digit1 <= s1_a * signed'({1'b0, s1_b[11:6]});
+    s2_digit2 <= s1_a * signed'({1'b0, s1_b[17:12]});
+    s2_digit3 <= s1_a * signed'(s1_b[23:18]);
     s2_first <= s1_first;
     s2_last <= s1_last;
-    s2_negate <= s1_negate;
     s2_shift <= s1_shift;
     s2_dest_upper <= s1_dest_upper;
     s2_dest_slot <= s1_dest_slot;
@@ -540,13 +565,14 @@ module prc_inverse (
     s2_writeback <= s1_writeback;
   end
 
-  // Stage 2: full product
+  // Stage 2: full product, shifted by bytes
+  assign product = (48'(s2_digit3) <<< 18) + (48'(s2_digit2) <<< 12) + (48'(s2_digit1) <<< 6) + 48'(s2_digit0);
+
   always_ff @(posedge clk) begin
-    s3_product <= (48'(s2_high) <<< 16) + (48'(s2_middle) <<< 8) + 48'(s2_low);
+    s3_product <= 56'(product) <<< {s2_shift[4:3], 3'd0};
     s3_first <= s2_first;
     s3_last <= s2_last;
-    s3_negate <= s2_negate;
-    s3_shift <= s2_shift;
+    s3_shift <= s2_shift[2:0];
     s3_dest_upper <= s2_dest_upper;
     s3_dest_slot <= s2_dest_slot;
     s3_part <= s2_part;
@@ -556,12 +582,11 @@ module prc_inverse (
   end
 
   // Stage 3: shift and accumulate, wrapping at 56 bits
-  assign shifted = 56'(s3_product) <<< s3_shift;
-  assign addend = s3_negate ? -shifted : shifted;
+  assign shifted = s3_product <<< s3_shift;
 
   always_ff @(posedge clk) begin
     if (s3_valid) begin
-      accumulator <= s3_first ? addend : accumulator + addend;
+      accumulator <= s3_first ? shifted : accumulator + shifted;
     end
     wb_dest_upper <= s3_dest_upper;
     wb_dest_slot <= s3_dest_slot;
@@ -574,7 +599,9 @@ module prc_inverse (
   // Stage 4: scale and saturate
   logic signed [55:0] wb_shifted;
   logic signed [23:0] wb_value;
-  logic [23:0]        wb_magnitude;
+  logic               track_valid;
+  logic signed [23:0] track_value;
+  logic [23:0]        track_magnitude;
 
   always_comb begin
     case (wb_writeback)
@@ -589,8 +616,24 @@ module prc_inverse (
     end else begin
       wb_value = wb_shifted[23:0];
     end
-    wb_magnitude = wb_value[23] ? 24'(-wb_value) : 24'(wb_value);
   end
+
+  // RESULT PEAK
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      track_valid <= 1'b0;
+    end else begin
+      track_valid <= wb_valid && wb_track;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (wb_valid && wb_track) begin
+      track_value <= wb_value;
+    end
+  end
+
+  assign track_magnitude = track_value[23] ? 24'(-track_value) : 24'(track_value);
 
   // RECIPROCAL
   logic        recip_start;
@@ -671,8 +714,11 @@ module prc_inverse (
       case (state)
         IDLE: begin
           if (bank_full) begin
-            state <= LOAD;
+            state <= SCALE;
           end
+        end
+        SCALE: begin
+          state <= LOAD;
         end
         LOAD: begin
           if (index == 4'd9) begin
@@ -713,6 +759,8 @@ module prc_inverse (
     case (state)
       IDLE: begin
         index <= 4'd0;
+      end
+      SCALE: begin
         if (peak_length > 5'd23) begin
           load_right <= 3'(peak_length - 5'd23);
           load_left <= 5'd0;
@@ -743,8 +791,8 @@ module prc_inverse (
       end
     endcase
 
-    if (wb_valid && wb_track && wb_magnitude > out_peak) begin
-      out_peak <= wb_magnitude;
+    if (track_valid) begin
+      out_peak <= out_peak | track_magnitude;
     end
 
     if (state == RUN) begin
