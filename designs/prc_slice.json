@@ -42,7 +42,16 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=stalls +seed=1",
+      "+test=stalls +seed=2",
+      "+test=errors",
+      "+test=slot_rules",
+      "+test=timing_r2",
+      "+test=reset_mid",
+      "+test=reset_min",
+      "+test=idle_latency",
+      "+test=truncated_srs"
     ],
     "instance": "dut.u_slice0"
   },

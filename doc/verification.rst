@@ -1,0 +1,406 @@
+Verification plan
+=================
+
+The precoder is verified at the ports of ``prc_top`` by one self-checking
+testbench, ``prc_tb``. The bench was written from the specification and the
+interface description alone. It knows nothing of the RTL beyond its ports, and
+its expected results come from the bit-exact model through the vector files.
+The same bench runs on the RTL and on the synthesized and routed netlists.
+
+Each run reads three vector files from ``tests/cases/<run>/``. The bench plays
+the stimulus records into the layer and coefficient streams, drives the reset,
+and compares every antenna beat of every slice, in order, with the expected
+records. It also checks the port rules of the specification cycle by cycle and
+counts the status pulses.
+
+Bench
+-----
+
+The clock period comes from ``+period_ns`` (1.01725 ns by default). The bench
+drives its inputs with nonblocking assignments on the rising edge and samples
+the outputs on the same edge, so every value it sees was set up in the cycle
+before. ``scan_en`` and ``scan_in`` are held at 0.
+
+Each stream source walks the stimulus records in order and skips the records
+of the other stream. A beat is offered until it is accepted, and valid never
+depends on ready in the same cycle. Both sources meet at every SYNC and RESET
+record.
+
+Each slice has its own cursor into the expected records. A beat on
+``antN_data`` is compared with the next record of slice N, data and
+``antN_first`` both. A probe loop's records are replayed once for every
+repetition that did not swap, and the swap records follow.
+
+A run passes only when every check below holds and its last line is
+``BENCH PASS``. Any fault prints an ``ERROR`` line with the run, the cycle and
+what was expected and seen. The run goes on to collect up to ten faults and then
+ends with ``BENCH FAIL`` and ``$error``. Cycle numbers count rising edges from
+time zero.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 40 26
+
+   * - run
+     - plusargs
+     - contents
+     - rules (specification)
+   * - ``workload``
+     - ``+test=workload``
+     - 32 groups formed from a measured probe loop, a 273-PRB symbol at full
+       rate that starts together with the next slot's 32 SRS packets, a second
+       probe swap, then a 273-PRB symbol with no forming waiting
+     - Frames and the scheduler, Forming, Pipeline and latency, Performance
+       figures
+   * - ``stalls``
+     - ``+test=stalls +seed=1``, ``+test=stalls +seed=2``
+     - gaps on both streams from the vectors, including gaps between the two
+       beats of a subcarrier, plus random source stalls drawn from the seed
+     - Layer stream windows, Coefficient stream
+   * - ``errors``
+     - ``+test=errors``
+     - every case of the malformed packet table on both streams, faults of both
+       streams in one cycle, each followed by good traffic
+     - Malformed and dropped packets
+   * - ``slot_rules``
+     - ``+test=slot_rules``
+     - slot numbers that wrap, SRS packets that wait for a later slot or are
+       dropped as earlier, a CONFIG in the middle of an SRS packet, the same
+       group sent twice, slot starts that find the idle set not ready, 32
+       groups
+     - Weight sets and the slot sequence, rules 1 to 5
+   * - ``timing_r2``
+     - ``+test=timing_r2``
+     - the last SRS beat at every frame phase, each followed by a swap as early
+       as the design allows, with a full reset between cases
+     - Frames and the scheduler, Slice timing
+   * - ``reset_mid``
+     - ``+test=reset_mid``
+     - a reset while antenna beats are leaving, then a new slot
+     - Reset
+   * - ``reset_min``
+     - ``+test=reset_min``
+     - a reset of the minimum 16 cycles that cuts an SRS packet and a SYMBOL
+       packet short
+     - Reset
+   * - ``idle_latency``
+     - ``+test=idle_latency``
+     - a symbol before any CONFIG (zero samples), then symbols followed by idle
+       time, so the last subcarrier must drain without a new frame
+     - Streams and packets, Clocking, clock gating and test
+   * - ``truncated_srs``
+     - ``+test=truncated_srs``
+     - an SRS packet cut short, then full packets for the same groups
+     - Malformed and dropped packets, Weight sets and the slot sequence, rule 3
+
+Random stalls are added only in runs whose name contains ``stalls``, and never
+inside a probe loop. Most beats go out at once, a quarter wait one to three
+cycles and about one in 64 waits 10 to 49 cycles.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 30 20
+
+   * - check
+     - rule
+     - cycles
+   * - every antenna beat equals the next expected record of its slice, data
+       and ``antN_first``
+     - model samples
+     - after the first reset
+   * - no antenna beat when the slice has no record left
+     - model samples
+     - after the first reset
+   * - the four beats of a subcarrier leave in every other cycle
+     - Slice timing
+     - every subcarrier
+   * - all eight ``antN_valid`` equal, and all eight ``antN_first`` equal
+     - Pipeline and latency
+     - every cycle after the first reset
+   * - ``antN_valid`` low from the fifth cycle after ``rst_n`` falls until five
+       cycles after its last low cycle
+     - Reset
+     - every reset
+   * - ``lyr_ready`` and ``coef_ready`` low in a cycle whose previous cycle or
+       the one before had ``rst_n`` low
+     - Reset
+     - from cycle 1
+   * - both ready outputs rise within 16 cycles of ``rst_n`` going high when a
+       beat waits from the first cycle
+     - Reset
+     - every reset
+   * - ``lyr_ready`` and ``coef_ready`` low in the cycle after a header is
+       accepted on their stream
+     - Layer stream windows, Coefficient stream
+     - always
+   * - beat 0 of a subcarrier accepted only in frame phase 5, beat 1 in
+       phase 5 or in phase 6 right after its beat 0
+     - Layer stream windows
+     - always
+   * - latency of at most 24 cycles for a subcarrier whose beats were accepted
+       in consecutive cycles
+     - Pipeline and latency
+     - every subcarrier
+   * - no subcarrier still in flight when a full reset reaches the slices
+     - bench rule for RESET records
+     - every RESET
+   * - ``sts_stale`` and ``sts_error`` low while the top logic is in reset
+     - Reset
+     - every reset
+   * - ``sts_stale`` of a probe repetition comes at most 8 cycles after its
+       header and lasts one cycle
+     - Weight sets, rule 5
+     - probe loops
+   * - cycles with ``sts_error`` high, and with ``sts_stale`` high outside probe
+       loops, equal the expected counts
+     - model counts
+     - end of run
+   * - every expected record was seen or dropped by a mid-run reset, and the
+       subcarrier count matches
+     - model counts
+     - end of run
+   * - no output is unknown once the reset has reached it
+     - Reset
+     - four-state simulation
+
+The frame phase is counted from the first cycle in which the top logic is out
+of reset, which is the second cycle with ``rst_n`` high. Outputs are not judged
+before the first reset has acted, so gate-level runs may start from any state.
+
+Latency is measured for each subcarrier whose beat 0 the vectors mark as
+expected. Its acceptance cycle enters a queue, and the cycle in which antenna
+beat 3 is on the buses takes the oldest entry out. The queue is emptied at
+every reset.
+
+Figures
+-------
+
+The bench prints these lines at the end of a run, in decimal. Only
+``latency_cycles`` comes from every run. The others are printed when the
+vectors ask for them, which the ``workload`` run does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 52 20
+
+   * - line
+     - measured
+     - goal
+   * - ``FIGURE subcarrier_cycles X``
+     - cycles from the first to the last accepted beat 0 of the marked
+       symbol, divided by its subcarrier count less one, three decimals
+     - at most 8.0
+   * - ``FIGURE loaded_msps X``
+     - 512 divided by the time from the first to the 512th accepted beat 0 of
+       the marked symbol plus one frame (8 cycles) at ``+period_ns``, in
+       subcarriers per microsecond, two decimals
+     - at least 91.7
+   * - ``FIGURE latency_cycles N``
+     - largest latency of any subcarrier in the run, from the acceptance of
+       its beat 0 to the cycle of its last antenna beat
+     - at most 24
+   * - ``FIGURE forming_cycles N``
+     - cycles from the acceptance of the last SRS beat with ``last`` before the
+       swap to the acceptance of the probe header that swaps
+     - at most 40000
+
+When a run marks several symbols or probe loops, the worst value is printed.
+
+Vector format
+-------------
+
+All three files are plain hexadecimal, one word a line, with ``//`` comment
+lines, and their first line says that the model's vector generator wrote them.
+A record index in a bench message counts the words of a file from 0, without
+the comment lines.
+
+Stimulus records (``stim.hex``) are 80 bits wide.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 79:76
+     - operation
+   * - 75:72
+     - flags
+   * - 71:64
+     - zero
+   * - 63:0
+     - data
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 76
+
+   * - op
+     - name
+     - meaning
+   * - 1
+     - LYR
+     - layer beat. Flag 0 is ``last``, flag 1 marks beat 0 of a subcarrier
+       that is expected on the antenna buses, flag 2 marks its beat 1.
+   * - 2
+     - COEF
+     - coefficient beat. Flag 0 is ``last``.
+   * - 3
+     - LGAP
+     - the layer stream keeps valid low for data[31:0] cycles.
+   * - 4
+     - CGAP
+     - the coefficient stream keeps valid low for data[31:0] cycles.
+   * - 5
+     - SYNC
+     - each stream finishes its earlier records, both wait for each other and
+       then wait data[31:0] cycles more.
+   * - 6
+     - RESET
+     - a barrier like SYNC, then ``rst_n`` low for data[31:0] cycles. Beats are
+       offered again from the first cycle with ``rst_n`` high. The first record
+       of every run is a RESET.
+   * - 7
+     - MIDRESET
+     - layer record. Once its earlier layer beats are accepted, the bench waits
+       data[15:0] cycles and then drives ``rst_n`` low for data[31:16] cycles.
+       Both streams drop valid and go on after the matching RESUME.
+   * - 8
+     - RESUME
+     - end of the records that a MIDRESET skips, in both streams.
+   * - A
+     - PROBE_BEGIN
+     - the layer records up to PROBE_END form one SYMBOL packet with the slot
+       start flag. It is sent again until a repetition swaps, at most
+       data[15:0] times. Flag 0 asks for ``forming_cycles``.
+   * - B
+     - PROBE_END
+     - end of a probe loop.
+   * - C
+     - MARK
+     - data[3:0] = 1 measures ``subcarrier_cycles`` and 2 measures
+       ``loaded_msps`` over the next SYMBOL packet.
+   * - F
+     - END
+     - last record. The bench lets the pipeline drain for 200 cycles and then
+       checks the counts.
+
+A repetition swaps when ``sts_stale`` stays low in the 12 cycles after its
+header is accepted. The next repetition starts once the previous packet has
+been accepted and its 12 cycles have passed. If no repetition swaps, the run
+fails.
+
+A MIDRESET drops the expected beats before its RESUME that have not appeared
+by the end of the reset. Beats that do appear before then must still match in
+order. Reset lengths below the specification's 16 cycles are refused.
+
+Expected records (``exp.hex``) are 80 bits wide, with the slice index in bits
+71:64 and the operation and flags as above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 20 72
+
+   * - op
+     - name
+     - meaning
+   * - 1
+     - ANT
+     - one antenna beat of slice n in bus order. Flag 0 is ``antN_first``. A
+       subcarrier is written as slice 0 beats 0 to 3, then slice 1 and so on
+       to slice 7.
+   * - 7, 8
+     - MIDRESET, RESUME
+     - the places of the stimulus markers of the same name
+   * - A
+     - PROBE_STALE_BEGIN
+     - the records up to D are the outputs of one repetition that does not
+       swap, replayed for each such repetition
+   * - D
+     - PROBE_SWAP
+     - the records up to B are the outputs of the repetition that swaps
+   * - B
+     - PROBE_END
+     - end of a probe loop
+   * - F
+     - END
+     - last record
+
+The counts (``stat.hex``) are four 64-bit words.
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - count
+   * - 0
+     - ``sts_error`` pulses in the run
+   * - 1
+     - ``sts_stale`` pulses outside probe loops
+   * - 2
+     - subcarriers on the buses outside probe loops
+   * - 3
+     - 0
+
+A missing or unreadable file, a record with an unknown operation, a file
+without END, a subcarrier cut short in the expected records, or counts that do
+not match the expected records all fail the run before the first clock. The
+bench holds at most 262,144 stimulus records and 1,048,576 expected records.
+
+Limits of a run
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - limit
+     - value
+   * - cycles to END
+     - 20,000 plus 16 a beat, every gap and wait in the records, every random
+       stall, and for each probe loop its repetition limit times 16 cycles a
+       beat plus 64
+   * - cycles one beat may wait for ready
+     - 50,000
+   * - faults before the run stops
+     - 10
+
+Running the bench
+-----------------
+
+The bench runs from the project's root, so that ``tests/cases`` is found. The
+RTL carries no time scale, so the build gives it 1 ns / 1 ps. The RAM macro
+takes the project's own model in ``tb/``, and the clock gate cell takes the
+kit's cell model, whose timing blocks Verilator ignores with a warning.
+
+.. code-block:: sh
+
+   verilator --binary --timing -j 4 --top-module prc_tb --timescale 1ns/1ps \
+       -Wno-fatal -Mdir build/bench/obj tb/fakeram7_256x32.sv \
+       $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+       <RTL files of the design description> tb/prc_tb.sv
+   build/bench/obj/Vprc_tb +test=workload +period_ns=1.01725
+
+The team simulator runs the same file list, and its command line belongs in
+``tools/`` with the other tool commands. The bench uses no DPI, writes no file,
+takes no parameter overrides and never looks inside ``dut``.
+Verilator's default lint is clean on the bench. Under ``-Wall`` only style
+warnings remain (blocking assignments and initial values in the clocked
+process, unused bits of record variables, and the unused ``scan_out``).
+
+Every bench variable has a start value, so the random start of gate-level runs
+reaches only the design.
+
+Not covered
+-----------
+
+- Scan shift and capture are not run. ``scan_en`` stays at 0 in every run.
+- Slice-internal rules (channel buffer never read and written in one cycle,
+  GRAM launch timing) are not visible at the top ports and belong to the
+  slice's own assertions.
+- ``sts_error`` is counted over the run, not matched to the packet that caused
+  it, and its 16-cycle bound is not checked.
