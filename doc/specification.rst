@@ -38,7 +38,7 @@ Levels and units
      - one adder stage of the Gram reduction tree
    * - top
      - ``prc_inverse``
-     - regularization and 4x4 Hermitian inversion (section Inversion engine)
+     - regularization and 4x4 Hermitian inversion (the inversion engine description)
    * - slice
      - ``prc_slice_ctrl``
      - command decode, buffer select, SRAM addresses
@@ -340,8 +340,9 @@ register. All numbers below are exact unless given as a bound.
      - slice work
      - cycles
    * - PRECODE (group g, buffer b)
-     - reads word 8g+a of weight buffer b in cycle a (a = 0 to 7); antenna beat
-       j (antennas 2j and 2j+1) is on ``ant_*`` in cycle 9 + 2j
+     - reads word 8g+a of weight buffer b in cycle a (a = 0 to 7), or nothing
+       when the zero flag is set; antenna beat j (antennas 2j and 2j+1) is on
+       ``ant_*`` in cycle 9 + 2j
      - 0 to 15
    * - GRAM (group g, row k)
      - reads channel word 8g+a in cycle a; element (k, u) for u = k to 3 is on
@@ -352,7 +353,8 @@ register. All numbers below are exact unless given as a bound.
        weight words into buffer b no later than cycles 12 and 16
      - 0 to 16
    * - COEF (local antenna a, half p, ``bc_keep``)
-     - with p = 1 and ``bc_keep``, writes channel word 8g+a in cycle 1
+     - with p = 1 and ``bc_keep``, writes channel word 8g+a in cycle 1, with
+       layers 0 and 1 from the last kept item with p = 0
      - 0 to 1
    * - inverse beat e (``inv_first`` on e = 0)
      - stores element e for the next weight frames
@@ -383,7 +385,9 @@ Reduction
 
 Regularization and inversion
    A = G + lambda I on the diagonal real parts. The inverse's ten mantissas M
-   (24-bit I/Q) follow the section Inversion engine.
+   (24-bit I/Q) follow the inversion engine description. They travel in the
+   order of the Gram elements, (0,0), (0,1), (0,2), (0,3), (1,1), (1,2),
+   (1,3), (2,2), (2,3), (3,3), with ``inv_first`` on (0,0).
 
 Weight (``prc_weight_form``)
    For antenna a and layer l, S = sum over k of conj(c_a[k]) M[k][l], exact,
