@@ -27,3 +27,17 @@ run_pnr = $(call timed,$(2)) $(PIN) laypnr -threads $(THREADS) -no_init -no_spla
 # RTL, with the scan outputs taken off, against a netlist that lacks them too.
 # The synthesis stages and hints in SYNTH_DIR guide the proof.
 run_equivalence = SYNTH_DIR=$(abspath $(3)) CPUS=$(CPUS) tools/eqcheck.sh $(1) $(2) $(4)
+
+# SIMULATION
+# Unit benches of the inversion engine and the slice, in the simulator's
+# four-state mode. Each must end with BENCH PASS.
+UNIT_SIM_DIR := build/unit
+unit_sim = mkdir -p $(UNIT_SIM_DIR)/$(1) && poppy sim $(2) --top $(1) --seed 1 --threads 4 \
+	--cache $(UNIT_SIM_DIR)/$(1)/cache > $(UNIT_SIM_DIR)/$(1)/sim.log 2>&1; \
+	tail -1 $(UNIT_SIM_DIR)/$(1)/sim.log | grep -qx 'BENCH PASS' || { tail -20 $(UNIT_SIM_DIR)/$(1)/sim.log; exit 1; }
+
+.PHONY: unit-benches
+unit-benches:
+	$(call unit_sim,prc_inverse_tb,tests/unit/prc_inverse_tb.sv rtl/prc_inverse.sv rtl/prc_recip.sv)
+	$(call unit_sim,prc_slice_tb,tests/unit/prc_slice_tb.sv tb/fakeram7_256x32.sv tb/ICGx1_ASAP7_75t_R.sv $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/prc_slice.json"))["files"]))'))
+	@echo "unit benches: pass"
