@@ -299,13 +299,17 @@ module prc_ingress (
       beat1 <= lyr_data;
     end
 
+    // The position rests at PRB 0 outside a SYMBOL packet, so that the group
+    // lookup already compares PRB 0 while the next header is decoded.
     if (precode_launch) begin
       cur_sub <= cur_sub == 4'd11 ? 4'd0 : cur_sub + 4'd1;
       cur_prb <= cur_sub == 4'd11 ? cur_prb + 9'd1 : cur_prb;
     end
-    if (symbol_good) begin
+    if (lmode != L_SYMBOL) begin
       cur_sub <= 4'd0;
       cur_prb <= 9'd0;
+    end
+    if (symbol_good) begin
       last_prb <= head_prb_count - 9'd1;
     end
   end
@@ -330,14 +334,22 @@ module prc_ingress (
   end
 
   // SUBCARRIER GROUP LOOKUP
+  // After a header accepted in phase 3, the first subcarrier is decided two
+  // cycles after the decode, too early for a new table to pass both lookup
+  // stages. A swap therefore loads the hits for PRB 0 of the incoming table
+  // at once, which are the groups whose first PRB is 0.
   logic [31:0] hit;
   logic [4:0]  hit_group;
   logic        hit_any;
 
   always_ff @(posedge clk) begin
     for (int g = 0; g < 32; g++) begin
-      hit[g] <= active_configured && 6'(g) < active_count
-                && cur_prb >= active_first[g] && cur_prb <= active_last[g];
+      if (swap) begin
+        hit[g] <= idle_mask[g] && idle_first[g] == 9'd0;
+      end else begin
+        hit[g] <= active_configured && 6'(g) < active_count
+                  && cur_prb >= active_first[g] && cur_prb <= active_last[g];
+      end
     end
   end
 

@@ -458,6 +458,9 @@ module prc_tb;
   initial begin
     int seed;
 
+    // The design's own assertions watch state that is random until the first
+    // reset reaches the slices, so they are held off until then.
+    $assertoff;
     seed = 1;
     rst_n = 1'b0;
     {lyr_valid, lyr_last, coef_valid, coef_last} = '0;
@@ -628,6 +631,7 @@ module prc_tb;
       in_reset = 1;
     end
     if (reset_low) reset_last_low = cycle;
+    if (reset_seen && cycle == first_reset_start + 5) $asserton;
     if (!reset_low && in_reset) begin
       in_reset = 0;
       phase_origin = cycle + 1;
