@@ -172,3 +172,34 @@ slice-equiv: $(PLACED).odb
 	$(call run_equivalence,$(B)/equivalence,$(PLACED).v,$(B)/synth,$(RTL_FILES))
 
 FORCE:
+
+# MODEL AND VECTORS
+model-check:
+	$(PYTHON) -m pytest -q -p no:cacheprovider model/test_model.py
+	$(PYTHON) model/gen_vectors.py --check
+
+# SIGN-OFF CHECKS IN CI
+# Each run gets its own folder, since a run empties the one it writes.
+SIGNOFF_CI ?= lock,design,bench,mutants
+
+signoff-lock:
+	signoff lock
+
+ci-signoff-slice:
+	signoff run signoff/prc_slice.toml --only $(SIGNOFF_CI) -j $(THREADS) --out build/ci/signoff_slice
+
+ci-signoff-top:
+	signoff run signoff/prc_top.toml --only $(SIGNOFF_CI) -j $(THREADS) --out build/ci/signoff_top
+
+ci-early-slice: slice-def
+	signoff run signoff/prc_slice.toml --early $(B)/early/$(DESIGN).def --out build/ci/early_slice
+
+ci-early-top: top-synth
+	signoff run signoff/prc_top.toml --early build/top/synth/prc_top.v --out build/ci/early_top
+
+# CI
+CI_STEPS := model-check signoff-lock ci-signoff-slice ci-signoff-top slice-ci check-floorplan-negative \
+	slice-equiv ci-early-slice ci-early-top unit-benches
+
+ci:
+	$(PYTHON) flow/run_steps.py $(CI_STEPS)

@@ -62,7 +62,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/prc_slice.mk",
+    "config": "flow/prc_slice.cfg",
     "sdc": [
       "constraints/prc_slice.func.sdc"
     ]

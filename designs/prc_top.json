@@ -78,7 +78,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/prc_top.mk",
+    "config": "flow/top.mk",
     "sdc": [
       "constraints/prc_top.func.sdc"
     ]
