@@ -45,6 +45,8 @@ FORMING_WAIT = 30000
 SETTLE_WAIT = 32
 # Any wait this long may let a queued forming job finish
 SHORT_WAIT = 16
+# Two groups are formed in about half this wait, so the next probe swaps at its first header
+SWAP_WAIT = 800
 
 
 class GeneratorError(Exception):
@@ -103,6 +105,7 @@ class Run:
         self.name = name
         self.rng = random.Random(seed)
         self.records = []
+        self.notes = []
 
     def add(self, op, data=0, flags=0):
         self.records.append([op, flags, data])
@@ -570,6 +573,42 @@ def errors(run):
     run.symbol(42, 1)
     run.layer([(data, False) for data, _ in packet] + pm.with_last([trap(42)] * 3))
     run.symbol(42, 1)
+    run.sync()
+
+    # SRS headers with last, one dropped and one accepted; the wait would let a wrongly queued group form
+    run.layer(pm.config_packet(43, run.groups([(0, 0), (1, 1)])))
+    run.coef(pm.with_last([pm.srs_header(42, 0)]))
+    run.coef(pm.with_last([pm.srs_header(43, 1)]))
+    run.srs(43, 0)
+    run.sync(1500)
+
+    # SYMBOL headers with last, stale while group 1 is unformed, then without the flag and with a swap
+    run.layer(pm.with_last([pm.symbol_header(43, 1, True)]))
+    run.symbol(43, 1)
+    run.sync()
+    run.srs(43, 1)
+    run.sync(FORMING_WAIT)
+    run.layer(pm.with_last([pm.symbol_header(43, 1, False)]))
+    run.symbol(43, 1)
+    run.layer(pm.with_last([pm.symbol_header(43, 1, True)]))
+    run.symbol(43, 2)
+    run.sync()
+
+    # CONFIG header with last cancels an SRS packet, whose early last beat then gives no pulse
+    run.layer(pm.config_packet(44, run.groups([(0, 1)])))
+    cancelled = pm.srs_packet(44, 0, run.channel())
+    run.coef(cancelled[:41])
+    run.sync()
+    run.layer(pm.with_last([pm.config_header(45, 1)]))
+    run.sync()
+    run.coef(cancelled[41:99] + [(cancelled[99][0], True)])
+    run.sync()
+    run.layer(pm.config_packet(45, run.groups([(0, 0), (1, 1)])))
+    run.srs(45, 0)
+    run.srs(45, 1)
+    run.sync()
+    run.probe_symbol(45, 2, 2)
+    run.symbol(45, 2)
     run.end()
 
 
@@ -649,6 +688,48 @@ def timing_r2(run):
     run.end()
 
 
+# A whole SYMBOL at full rate has its last beat taken in frame phase 6, and a header
+# that follows a SYNC of n cycles is offered n + 1 cycles after both streams are done.
+LAST_BEAT_PHASE = 6
+
+
+def phase_wait(phase):
+    # at least one frame, so that the ingress is idle when the header comes
+    return 8 + (phase - LAST_BEAT_PHASE - 1) % 8
+
+
+def header_phase(run, phases=range(8)):
+    # PRB 0 in group 1 and PRB 1 in group 0, so the first subcarrier never reads group 0's words
+    ranges = [(1, 1), (0, 0)]
+    swaps = {}
+    plain = {}
+    run.reset()
+    for index, phase in enumerate(phases):
+        slot = 130 + index
+        run.layer(pm.config_packet(slot, run.groups(ranges)))
+        run.srs(slot, 0)
+        run.srs(slot, 1)
+        run.sync(SWAP_WAIT)
+
+        # alignment symbol
+        run.symbol(slot, 1)
+        run.sync(phase_wait(phase))
+
+        # the first repetition swaps, so its header lands in the phase under test
+        swaps[phase] = len(run.records) + 1
+        run.probe_symbol(slot, 2, 2)
+        run.sync(phase_wait(phase))
+
+        plain[phase] = len(run.records)
+        run.symbol(slot, 2)
+    run.end()
+
+    if len(phases) == 8 and sorted(swaps) != list(range(8)):
+        raise GeneratorError("header phases do not cover the frame")
+    run.notes.append("// frame phase of each SYMBOL header under test, swapping and plain (stim.hex record): "
+                     + ", ".join("%d: %d %d" % (phase, swaps[phase], plain[phase]) for phase in sorted(swaps)))
+
+
 def idle_latency(run):
     run.reset()
     run.symbol(60, 1)
@@ -690,6 +771,7 @@ RUNS = [
     ("timing_r2", 107, timing_r2),
     ("idle_latency", 108, idle_latency),
     ("truncated_srs", 109, truncated_srs),
+    ("header_phase", 110, header_phase),
 ]
 
 # Extra interleavings of the two streams that every run must agree with
@@ -749,10 +831,11 @@ def exp_lines(outcome):
     return lines
 
 
-def stat_lines(name, outcome):
+def stat_lines(run, outcome):
     subcarriers = sum(1 for entry in outcome.entries if entry[0] == "sub")
     lines = ["// sts_error pulses, sts_stale pulses outside probe loops, subcarriers outside probe loops, 0"]
-    if name == "workload":
+    lines += run.notes
+    if run.name == "workload":
         lines.append("// model: %d subcarriers outside probe loops, %d forming jobs" % (subcarriers, outcome.jobs))
     words = [outcome.errors, outcome.stale, subcarriers, 0]
     return lines + ["%016x" % word for word in words]
@@ -765,7 +848,7 @@ def write_run(root, name, seed, recipe):
     files = {
         "stim.hex": stim_lines(run),
         "exp.hex": exp_lines(outcome),
-        "stat.hex": stat_lines(name, outcome),
+        "stat.hex": stat_lines(run, outcome),
     }
     for filename, lines in files.items():
         (folder / filename).write_text("\n".join([BANNER] + lines) + "\n")

@@ -260,12 +260,12 @@ class Precoder:
         # channel buffer contents survive a reset
         self.active = WeightSet()
         self.idle = WeightSet()
-        self.configured_since_reset = False
         self.queue = []
         self.finished = {}
         self.layer = None
         self.coef = None
         self.holding = None
+        self.ended_srs_may_wait = False
 
     @property
     def waiting(self):
@@ -303,10 +303,15 @@ class Precoder:
             self.layer = None if last else {"kind": "drop"}
 
     def _config_header(self, slot, count, last):
+        # A header-only SRS packet for a queued group may still wait for that group's job,
+        # and a CONFIG header in that time would cancel it without its pulse.
+        if self.ended_srs_may_wait:
+            raise Unspecified("CONFIG header while an SRS header with last may wait for a forming job")
         self.idle = WeightSet()
         self.queue = []
         if self.coef is not None and self.coef["kind"] == "srs":
-            self.coef["cancelled"] = True
+            # a cancelled packet gives no pulse, whatever its length
+            self.coef = {"kind": "drop"}
         self._compare_holding()
         if count == 0 or count > GROUPS:
             self._error()
@@ -332,7 +337,6 @@ class Precoder:
                 self.idle.configured = True
                 self.idle.slot = state["slot"]
                 self.idle.groups = state["groups"]
-                self.configured_since_reset = True
                 self._compare_holding()
             else:
                 self._error()
@@ -349,10 +353,12 @@ class Precoder:
             self._error()
             self.layer = None if last else {"kind": "drop"}
             return
-        if last:
-            raise Unspecified("SYMBOL header with last")
         if start:
             self._slot_start(slot)
+        if last:
+            self._error()
+            self.layer = None
+            return
         self.layer = {"kind": "symbol", "total": count * PRB_SUBCARRIERS, "index": 0, "beat0": None}
 
     def _slot_start(self, slot):
@@ -425,9 +431,7 @@ class Precoder:
             return self.idle.slot
         if self.active.configured:
             return self.active.slot
-        if not self.configured_since_reset:
-            return None
-        raise Unspecified("SRS header with both sets unconfigured after a CONFIG")
+        return None
 
     def decide(self, slot, group):
         """Rule 2 for an SRS header: 'accept', 'wait' or 'drop'."""
@@ -454,29 +458,28 @@ class Precoder:
             self.coef = None if last else {"kind": "drop"}
             return
         self.idle.formed.pop(group, None)
-        if group in self.queue:
+        queued = group in self.queue
+        if queued:
             self.queue.remove(group)
         if last:
             self._error()
             self.coef = None
+            self.ended_srs_may_wait = self.ended_srs_may_wait or queued
         else:
-            self.coef = {"kind": "srs", "group": group, "beat": 1, "half0": None, "cancelled": False}
+            self.coef = {"kind": "srs", "group": group, "beat": 1, "half0": None}
 
     def _srs_beat(self, state, data, last):
         beat = state["beat"]
-        if not state["cancelled"]:
-            if beat % 2:
-                state["half0"] = data
-            else:
-                self.channel[state["group"]][beat // 2 - 1] = channel_word(state["half0"], data)
+        if beat % 2:
+            state["half0"] = data
+        else:
+            self.channel[state["group"]][beat // 2 - 1] = channel_word(state["half0"], data)
         complete = beat == SRS_BEATS - 1
-        if state["cancelled"] and last != complete:
-            raise Unspecified("cancelled SRS packet with its last beat out of place")
         if last:
             self.coef = None
             if not complete:
                 self._error()
-            elif not state["cancelled"]:
+            else:
                 self.queue.append(state["group"])
                 self.finished[state["group"]] = self.epoch
         elif complete:
@@ -495,6 +498,7 @@ class Precoder:
             self.idle.formed[g] = (tuple(channel), self.idle.groups[g][2])
             self.jobs += 1
         self.queue = []
+        self.ended_srs_may_wait = False
 
     def stale_copy(self):
         """Copy of the model in which a slot start never swaps, for probe repetitions."""

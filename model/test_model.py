@@ -281,6 +281,108 @@ def test_srs_last_out_of_place():
     assert model.queue == [0, 1]
 
 
+def test_srs_waits_with_both_sets_unconfigured():
+    model = pm.Precoder()
+    feed_layer(model, pm.with_last([pm.config_header(4, 2), pm.config_group(0, 0, 0)]))
+    assert model.errors == 1 and not model.idle.configured and not model.active.configured
+    packet = pm.srs_packet(4, 0, channel())
+    model.coef_beat(*packet[0])
+    assert model.waiting and model.errors == 1
+    feed_layer(model, pm.config_packet(4, [(0, 0, 0)]))
+    assert not model.waiting
+    feed_coef(model, packet[1:])
+    assert model.queue == [0] and model.errors == 1
+
+
+@pytest.mark.parametrize("length", [2, 100, pm.SRS_BEATS - 1, pm.SRS_BEATS, pm.SRS_BEATS + 3])
+def test_cancelled_srs_gives_no_pulse(length):
+    model = configured(formed=False)
+    beats = [data for data, _ in pm.srs_packet(7, 0, channel(50))] + [0x3] * 3
+    packet = pm.with_last(beats[:length])
+    feed_coef(model, packet[:1])
+    feed_layer(model, pm.config_packet(8, [(0, 1, 0)]))
+    feed_coef(model, packet[1:])
+    assert model.errors == 0 and model.coef is None and model.queue == []
+
+
+# HEADERS WITH LAST
+
+def test_config_header_with_last():
+    model = configured(formed=False)
+    srs = pm.srs_packet(7, 0, channel(50))
+    feed_coef(model, srs[:41])
+    feed_layer(model, pm.with_last([pm.config_header(8, 2)]))
+    assert model.errors == 1 and model.layer is None
+    assert not model.idle.configured and model.queue == []
+    feed_coef(model, srs[41:])
+    assert model.errors == 1 and model.queue == []
+    # the next CONFIG starts afresh
+    feed_layer(model, pm.config_packet(8, [(0, 0, 0)]))
+    assert model.idle.configured and model.idle.slot == 8 and model.errors == 1
+
+
+def test_symbol_header_with_last_without_slot_start():
+    model = configured(active=True)
+    feed_layer(model, pm.config_packet(8, [(0, 0, 0)]))
+    feed_coef(model, pm.srs_packet(8, 0, channel(70)))
+    model.complete_forming()
+    assert feed_layer(model, pm.with_last([pm.symbol_header(8, 1, False)])) == []
+    assert model.errors == 1 and model.stale == 0 and model.layer is None
+    assert model.active.slot == 7 and model.idle.ready(8)
+    assert len(feed_layer(model, pm.symbol_packet(7, layer_samples(1)))) == 12
+
+
+def test_symbol_header_with_last_swaps():
+    model = configured(formed=True)
+    assert feed_layer(model, pm.with_last([pm.symbol_header(7, 2, True)])) == []
+    assert model.errors == 1 and model.stale == 0 and model.layer is None
+    assert model.active.slot == 7 and not model.idle.configured
+    outputs = feed_layer(model, pm.symbol_packet(7, layer_samples(2)))
+    assert outputs[0].key == model.active.formed[0] and outputs[12].key == model.active.formed[1]
+
+
+def test_symbol_header_with_last_pulses_stale():
+    model = configured(active=True)
+    feed_layer(model, pm.with_last([pm.symbol_header(7, 1, True)]))
+    assert model.errors == 1 and model.stale == 1 and model.layer is None
+
+
+def test_malformed_symbol_header_with_last_gives_one_pulse():
+    model = configured(formed=True)
+    feed_layer(model, pm.with_last([pm.symbol_header(7, 0, True)]))
+    assert model.errors == 1 and model.stale == 0 and model.idle.configured
+
+
+def test_srs_header_with_last_is_never_queued():
+    model = configured(formed=False)
+    assert model.queue == [0, 1]
+    model.complete_forming()
+    feed_coef(model, pm.with_last([pm.srs_header(7, 1)]))
+    assert model.errors == 1 and model.coef is None
+    assert 1 not in model.idle.formed and model.queue == []
+    model.epoch = 5
+    feed_layer(model, pm.symbol_packet(7, layer_samples(1), start=True))
+    assert model.stale == 1 and model.active.slot is None
+
+
+def test_srs_header_with_last_dropped_or_waiting():
+    model = configured(formed=True)
+    feed_coef(model, pm.with_last([pm.srs_header(6, 0)]))
+    assert model.errors == 1 and model.idle.ready(7)
+    model.coef_beat(pm.srs_header(8, 0), True)
+    assert model.waiting and model.errors == 1
+    feed_layer(model, pm.config_packet(8, [(0, 0, 0)]))
+    assert not model.waiting and model.errors == 2 and model.coef is None and model.queue == []
+
+
+def test_srs_header_with_last_for_a_queued_group_then_config_is_refused():
+    model = configured(formed=False)
+    feed_coef(model, pm.with_last([pm.srs_header(7, 0)]))
+    assert model.errors == 1 and model.queue == [1]
+    with pytest.raises(pm.Unspecified):
+        feed_layer(model, pm.config_packet(8, [(0, 0, 0)]))
+
+
 def test_reset_clears_sets_but_keeps_channel():
     model = configured(active=True)
     stored = [list(words) for words in model.channel]
