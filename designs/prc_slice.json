@@ -48,6 +48,7 @@
       "+test=errors",
       "+test=slot_rules",
       "+test=timing_r2",
+      "+test=header_phase",
       "+test=reset_mid",
       "+test=reset_min",
       "+test=idle_latency",

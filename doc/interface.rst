@@ -55,7 +55,7 @@ Top level ports
    * - ``antN_first``
      - out
      - 1
-     - with ``antN_valid``: first antenna beat of a symbol
+     - first antenna beat of a symbol; low whenever ``antN_valid`` is low
    * - ``antN_data``
      - out
      - 64

@@ -62,8 +62,9 @@ Runs
      - Layer stream windows, Coefficient stream
    * - ``errors``
      - ``+test=errors``
-     - every case of the malformed packet table on both streams, faults of both
-       streams in one cycle, each followed by good traffic
+     - every case of the malformed packet table on both streams, headers with
+       ``last`` set, faults of both streams in one cycle, each followed by good
+       traffic
      - Malformed and dropped packets
    * - ``slot_rules``
      - ``+test=slot_rules``
@@ -77,6 +78,11 @@ Runs
      - the last SRS beat at every frame phase, each followed by a swap as early
        as the design allows, with a full reset between cases
      - Frames and the scheduler, Slice timing
+   * - ``header_phase``
+     - ``+test=header_phase``
+     - a SYMBOL header accepted in each of the eight frame phases, once with a
+       swap and once without, each followed by subcarriers at full rate
+     - Layer stream windows, Weight sets and the slot sequence, rule 5
    * - ``reset_mid``
      - ``+test=reset_mid``
      - a reset while antenna beats are leaving, then a new slot
@@ -122,6 +128,9 @@ Checks
      - every subcarrier
    * - all eight ``antN_valid`` equal, and all eight ``antN_first`` equal
      - Pipeline and latency
+     - every cycle after the first reset
+   * - ``antN_first`` low whenever ``antN_valid`` is low
+     - interface description, top level ports
      - every cycle after the first reset
    * - ``antN_valid`` low from the fifth cycle after ``rst_n`` falls until five
        cycles after its last low cycle

@@ -942,9 +942,11 @@ module prc_inverse (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (state == STORE) begin
-      out_data[48 * index +: 48] <= {store_im, store_re};
+  for (genvar element = 0; element < 10; element++) begin : gen_store
+    always_ff @(posedge clk) begin
+      if (state == STORE && index == 4'(element)) begin
+        out_data[48 * element +: 48] <= {store_im, store_re};
+      end
     end
   end
 

@@ -576,6 +576,8 @@ module prc_tb;
       else fail($sformatf("antenna valid differs between slices (%b)", ant_valid));
     assert (ant_first == 8'h00 || ant_first == 8'hff)
       else fail($sformatf("antenna first differs between slices (%b)", ant_first));
+    assert ((ant_first & ~ant_valid) == 8'h00)
+      else fail($sformatf("antenna first high without valid (first %b, valid %b)", ant_first, ant_valid));
 
     if (cycle >= reset_start + 5 && cycle <= reset_last_low + 5) begin
       if (ant_valid != 0) fail($sformatf("antenna beat %b while the slices are in reset", ant_valid));
