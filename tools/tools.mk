@@ -41,3 +41,7 @@ unit-benches:
 	$(call unit_sim,prc_inverse_tb,tests/unit/prc_inverse_tb.sv rtl/prc_inverse.sv rtl/prc_recip.sv)
 	$(call unit_sim,prc_slice_tb,tests/unit/prc_slice_tb.sv tb/fakeram7_256x32.sv tb/ICGx1_ASAP7_75t_R.sv $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/prc_slice.json"))["files"]))'))
 	@echo "unit benches: pass"
+
+# ROUTING ESTIMATE
+# Sourced at the end of the top's placement; the command is the router's own.
+TOP_ROUTE_ESTIMATE := tools/top_route_estimate.tcl
