@@ -137,6 +137,42 @@ $(PLACED).odb: $(B)/stamps/placed
 
 slice-detail: $(PLACED).odb
 
+# CLOCK TREE AND REPAIR AFTER IT
+CTS := $(B)/cts/$(DESIGN)
+
+$(B)/stamps/cts: FORCE $(PLACED).odb
+	@$(STAMP) $@ $(PLACED).odb $(SDC_FUNC) flow/cts.tcl $(FLOW_TCL) --settings $(SETTINGS) clock,placement \
+		-- $(TOOL_VERSIONS) $(PLATFORM_WORDS)
+
+$(CTS).odb: $(B)/stamps/cts
+	$(call run_pnr,flow/cts.tcl,$(B)/logs/cts.log)
+
+slice-cts: $(CTS).odb
+
+# HOLD ON THE SHIFT PATHS
+SHIFT_HOLD := $(B)/shift_hold/$(DESIGN)
+
+$(B)/stamps/shift_hold: FORCE $(CTS).odb
+	@$(STAMP) $@ $(CTS).odb $(SDC_SHIFT) flow/shift_hold.tcl $(FLOW_TCL) --settings $(SETTINGS) clock,placement \
+		-- $(TOOL_VERSIONS) $(PLATFORM_WORDS)
+
+$(SHIFT_HOLD).odb: $(B)/stamps/shift_hold
+	SDC_FILE=$(abspath $(SDC_SHIFT)) $(call run_pnr,flow/shift_hold.tcl,$(B)/logs/shift_hold.log)
+
+slice-shift-hold: $(SHIFT_HOLD).odb
+
+# ROUTING AND FILL
+ROUTED := $(B)/routed/$(DESIGN)
+
+$(B)/stamps/routed: FORCE $(SHIFT_HOLD).odb
+	@$(STAMP) $@ $(SHIFT_HOLD).odb $(SDC_FUNC) flow/route.tcl $(FLOW_TCL) --settings $(SETTINGS) clock,placement,routing \
+		-- $(TOOL_VERSIONS) $(PLATFORM_WORDS)
+
+$(ROUTED).odb: $(B)/stamps/routed
+	$(call run_pnr,flow/route.tcl,$(B)/logs/routed.log)
+
+slice-route: $(ROUTED).odb
+
 # CHECKS
 # Constraints are read in both modes, and the placed design is held to the floorplan and scan targets.
 CHECK_FLOORPLAN = $(PYTHON) flow/check_floorplan.py --plan $(FP)/plan.json --settings $(SETTINGS) --lef $(CELL_LEFS) \
@@ -203,3 +239,6 @@ CI_STEPS := model-check signoff-lock ci-signoff-slice ci-signoff-top slice-ci ch
 
 ci:
 	$(PYTHON) flow/run_steps.py $(CI_STEPS)
+
+# TOP LEVEL
+include flow/top.mk

@@ -512,7 +512,7 @@ simulation model of the macro, because the kit's model ORs writes.
 Floorplan
 ---------
 
-The slice is a rectangle of about 114 x 100 um, sized from the first synthesis
+The slice is a rectangle of 114.0 x 112.9 um, sized from the first synthesis
 so that cells, taps and macros fill 56% of its core. The nine macros stand in one
 row along its north edge, mirrored in pairs so that two pin edges share one
 channel. The MAC units sit under the weight buffers, control and forming near the
@@ -521,9 +521,12 @@ bus leaves through the north edge in antenna order from the west, crossing the
 macro row on M5. Every other pin is on the south edge. Signals and supplies stay
 on M1 to M6.
 
-The die is about 960 x 125 um. The slices stand in one row along its north edge,
-all in orientation R0, with channels of at most 10 um. The spine below them is
-about 20 um tall. The ingress sits at the west end with both stream inputs, the
+The die is 960.0 x 146.9 um. The slices stand in one row along its north edge,
+all in orientation R0, at a pitch of 120 um with channels of 6 um. The spine
+below them is 29.7 um tall, set by the routing of the 480-bit inverse result
+and the broadcast buses: a trial route failed at 20 um and routed cleanly at
+29.7 um. A band of four rows above the slices holds only the buffers of the
+antenna ports. The ingress sits at the west end with both stream inputs, the
 inversion engine and the tree roots in the middle, and tree stages at the quarter
 points and under each slice. The top's antenna pins continue the slices' pins
 straight north.

@@ -1,0 +1,37 @@
+# FLOORPLAN
+set slice_count 8
+set slice_master prc_slice
+set strap_pitch 12.0          ;# M7, for each net
+set channel_least 6.0
+set channel_most 10.0
+set site asap7sc7p5t
+set row_height 0.27
+set core_margin_x 1.08
+set margin_rows 4             ;# below the spine, for the south pins
+set spine_rows 110
+set gap_rows 4                ;# between the spine and the slices
+set north_rows 4              ;# port buffers of the antenna buses
+set top_margin_rows 2
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25.0
+set tap_halo 0.5
+
+# POWER GRID
+set rail_width 0.018
+set strap_width 0.544
+set strap_first 3.0           ;# VDD centre east of each slice's west edge
+set v6_cut_pitch 0.078
+
+# PINS
+set pin_depth 0.288
+set vertical_pin_layer M5
+
+# PLACEMENT
+set min_routing_layer M2
+set max_routing_layer M7
+set density 0.55
+set box_type INCLUSIVE        ;# other cells may share a box
+set box_density 0.5
+set box_least_width 6.0
+set port_buffer BUFx4_ASAP7_75t_R
+set setup_goal -51.0
