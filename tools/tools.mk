@@ -45,3 +45,18 @@ unit-benches:
 # ROUTING ESTIMATE
 # Sourced at the end of the top's placement; the command is the router's own.
 TOP_ROUTE_ESTIMATE := tools/top_route_estimate.tcl
+
+# OWN CHECKS
+# $(call check_sim,DIR,TOP,FILES,OPTIONS): one short four-state run from the
+# project root. It leaves sim.log and the simulator's exit status in DIR, for
+# the check's own judge to read. A run that outlasts CHECK_SECONDS ends with
+# status 124.
+CHECK_THREADS ?= 2
+CHECK_SECONDS ?= 300
+check_sim = mkdir -p $(1) && { timeout $(CHECK_SECONDS) poppy sim $(3) --top $(2) --seed 1 --threads $(CHECK_THREADS) \
+	--cache $(1)/cache $(4) > $(1)/sim.log 2>&1; echo $$? > $(1)/status; }
+
+# A netlist runs on the kit's cell models without their timing, from X or from
+# a random start of every flop.
+CHECK_SIM_NETLIST := -nospecify
+CHECK_SIM_RANDOM := -initreg random:7
