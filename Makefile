@@ -1,4 +1,5 @@
 include tools/tools.mk
+include flow/checks/checks.mk
 
 PYTHON ?= python3
 DESIGN := prc_slice
@@ -173,6 +174,45 @@ $(ROUTED).odb: $(B)/stamps/routed
 
 slice-route: $(ROUTED).odb
 
+# FINAL DATABASE, NETLIST AND GDS
+FINAL := $(B)/final/$(DESIGN)
+CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(B)/stamps/final: FORCE $(ROUTED).odb
+	@$(STAMP) $@ $(ROUTED).odb $(SDC_FUNC) flow/final.tcl $(FLOW_TCL) --settings $(SETTINGS) floorplan,routing \
+		-- $(TOOL_VERSIONS) $(PLATFORM_WORDS)
+
+$(FINAL).odb: $(B)/stamps/final
+	$(call run_pnr,flow/final.tcl,$(B)/logs/final.log)
+
+# The memories have no layout in the kit and stay empty cells, which the
+# layout checks take as black boxes with the pins of their LEF.
+$(FINAL).gds: $(FINAL).odb flow/gds_merge.py
+	$(PYTHON) flow/gds_merge.py --def $(FINAL).def --lef $(TECH_LEF) $(CELL_LEFS) --gds $(CELL_GDS) \
+		--tech $(PLATFORM_DIR)/KLayout/asap7.lyt --top $(DESIGN) --empty $(call setting,floorplan,macro_master) \
+		--out $@ > $(B)/logs/gds.log 2>&1 || { tail -20 $(B)/logs/gds.log; exit 1; }
+
+slice-final: $(FINAL).gds
+
+# VIEWS FOR THE TOP
+# Each corner's timing view comes from a session of its own, with the
+# functional constraints less their port drivers.
+VIEWS := $(B)/views
+VIEW_SDC := $(VIEWS)/$(DESIGN).func_undriven.sdc
+VIEW_FILES := $(VIEWS)/$(DESIGN).lef $(foreach corner,slow typical fast,$(VIEWS)/$(DESIGN)_$(corner).lib)
+view_libs = $(if $(filter slow,$(1)),$(LIB_FILES),$(if $(filter fast,$(1)),$(FAST_LIB_FILES),$(call corner_libs,TT)))
+
+$(VIEW_SDC): $(SDC_FUNC)
+	mkdir -p $(VIEWS)
+	grep -v '^ *set_driving_cell' $< > $@
+	! grep -q set_driving_cell $@
+
+$(VIEW_FILES) &: $(FINAL).odb $(VIEW_SDC) flow/views.tcl
+	$(foreach corner,slow typical fast,VIEW_CORNER=$(corner) VIEW_LIBS="$(call view_libs,$(corner))" \
+		VIEW_SDC=$(abspath $(VIEW_SDC)) $(call run_pnr,flow/views.tcl,$(B)/logs/views_$(corner).log) && ) true
+
+slice-views: $(VIEW_FILES)
+
 # CHECKS
 # Constraints are read in both modes, and the placed design is held to the floorplan and scan targets.
 CHECK_FLOORPLAN = $(PYTHON) flow/check_floorplan.py --plan $(FP)/plan.json --settings $(SETTINGS) --lef $(CELL_LEFS) \
@@ -201,6 +241,13 @@ slice-def: $(PLACED).odb
 slice-picture: $(PLACED).odb
 	PICTURE_DEF=$(abspath $(PLACED).def) PICTURE_PNG=$(abspath $(PLACED).png) QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -no_splash -exit flow/picture.tcl > $(B)/logs/picture.log 2>&1
+
+$(FINAL).png: $(FINAL).odb flow/picture.tcl
+	PICTURE_DEF=$(abspath $(FINAL).def) PICTURE_PNG=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+		$(PIN) openroad -no_init -no_splash -exit flow/picture.tcl > $(B)/logs/final_picture.log 2>&1 \
+		|| { tail -20 $(B)/logs/final_picture.log; exit 1; }
+
+slice-final-picture: $(FINAL).png
 
 # EQUIVALENCE
 slice-equiv: $(PLACED).odb

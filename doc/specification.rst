@@ -522,7 +522,8 @@ macro row on M5. Every other pin is on the south edge. Signals and supplies stay
 on M1 to M6.
 
 The die is 960.0 x 146.9 um. The slices stand in one row along its north edge,
-all in orientation R0, at a pitch of 120 um with channels of 6 um. The spine
+all in orientation R0, at a pitch of 120 um with channels of 6 um (at most
+10 um). The spine
 below them is 29.7 um tall, set by the routing of the 480-bit inverse result
 and the broadcast buses: a trial route failed at 20 um and routed cleanly at
 29.7 um. A band of four rows above the slices holds only the buffers of the

@@ -1,0 +1,106 @@
+Own checks
+==========
+
+The sign-off command judges timing, layout, power and the bench, but a few
+targets of the specification lie outside what it measures. We hold the design
+to those with short checks of our own. Each one prints a PASS or FAIL line per
+rule and stops make on any failure. A missing input, an unreadable line, a
+crash, a simulation over its time limit (300 s) or a bench that does not
+finish is a failure too.
+
+``make checks`` runs them all, and ``make checks-negative`` feeds each one a
+bad input and passes only if the check fails on it for the expected reason.
+Every run writes into ``build/checks``. The simulations use two threads and
+take a few seconds.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check (make target)
+     - the specification's target
+     - script
+     - reads
+     - seen to fail on
+   * - scan shift (``check-scan-slice``, ``check-scan-top``)
+     - every chain shifts in mode ``shift`` (specification, Clocking, clock
+       gating and test)
+     - ``scan_shift.py``
+     - the routed slice database, else the placed one, and the chain
+       description from stitching
+     - a chain description one flop too long (31 of 64 bits of chain 1
+       wrong), and a netlist with one scan input tied low (32 of 64 wrong)
+   * - control outputs after reset (``check-reset-top``, ``check-reset-slice``)
+     - no control output is unknown once the minimum reset has ended
+       (specification, Reset)
+     - ``reset_top_tb.sv``, ``reset_slice_tb.sv``, ``sim_verdict.py``
+     - the top RTL, and the slice netlist as above
+     - a reset of one cycle (every ``antN_valid`` and ``antN_first`` unknown
+       for 4 cycles), and an ingress without the reset of its error counter
+       (``sts_error`` unknown from cycle 2)
+   * - slice area (``check-slice-area``)
+     - cells, taps and macros fill 56% +/- 4 of the core, and SLVT cells are at
+       most 28% of the cells (specification, Floorplan)
+     - ``slice_area.py``
+     - the placed and the routed slice DEF, the floorplan plan and the flow
+       settings
+     - a small DEF with three SLVT cells of four (75%), and one filled to 32.5%
+   * - slice row (``check-slice-row``)
+     - the slices stand in one R0 row along the north edge with channels of at
+       most 10 um, at a pitch that is a multiple of 12 um (specification,
+       Floorplan and Power)
+     - ``slice_row.py``
+     - the top's placed DEF and the slice LEF
+     - a small top DEF with slice 3 moved 12 um east (an 18 um channel and an
+       overlap)
+   * - static drop (``check-ir``)
+     - the drops of both levels add up to at most 2.5% on each rail
+       (specification, Power)
+     - ``ir_sum.py``
+     - both levels' sign-off reports
+     - small reports with 0.9% and 1.8% on VDD, and a missing report
+   * - antenna pins (``check-antenna-pins``)
+     - every slice has its antenna pins at the same offsets, and the top's
+       ``antN_*`` pins lie straight north of slice N's (specification,
+       Floorplan)
+     - ``antenna_pins.py``
+     - the top's placed DEF, the slice LEF and the slice's own DEF
+     - a small top DEF with ``ant5_data[1]`` moved 0.288 um east
+
+The scripts are in ``flow/checks``, and the small bad inputs in
+``tests/cases/checks``.
+
+Notes
+-----
+
+* The scan bench is written for the level at hand from the netlist's ports and
+  the chain description, so the top's chains need only their own description
+  with ``scan_in``, ``scan_out``, ``length`` and ``output_inverted`` for each
+  chain. Each chain gets a marker (``11101000``) and then 0011 repeated at a
+  phase of its own. We compare 64 bits at each scan output, so a chain one
+  flop longer or shorter, or two crossed chains, cannot pass.
+* ASAP7 scan flops have only QN, so a bit changes sign at every flop. The
+  chain description says whether a chain's output is inverted.
+* The simulations run on the kit's cell models. The kit models only RVT
+  cells, so the LVT and SLVT names are read from renamed copies made in the
+  build folder at run time.
+* The area check leaves fill and decap cells out of the utilization, which
+  counts only cells, taps and macros.
+* The pin checks take the positions within 0.02 um, which keeps both pins of a
+  pair on one M5 track.
+
+Results
+-------
+
+On the current builds the scan shift passes through all four chains of the
+routed slice (1,046, 1,046, 1,046 and 1,045 flops, chain 3 inverted), from X
+and from a random start. The control outputs are known in all 41 cycles after
+reset at the top (RTL) and in the routed slice netlist. The slice fills 57.0%
+of its core after placement and 58.7% after routing, with SLVT shares of 9.5%
+and 10.3%. The slice row and the antenna pins pass on the top's placed DEF.
+
+Two checks cannot run yet. The top has no chain description, because its own
+chains are not stitched, and neither level has a sign-off report with a static
+drop. Both fail with a message that names the missing file.

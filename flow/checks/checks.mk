@@ -1,0 +1,200 @@
+# OWN CHECKS
+# The simulator's command lines are in tools/tools.mk.
+
+CHECKS_DIR := build/checks
+CHECKS_LIST := check-scan-slice check-scan-top check-reset-top check-reset-slice check-slice-area \
+	check-slice-row check-ir check-antenna-pins
+CHECKS_NEGATIVE_LIST := negative-scan-length negative-scan-link negative-reset-short negative-reset-broken \
+	negative-slice-area negative-slice-row negative-ir negative-antenna-pins
+
+.PHONY: checks checks-negative $(CHECKS_LIST) $(CHECKS_NEGATIVE_LIST) check-models check-slice-netlist
+
+checks:
+	$(PYTHON) flow/run_steps.py $(CHECKS_LIST)
+
+checks-negative:
+	$(PYTHON) flow/run_steps.py $(CHECKS_NEGATIVE_LIST)
+
+# INPUTS
+CHECK_SLICE_DB = $(firstword $(wildcard build/slice/final/prc_slice.odb) build/slice/placed/prc_slice.odb)
+CHECK_SLICE_CHAINS := build/slice/stitched/scan_chains.json
+CHECK_SLICE_DEFS := build/slice/placed/prc_slice.def build/slice/final/prc_slice.def
+CHECK_SLICE_PLAN := build/slice/floorplan/plan.json
+CHECK_TOP_DB := build/top/placed/prc_top.odb
+CHECK_TOP_CHAINS := build/top/stitched/scan_chains.json
+CHECK_TOP_DEF := build/top/placed/prc_top.def
+CHECK_SLICE_LEF = $(or $(firstword $(wildcard build/slice/views/prc_slice.lef build/top/abstract/prc_slice.lef)),build/slice/views/prc_slice.lef)
+CHECK_SLICE_OWN_DEF = $(firstword $(wildcard build/slice/final/prc_slice.def) build/slice/placed/prc_slice.def)
+CHECK_REPORTS := build/signoff/prc_slice/report.json build/signoff/prc_top/report.json
+CHECK_TOP_RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/prc_top.json"))["files"]))')
+CHECK_RTL_MODELS := tb/fakeram7_256x32.sv tb/ICGx1_ASAP7_75t_R.sv
+CHECK_MODELS := $(CHECKS_DIR)/models/cells.f
+CHECK_AREA_LEFS = $(CELL_LEFS)
+CHECK_CASES := tests/cases/checks
+
+check_need = @for file in $(2); do test -f $$file || { echo "FAIL  $(1): no $$file yet"; exit 1; }; done
+
+# The kit's cell models, with LVT and SLVT copies, and the macro model
+check-models:
+	$(PYTHON) flow/checks/kit_models.py --kit $(PLATFORM_DIR)/verilog/stdcell --out $(CHECKS_DIR)/models \
+		--extra tb/fakeram7_256x32.sv
+
+# Netlists are written afresh from the routed database, else the placed one,
+# so that they match the chain description of the same run.
+CHECK_NETLIST_ENV = CHECK_DB=$(abspath $(SCAN_DB)) CHECK_NETLIST=$(abspath $(CHECKS_DIR)/$(SCAN_LEVEL)/$(SCAN_TOP).v)
+$(CHECKS_LIST) $(CHECKS_NEGATIVE_LIST) check-slice-netlist: THREADS = $(CHECK_THREADS)
+
+check-slice-netlist: SCAN_LEVEL := slice
+check-slice-netlist: SCAN_TOP := prc_slice
+check-slice-netlist: SCAN_DB = $(CHECK_SLICE_DB)
+check-slice-netlist:
+	$(call check_need,slice netlist,$(SCAN_DB))
+	mkdir -p $(CHECKS_DIR)/slice
+	$(CHECK_NETLIST_ENV) $(call run_pnr,flow/checks/write_netlist.tcl,$(CHECKS_DIR)/slice/write_netlist.log)
+
+# SCAN SHIFT
+# Every chain in shift mode, once from X and once from a random start.
+SCAN_WORK = $(CHECKS_DIR)/scan_$(SCAN_LEVEL)
+SCAN_NETLIST = $(CHECKS_DIR)/$(SCAN_LEVEL)/$(SCAN_TOP).v
+SCAN_BENCH = $(PYTHON) flow/checks/scan_shift.py bench --netlist $(SCAN_NETLIST) --netlist-files $(SCAN_NETLIST) \
+	$(SCAN_MORE) --top $(SCAN_TOP) --chains $(SCAN_CHAINS) --models $(CHECK_MODELS) --work $(SCAN_WORK)
+
+define scan_shift
+	$(SCAN_BENCH)
+	$(call check_sim,$(SCAN_WORK)/from_x,scan_shift_tb,-f $(SCAN_WORK)/bench.f,$(CHECK_SIM_NETLIST))
+	$(PYTHON) flow/checks/scan_shift.py judge --log $(SCAN_WORK)/from_x/sim.log --chains $(SCAN_CHAINS) \
+		--label "scan shift of $(SCAN_DB) from X"
+	$(call check_sim,$(SCAN_WORK)/random,scan_shift_tb,-f $(SCAN_WORK)/bench.f,$(CHECK_SIM_NETLIST) $(CHECK_SIM_RANDOM))
+	$(PYTHON) flow/checks/scan_shift.py judge --log $(SCAN_WORK)/random/sim.log --chains $(SCAN_CHAINS) \
+		--label "scan shift of $(SCAN_DB) from a random start"
+endef
+
+check-scan-slice: SCAN_LEVEL := slice
+check-scan-slice: SCAN_TOP := prc_slice
+check-scan-slice: SCAN_DB = $(CHECK_SLICE_DB)
+check-scan-slice: SCAN_CHAINS := $(CHECK_SLICE_CHAINS)
+check-scan-slice: check-models check-slice-netlist
+	$(call check_need,scan shift,$(SCAN_CHAINS))
+	$(scan_shift)
+
+# The top runs on the slice netlist of the same build.
+check-scan-top: SCAN_LEVEL := top
+check-scan-top: SCAN_TOP := prc_top
+check-scan-top: SCAN_DB := $(CHECK_TOP_DB)
+check-scan-top: SCAN_CHAINS := $(CHECK_TOP_CHAINS)
+check-scan-top: SCAN_MORE := $(CHECKS_DIR)/slice/prc_slice.v
+check-scan-top: check-models check-slice-netlist
+	$(call check_need,scan shift,$(SCAN_DB) $(SCAN_CHAINS))
+	mkdir -p $(CHECKS_DIR)/top
+	$(CHECK_NETLIST_ENV) $(call run_pnr,flow/checks/write_netlist.tcl,$(CHECKS_DIR)/top/write_netlist.log)
+	$(scan_shift)
+
+# RESET
+RESET_VERDICT = $(PYTHON) flow/checks/sim_verdict.py --done "RESET DONE"
+
+check-reset-top:
+	$(call check_sim,$(CHECKS_DIR)/reset_top,reset_top_tb,$(CHECK_TOP_RTL) $(CHECK_RTL_MODELS) flow/checks/reset_top_tb.sv)
+	$(RESET_VERDICT) $(CHECKS_DIR)/reset_top/sim.log --expect 20 --label "control outputs of prc_top after reset"
+
+check-reset-slice: check-models check-slice-netlist
+	$(call check_sim,$(CHECKS_DIR)/reset_slice/from_x,reset_slice_tb,-f $(CHECK_MODELS) $(CHECKS_DIR)/slice/prc_slice.v \
+		flow/checks/reset_slice_tb.sv,$(CHECK_SIM_NETLIST))
+	$(RESET_VERDICT) $(CHECKS_DIR)/reset_slice/from_x/sim.log --expect 3 \
+		--label "control outputs of $(CHECK_SLICE_DB) after reset, from X"
+	$(call check_sim,$(CHECKS_DIR)/reset_slice/random,reset_slice_tb,-f $(CHECK_MODELS) $(CHECKS_DIR)/slice/prc_slice.v \
+		flow/checks/reset_slice_tb.sv,$(CHECK_SIM_NETLIST) $(CHECK_SIM_RANDOM))
+	$(RESET_VERDICT) $(CHECKS_DIR)/reset_slice/random/sim.log --expect 3 \
+		--label "control outputs of $(CHECK_SLICE_DB) after reset, from a random start"
+
+# LAYOUT TARGETS
+CHECK_AREA = $(PYTHON) flow/checks/slice_area.py --settings flow/prc_slice.cfg --lef $(CHECK_AREA_LEFS)
+
+check-slice-area:
+	$(CHECK_AREA) --plan $(CHECK_SLICE_PLAN) --def $(CHECK_SLICE_DEFS)
+
+check-slice-row:
+	$(PYTHON) flow/checks/slice_row.py --def $(CHECK_TOP_DEF) --lef $(CHECK_SLICE_LEF)
+
+check-ir:
+	$(PYTHON) flow/checks/ir_sum.py --slice $(word 1,$(CHECK_REPORTS)) --top $(word 2,$(CHECK_REPORTS))
+
+check-antenna-pins:
+	$(PYTHON) flow/checks/antenna_pins.py --top-def $(CHECK_TOP_DEF) --lef $(CHECK_SLICE_LEF) \
+		--slice-def $(CHECK_SLICE_OWN_DEF)
+
+# NEGATIVE TESTS
+# Each feeds a check one bad input, and passes only if the check fails on it
+# for the expected reason. The layout checks first pass a good small case.
+CHECK_NEGATIVE = $(CHECKS_DIR)/negative
+check_fails = ! $(1) > $(CHECK_NEGATIVE)/$(2).log 2>&1 && grep -q "$(3)" $(CHECK_NEGATIVE)/$(2).log \
+	&& echo "$(2): failed as it should" || { echo "FAIL  $(2): the check did not fail with $(3)"; cat $(CHECK_NEGATIVE)/$(2).log; exit 1; }
+
+# One run from X is enough to show the failure.
+scan_shift_once = { $(SCAN_BENCH) && $(call check_sim,$(SCAN_WORK)/from_x,scan_shift_tb,-f $(SCAN_WORK)/bench.f,$(CHECK_SIM_NETLIST)) \
+	&& $(PYTHON) flow/checks/scan_shift.py judge --log $(SCAN_WORK)/from_x/sim.log --chains $(SCAN_CHAINS); }
+
+negative-scan-length: SCAN_LEVEL := slice
+negative-scan-length: SCAN_TOP := prc_slice
+negative-scan-length: SCAN_CHAINS := $(CHECK_NEGATIVE)/scan_chains_long.json
+negative-scan-length: SCAN_WORK := $(CHECK_NEGATIVE)/scan_length
+negative-scan-length: check-models check-slice-netlist
+	$(call check_need,scan shift,$(CHECK_SLICE_CHAINS))
+	$(PYTHON) flow/checks/break_inputs.py chain-length $(CHECK_SLICE_CHAINS) $(SCAN_CHAINS) --chain 1
+	@$(call check_fails,$(scan_shift_once),scan_length,^FAIL  chain 1 )
+
+negative-scan-link: SCAN_LEVEL := slice
+negative-scan-link: SCAN_TOP := prc_slice
+negative-scan-link: SCAN_CHAINS := $(CHECK_SLICE_CHAINS)
+negative-scan-link: SCAN_WORK := $(CHECK_NEGATIVE)/scan_link
+negative-scan-link: SCAN_NETLIST := $(CHECK_NEGATIVE)/scan_link/prc_slice.v
+negative-scan-link: check-models check-slice-netlist
+	$(call check_need,scan shift,$(SCAN_CHAINS))
+	$(PYTHON) flow/checks/break_inputs.py chain-link $(CHECKS_DIR)/slice/prc_slice.v $(SCAN_NETLIST) \
+		--chains $(SCAN_CHAINS) --chain 1
+	@$(call check_fails,$(scan_shift_once),scan_link,^FAIL  chain 1 )
+
+RESET_SHORT = { $(call check_sim,$(CHECK_NEGATIVE)/reset_short,reset_top_tb,$(CHECK_TOP_RTL) $(CHECK_RTL_MODELS) \
+	flow/checks/reset_top_tb.sv,+reset_cycles=1) && $(RESET_VERDICT) $(CHECK_NEGATIVE)/reset_short/sim.log --expect 20 --label reset; }
+
+negative-reset-short:
+	mkdir -p $(CHECK_NEGATIVE)
+	@$(call check_fails,$(RESET_SHORT),reset_short,^FAIL  ant0_valid unknown)
+
+# The error pulse counter loses its reset in a copy of the ingress.
+BROKEN_RTL = $(patsubst rtl/prc_ingress.sv,$(CHECK_NEGATIVE)/reset_broken/prc_ingress.sv,$(CHECK_TOP_RTL))
+RESET_BROKEN = { $(call check_sim,$(CHECK_NEGATIVE)/reset_broken,reset_top_tb,$(BROKEN_RTL) $(CHECK_RTL_MODELS) \
+	flow/checks/reset_top_tb.sv) && $(RESET_VERDICT) $(CHECK_NEGATIVE)/reset_broken/sim.log --expect 20 --label reset; }
+
+negative-reset-broken:
+	$(PYTHON) flow/checks/break_inputs.py drop-line rtl/prc_ingress.sv $(CHECK_NEGATIVE)/reset_broken/prc_ingress.sv \
+		--text "error_pending <= 3'd0;"
+	@$(call check_fails,$(RESET_BROKEN),reset_broken,^FAIL  sts_error unknown)
+
+AREA_CASE = $(CHECK_AREA) --plan $(CHECK_CASES)/area_plan.json --def $(CHECK_CASES)/$(1).def
+
+negative-slice-area:
+	mkdir -p $(CHECK_NEGATIVE)
+	@$(call check_fails,$(call AREA_CASE,area_slvt),area_slvt,^FAIL .*SLVT share)
+	@$(call check_fails,$(call AREA_CASE,area_sparse),area_sparse,^FAIL .*utilization)
+
+ROW_CASE = $(PYTHON) flow/checks/slice_row.py --def $(CHECK_CASES)/$(1).def --lef $(CHECK_CASES)/slice_pins.lef
+
+negative-slice-row:
+	mkdir -p $(CHECK_NEGATIVE)
+	$(call ROW_CASE,top_good) > $(CHECK_NEGATIVE)/row_good.log
+	@$(call check_fails,$(call ROW_CASE,top_slice_moved),row_moved,^FAIL  channel u_slice2 to u_slice3)
+
+IR_CASE = $(PYTHON) flow/checks/ir_sum.py --slice $(CHECK_CASES)/ir_slice.json --top $(1)
+
+negative-ir:
+	mkdir -p $(CHECK_NEGATIVE)
+	$(call IR_CASE,$(CHECK_CASES)/ir_top.json) > $(CHECK_NEGATIVE)/ir_good.log
+	@$(call check_fails,$(call IR_CASE,$(CHECK_CASES)/ir_top_high.json),ir_high,^FAIL  VDD)
+	@$(call check_fails,$(call IR_CASE,$(CHECK_NEGATIVE)/no_report.json),ir_missing,^FAIL  static drop: no readable)
+
+PINS_CASE = $(PYTHON) flow/checks/antenna_pins.py --top-def $(CHECK_CASES)/$(1).def --lef $(CHECK_CASES)/slice_pins.lef
+
+negative-antenna-pins:
+	mkdir -p $(CHECK_NEGATIVE)
+	$(call PINS_CASE,top_good) > $(CHECK_NEGATIVE)/pins_good.log
+	@$(call check_fails,$(call PINS_CASE,top_pin_shifted),pins_shifted,^FAIL  slice 5: 3 of 4 top pins)
