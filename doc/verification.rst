@@ -52,7 +52,8 @@ Runs
      - ``+test=workload``
      - 32 groups formed from a measured probe loop, a 273-PRB symbol at full
        rate that starts together with the next slot's 32 SRS packets, a second
-       probe swap, then a 273-PRB symbol with no forming waiting
+       probe swap, then a 273-PRB symbol with no forming waiting. Four groups
+       of the first slot have special channels (see Special channels).
      - Frames and the scheduler, Forming, Pipeline and latency, Performance
        figures
    * - ``stalls``
@@ -71,7 +72,8 @@ Runs
      - slot numbers that wrap, SRS packets that wait for a later slot or are
        dropped as earlier, a CONFIG in the middle of an SRS packet, the same
        group sent twice, slot starts that find the idle set not ready, 32
-       groups
+       groups, then a deep forming queue (621 SRS packets for 32 groups, the
+       last one a repeat of a group near the head of the queue)
      - Weight sets and the slot sequence, rules 1 to 5
    * - ``timing_r2``
      - ``+test=timing_r2``
@@ -102,9 +104,54 @@ Runs
      - an SRS packet cut short, then full packets for the same groups
      - Malformed and dropped packets, Weight sets and the slot sequence, rule 3
 
+The deep forming queue relies on SRS packets arriving slightly faster than
+the inversion engine's 277 cycles a group. Without layer traffic a packet
+completes about every 267 cycles, so the queue grows by one group in about
+25 packets and holds more than 20 groups at the end. The repeated packet
+then takes a group out near the head of the queue, and the new packet for it
+goes to the tail. The queue depth is not visible at the ports, so the run
+proves only that every group is formed with its last data.
+
 Random stalls are added only in runs whose name contains ``stalls``, and never
 inside a probe loop. Most beats go out at once, a quarter wait one to three
 cycles and about one in 64 waits 10 to 49 cycles.
+
+Special channels
+----------------
+
+Four groups of the ``workload`` run's first slot test the arithmetic where
+random channels seldom reach. The generator checks the stated property of
+each one against the model before it writes the vectors.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 70
+
+   * - group
+     - name
+     - channel and lambda
+   * - 4
+     - rounding ties
+     - Antennas 0 to 3 carry layer 0 only. In each pair (0, 1) and (2, 3)
+       the squared magnitudes add up to a fixed sum, so G and the inverse do
+       not depend on how it is split. The split is chosen so that the
+       imaginary part of antenna 0's layer 1 weight and antenna 2's layer 3
+       weight lie exactly halfway between two integers and must round up.
+   * - 11
+     - lambda-dominated
+     - A channel about 40 dB weaker than the others, with a Gram diagonal of
+       the order of lambda (16 to 63, bit 3 clear). Changing any one of lambda's
+       low eight bits changes some weights.
+   * - 18
+     - not positive definite
+     - Layer 3 is layer 0 negated and lambda is 0. The truncation of each
+       slice's partial sums makes abs(G03) exceed G00 = G33, the engine meets
+       a negative pivot, and every weight of the group is zero.
+   * - 25
+     - ill-conditioned
+     - Layer 3 is 24 dB below the others and lambda is 1000 to 3999. Its
+       pivot is between 2^-10 and 2^-8 of the largest diagonal element,
+       which puts the engine's last pivot below 2^16.
 
 Checks
 ------
@@ -403,6 +450,100 @@ process, unused bits of record variables, and the unused ``scan_out``).
 
 Every bench variable has a start value, so the random start of gate-level runs
 reaches only the design.
+
+Mutation results
+----------------
+
+Sign-off's mutation check draws 30 mutants over all modules and 20 more in
+control logic at each level, and simulates every bench run on each. A
+survivor is answered with a better test, never with a change to the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - all modules (bar 26)
+     - control logic (bar 14)
+   * - ``prc_top``
+     - 27 of 30
+     - 17 of 20
+   * - ``prc_slice``
+     - 27 of 30
+     - 19 of 20
+
+The survivors below are left because no run at the ports can show them.
+Three change only timing that the specification leaves open. The others need
+a state that the design does not reach, or change values that no output
+uses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 28 62
+
+   * - level
+     - place and change
+     - why no short test reaches it
+   * - top
+     - ``prc_slice_ctrl.sv:238``, reset value of ``gram_pipe[4]`` set
+       (slice 2)
+     - It adds one sum and one accumulation just after reset. Every Gram and
+       weight frame starts its accumulation with a clear, and precoding
+       reloads the sum register, so no output changes.
+   * - top
+     - ``prc_scheduler.sv:225``, drain timer not loaded after Gram row 3
+     - The drain then lasts 1 to 32 cycles instead of 25. A new job still
+       waits for ``in_ready`` of the engine, which is low from the first Gram
+       element until the bank is copied, so only the forming time moves by a
+       few cycles.
+   * - top
+     - ``prc_inverse.sv:785``, ``index`` not cleared in HOLD
+     - The store sequence starts at index 10 and wraps, so all ten elements
+       are still stored and the result is ready 6 cycles later.
+   * - top, control
+     - ``prc_scheduler.sv:358``, enqueue timer bit 1 stuck at 1 while idle
+     - The idle timer cycles through 2, 1 and 0, so a group is queued at
+       most two cycles later, in the same order.
+   * - top, control
+     - ``prc_inverse.sv:947``, write enable of output element 9 stuck on
+     - Element 9 is written in every store cycle, and the last write, at
+       index 9, is the right one. It is read only after ``out_valid`` rises,
+       which follows that write.
+   * - top, control
+     - ``prc_scheduler.sv:407``, queue entry 25 written only by a removal
+     - It needs 26 groups queued at once. The deep forming queue of
+       ``slot_rules`` reaches 24, and each further group costs about 25 more
+       SRS packets (some 7,000 cycles).
+   * - slice
+     - ``prc_weight_form.sv:106``, positive clamp of the weight rounding
+       never taken
+     - The clamp cannot be reached (see below).
+   * - slice
+     - ``prc_slice_ctrl.sv:156``, ``slot_busy`` stuck at 1
+     - The slot counter runs freely, but frames come every 8 cycles from
+       reset in step with it, so each frame still starts at slot 0.
+   * - slice
+     - ``prc_cmac.sv:203``, bit 32 of the imaginary cross term inverted
+       while ``conj_a`` is low (MAC unit 3)
+     - Only precode and gram frames have ``conj_a`` low. Precoding uses bits
+       28 to 0 of the sum and the Gram output bits 27 to 4 of the
+       accumulator, and carries move only upward.
+   * - slice, control
+     - ``prc_slice_ctrl.sv:207``, channel buffer read in every cycle of a
+       weight frame
+     - The extra reads return the word that was just read, because the
+       address changes only at cycle 4, and no COEF write falls in a weight
+       frame.
+
+The weight clamp is unreachable for this reason. For antenna a and layer l,
+S is the product of the row c_a with column l of M. The row has four complex
+12-bit entries, so its squared norm is at most 8 times 2048^2, which is 2^25.
+M is a normalized multiple of the inverse of a positive definite matrix. Its
+elements are below 2^23 and its off-diagonal magnitudes obey
+abs(M[k][l])^2 <= M[k][k] M[l][l] < 2^46, so the column norm is below 2^24.
+Then abs(S) < 2^12.5 x 2^24 = 2^36.5, which is about 0.71 times 2^37, and the
+rounded weight stays within 1449 of zero. The clamp acts only at 2048. The
+rounding errors of the computed inverse are a few units in 2^23 and do not
+close this margin.
 
 Not covered
 -----------

@@ -96,8 +96,9 @@ def full_inverse(mantissas):
     return matrix
 
 
-def antenna_weights(word, matrix):
-    weights = []
+def weight_sums(word, matrix):
+    """Exact sums S of one antenna's four layers, before the weight rounding."""
+    sums = []
     for layer in range(LAYERS):
         re = im = 0
         for k in range(LAYERS):
@@ -105,8 +106,16 @@ def antenna_weights(word, matrix):
             m_re, m_im = matrix[k][layer]
             re += c_re * m_re + c_im * m_im
             im += c_re * m_im - c_im * m_re
-        weights.append((saturate((re + (1 << 25)) >> 26, 12), saturate((im + (1 << 25)) >> 26, 12)))
-    return tuple(weights)
+        sums.append((re, im))
+    return sums
+
+
+def round_weight(total):
+    return saturate((total + (1 << 25)) >> 26, 12)
+
+
+def antenna_weights(word, matrix):
+    return tuple((round_weight(re), round_weight(im)) for re, im in weight_sums(word, matrix))
 
 
 def form_weights(channel, lam):

@@ -124,6 +124,63 @@ def test_zero_forcing():
     assert (error / power) ** 0.5 < 0.01
 
 
+@pytest.mark.parametrize("total, weight", [
+    (1 << 25, 1), ((1 << 25) - 1, 0), (-(1 << 25), 0), (-(1 << 25) - 1, -1),
+    (3 << 25, 2), (1 << 37, 2047), (-(1 << 37), -2048),
+])
+def test_weight_rounding_ties_round_up(total, weight):
+    assert pm.round_weight(total) == weight
+
+
+def test_not_positive_definite_gives_zero_inverse():
+    elements = [(0, 0)] * 10
+    for index in (0, 4, 7, 9):
+        elements[index] = (1000, 0)
+    assert pm.full_inverse(gv.invert(elements, 0))[0][0] != (0, 0)
+    elements[3] = (-1001, 0)
+    assert gv.invert(elements, 0) == [(0, 0)] * 10
+    elements[9] = (0, 0)
+    elements[3] = (0, 0)
+    assert gv.invert(elements, 0) == [(0, 0)] * 10
+
+
+@pytest.mark.parametrize("m", [(-108476, 391344), (7608, -696788), (1 << 21, 12345), (3, 1 << 22)])
+def test_tie_coefficients(m):
+    found = gv.tie_coefficients(*m)
+    assert found
+    for c_re, c_im in found:
+        assert -2048 <= c_re <= 2047 and -2048 <= c_im <= 2047
+        assert (c_re * m[1] - c_im * m[0]) % (1 << 26) == 1 << 25
+
+
+def test_two_squares():
+    assert gv.two_squares(25) in ((0, 5), (3, 4))
+    assert gv.two_squares(21) is None
+    assert gv.two_squares(2 * 2047 ** 2) == (2047, 2047)
+    assert gv.two_squares(2048 ** 2) is None
+
+
+def test_special_groups():
+    rng = random.Random(3)
+    channel, lam = gv.tie_group(rng)
+    words = gv.channel_words(channel)
+    matrix = pm.full_inverse(gv.invert(pm.gram(words), lam))
+    for antenna, layer in gv.TIE_TARGETS:
+        total = pm.weight_sums(words[antenna], matrix)[layer][1]
+        assert pm.round_weight(total) == pm.round_weight(total - 1) + 1
+
+    channel, lam = gv.weak_layer_group(rng)
+    assert min(gv.pivot_ratios(gv.channel_words(channel), lam)) < 2 ** -8
+
+    channel, lam = gv.indefinite_group(rng)
+    assert lam == 0 and not gv.nonzero(pm.form_weights(gv.channel_words(channel), lam))
+
+    channel, lam = gv.lambda_group(rng)
+    words = gv.channel_words(channel)
+    assert not lam & 8
+    assert pm.form_weights(words, lam) != pm.form_weights(words, lam | 8)
+
+
 # SLOT RULES
 
 def test_srs_waits_for_first_config():
