@@ -35,11 +35,15 @@ PLATFORM_WORDS := $(LIB_FILES) $(FAST_LIB_FILES) $(MACRO_LIBS) $(TECH_LEF) $(CEL
 FLOW_TCL := flow/common.tcl flow/settings.tcl
 
 .PHONY: help slice-synth slice-floorplan slice-pdn slice-scan slice-place slice-stitch slice-detail \
-	slice-ci slice-def slice-equiv slice-picture check-floorplan check-floorplan-negative FORCE
+	slice-ci slice-def slice-equiv slice-picture check-floorplan check-floorplan-negative FORCE \
+	slice-cts slice-shift-hold slice-route slice-final slice-views slice-final-picture slice-ir-estimate \
+	check-power-sources
 
 help:
 	@echo "slice-synth slice-floorplan slice-pdn slice-scan slice-place slice-stitch slice-detail"
 	@echo "slice-ci slice-def slice-equiv slice-picture check-floorplan check-floorplan-negative"
+	@echo "slice-cts slice-shift-hold slice-route slice-final slice-views slice-final-picture"
+	@echo "slice-ir-estimate check-power-sources"
 
 $(B) $(B)/stamps $(B)/logs:
 	mkdir -p $@
@@ -212,6 +216,23 @@ $(VIEW_FILES) &: $(FINAL).odb $(VIEW_SDC) flow/views.tcl
 		VIEW_SDC=$(abspath $(VIEW_SDC)) $(call run_pnr,flow/views.tcl,$(B)/logs/views_$(corner).log) && ) true
 
 slice-views: $(VIEW_FILES)
+
+# FEED POINTS FOR THE DROP ANALYSIS
+# The sign-off configuration lists the points by value, so a change of either
+# grid must show here as a difference.
+POWER_SOURCES := $(B)/final/power_sources.toml
+
+$(POWER_SOURCES): $(FINAL).odb flow/power_sources.py $(SETTINGS)
+	$(PYTHON) flow/power_sources.py --def $(FINAL).def --settings $(SETTINGS) --out $@ --vsrc $(B)/final/sources
+
+# A quick drop estimate at flat activity, to compare grids before sign-off
+slice-ir-estimate: $(POWER_SOURCES) flow/ir_estimate.tcl
+	$(call run_pnr,flow/ir_estimate.tcl,$(B)/logs/ir_estimate.log)
+	grep -h "Percentage drop" $(B)/logs/ir_estimate.log
+
+check-power-sources: $(POWER_SOURCES)
+	grep -Fxf $< signoff/prc_slice.toml | cmp -s - $< || { echo "signoff/prc_slice.toml: feed points differ from $<"; exit 1; }
+	@echo "feed points: as in the sign-off configuration"
 
 # CHECKS
 # Constraints are read in both modes, and the placed design is held to the floorplan and scan targets.

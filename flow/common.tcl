@@ -53,6 +53,20 @@ proc load_stage {name} {
   set_layer_values
 }
 
+# Behind the tree the constraints time the ports from the clock arrival, which
+# builds the timing graph while they are read. The graph is built beforehand,
+# because building it repeats the libraries' notes, which the strict read
+# would take for faults.
+proc load_built_stage {name} {
+  read_libraries
+  read_physical
+  read_db $::build/$name/$::top.odb
+  set_layer_values
+  report_worst_slack -max
+  set ::clock_tree_built 1
+  read_constraints $::env(SDC_FILE)
+}
+
 # Cells added by a stage get their supplies from the rules that the floorplan set.
 proc save_stage {name} {
   global_connect

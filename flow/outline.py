@@ -25,7 +25,7 @@ def cell_area(masters, sizes, macro):
     return area
 
 
-def macro_row(count, width, channel, halo, site):
+def macro_row(count, width, channel, halo, site, spacing):
     """Slots from the west on the site grid: pairs share a pin channel, an odd macro gets its own."""
     slots = []
     channels = []
@@ -35,7 +35,9 @@ def macro_row(count, width, channel, halo, site):
         east = snap_up(x + width + channel, site)
         channels.append((x + width, east))
         slots.append((east, "R0"))
-        x = snap_up(east + width, site)
+        # The macro width is no whole number of sites, so back-to-back pairs
+        # cannot abut, and their obstructions keep the wide-metal spacing.
+        x = snap_up(east + width + spacing, site)
     if count % 2:
         edge = slots[-1][0] + width if slots else 0.0
         east = snap_up(edge + channel, site)
@@ -64,7 +66,7 @@ def plan(settings, masters, sizes):
     tap_w, tap_h = sizes[fp["tap_cell"]]
     tap_distance = fp.getfloat("tap_distance")
 
-    slots, channels, row_span = macro_row(count, macro_w, channel, halo, site)
+    slots, channels, row_span = macro_row(count, macro_w, channel, halo, site, fp.getfloat("macro_spacing"))
     macro_area = count * macro_w * macro_h
     cells = cell_area(masters, sizes, macro)
 

@@ -1,5 +1,10 @@
-level,stage,cells,logic_cells,flops,buffers,slvt_pct,std_cell_area_um2,utilization_pct,setup_wns_ps,setup_tns_ps,hold_ss_ps,hold_ff_ps,wall_s
-prc_slice,first_synthesis,22224,22219,3728,4,20.5,3247,,,,,,4.2
-prc_slice,synthesis,24574,24569,4183,4,8.9,3581,,,,,,3.0
-prc_slice,global_place,25832,25084,4183,747,10.0,3997,57.0,39.9,0.0,-16.0,-23.6,6.1
-prc_slice,placed,25589,25018,4183,570,9.9,3987,56.9,28.7,0.0,-41.6,-44.5,6.4
+level,stage,cells,logic_cells,flops,buffers,slvt_pct,std_cell_area_um2,utilization_pct,setup_wns_ps,setup_tns_ps,hold_ss_ps,hold_ff_ps,wall_s,gr_overflow,router_violations
+prc_slice,first_synthesis,22224,22219,3728,4,20.5,3247,,,,,,4.2,,
+prc_slice,synthesis,24574,24569,4183,4,8.9,3581,,,,,,3.0,,
+prc_slice,global_place,25832,25084,4183,747,10.0,3997,57.0,39.9,0.0,-16.0,-23.6,6.1,,
+prc_slice,placed,25589,25018,4183,570,9.9,3987,56.9,28.7,0.0,-41.6,-44.5,6.4,,
+prc_slice,placed,25515,24870,4183,644,9.9,3974,56.8,34.7,0.0,-40.8,-44.2,8.6,,
+prc_slice,cts,27064,24870,4183,2193,10.3,4149,58.2,29.6,0.0,21.7,10.9,14.3,,
+prc_slice,global_route,,,,,,,,28.8,0.0,22.9,11.2,,0,
+prc_slice,routed,27604,24870,4183,2733,10.1,4193,58.6,34.6,0.0,23.1,9.3,17.5,0,0
+prc_slice,signoff,27604,24870,4183,2733,10.1,4193,58.6,39.6,0.0,20.5,3.5,769,,0
