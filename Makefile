@@ -284,7 +284,7 @@ model-check:
 
 # SIGN-OFF CHECKS IN CI
 # Each run gets its own folder, since a run empties the one it writes.
-SIGNOFF_CI ?= lock,design,bench,mutants
+SIGNOFF_CI ?= lock,design,bench,mutants,coverage
 
 signoff-lock:
 	signoff lock

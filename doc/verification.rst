@@ -554,3 +554,12 @@ Not covered
   slice's own assertions.
 - ``sts_error`` is counted over the run, not matched to the packet that caused
   it, and its 16-cycle bound is not checked.
+
+RTL freeze
+----------
+
+The RTL is frozen from the commit that adds this section. All bench runs
+together reach 98.2% of the RTL's lines and 97.4% of its branches at the top
+(sign-off coverage check, no exclusions), against bars of 90%, and coverage
+runs in CI from here on. After the freeze an RTL change needs a reason from a
+report, a review or a failing test, and its commit names that reason.
