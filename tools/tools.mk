@@ -60,3 +60,10 @@ check_sim = mkdir -p $(1) && { timeout $(CHECK_SECONDS) poppy sim $(3) --top $(2
 # a random start of every flop.
 CHECK_SIM_NETLIST := -nospecify
 CHECK_SIM_RANDOM := -initreg random:7
+
+# FLAT TIMING
+# $(call run_timer,SCRIPT,LOG,SECONDS): one timing session of OpenROAD
+# commands, ended with status 124 after SECONDS. The caller takes the exit
+# status and reads the verdict lines from LOG.
+run_timer = $(call timed,$(2)) timeout $(3) $(PIN) laypnr -threads $(THREADS) -no_init -no_splash -exit -log $(2) $(1) \
+	> /dev/null 2>&1
