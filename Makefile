@@ -310,3 +310,6 @@ ci:
 
 # TOP LEVEL
 include flow/top.mk
+
+# FLAT TIMING
+include flow/flat.mk

@@ -1,0 +1,64 @@
+# FLAT TIMING
+# Both levels in one session: the top's netlist with the slice's netlist for
+# each instance, and each level's extracted parasitics. Included by the root
+# Makefile.
+
+F := build/flat
+FLAT_THREADS ?= 4
+FLAT_CPUS ?= 12-14
+FLAT_SECONDS ?= 900
+FLAT_UNANNOTATED_LIMIT ?= 0
+
+# Sign-off writes each level's final netlist and parasitics here.
+FLAT_SLICE_OUT ?= build/signoff/prc_slice
+FLAT_TOP_OUT ?= build/signoff/prc_top
+FLAT_SLICES := $(foreach n,0 1 2 3 4 5 6 7,u_slice$(n))
+FLAT_SESSIONS := func_SS shift_SS func_FF shift_FF
+
+.PHONY: flat-timing flat-smoke flat-timing-negative
+flat-timing flat-smoke flat-timing-negative: THREADS := $(FLAT_THREADS)
+flat-timing flat-smoke flat-timing-negative: PIN := taskset -c $(FLAT_CPUS)
+
+# SESSIONS
+# $(call flat_run,LOG_PREFIX,SESSION,DESIGN_ENV): one mode at one corner. The
+# SRAM's typical view serves every corner.
+flat_mode = $(word 1,$(subst _, ,$(1)))
+flat_corner = $(word 2,$(subst _, ,$(1)))
+flat_run = echo "flat timing $(2): $(1).log" && mkdir -p $(dir $(1)) && \
+	FLAT_MODE=$(call flat_mode,$(2)) FLAT_CORNER=$(call flat_corner,$(2)) \
+	FLAT_LIBS="$(call corner_libs,$(call flat_corner,$(2))) $(MACRO_LIBS)" FLAT_LEFS="$(TECH_LEF) $(CELL_LEFS)" \
+	FLAT_SRAM=fakeram7_256x32 FLAT_PORTS_IN="bc_* inv_*" FLAT_PORTS_OUT="ant_* gram_*" \
+	FLAT_UNANNOTATED_LIMIT=$(FLAT_UNANNOTATED_LIMIT) FLAT_REPORT=$(1).rpt $(3) \
+	$(call run_timer,flow/flat_timing.tcl,$(1).log,$(FLAT_SECONDS)); echo $$? > $(1).status
+
+# $(call flat_top,SESSION,SLICES): the top with the slices named reading their parasitics.
+flat_top = FLAT_DESIGN=prc_top FLAT_NETLISTS="$(FLAT_SLICE_OUT)/layout/final.v $(FLAT_TOP_OUT)/layout/final.v" \
+	FLAT_SPEF=$(FLAT_TOP_OUT)/parasitics/$(call flat_corner,$(1)).spef \
+	FLAT_SDC=constraints/prc_top.$(call flat_mode,$(1)).sdc FLAT_BLOCK=prc_slice FLAT_BLOCK_COUNT=8 \
+	FLAT_BLOCK_SPEFS="$(foreach slice,$(2),$(slice)=$(FLAT_SLICE_OUT)/parasitics/$(call flat_corner,$(1)).spef)"
+
+# The slice alone, with its own constraints, as a test of the script.
+flat_slice = FLAT_DESIGN=prc_slice FLAT_NETLISTS=$(FLAT_SLICE_OUT)/layout/final.v \
+	FLAT_SPEF=$(FLAT_SLICE_OUT)/parasitics/$(call flat_corner,$(1)).spef \
+	FLAT_SDC=constraints/prc_slice.$(call flat_mode,$(1)).sdc FLAT_BLOCK= FLAT_BLOCK_COUNT=0 FLAT_BLOCK_SPEFS=
+
+flat-timing:
+	@rm -rf $(F)/top
+	@$(foreach session,$(FLAT_SESSIONS),$(call flat_run,$(F)/top/$(session),$(session),$(call flat_top,$(session),$(FLAT_SLICES)));)
+	$(PYTHON) flow/flat_report.py $(addprefix $(F)/top/,$(FLAT_SESSIONS)) --out $(F)/top/summary.txt
+
+flat-smoke:
+	@rm -rf $(F)/slice
+	@$(foreach session,$(FLAT_SESSIONS),$(call flat_run,$(F)/slice/$(session),$(session),$(call flat_slice,$(session)));)
+	$(PYTHON) flow/flat_report.py $(addprefix $(F)/slice/,$(FLAT_SESSIONS)) --out $(F)/slice/summary.txt
+
+# NEGATIVE TEST
+# The run with one slice's parasitics left out must fail, on the count of
+# drivers without parasitics as well as on the list of files read.
+flat-timing-negative:
+	@rm -rf $(F)/negative
+	@$(call flat_run,$(F)/negative/func_SS,func_SS,$(call flat_top,func_SS,$(filter-out u_slice3,$(FLAT_SLICES))))
+	! $(PYTHON) flow/flat_report.py $(F)/negative/func_SS --out $(F)/negative/summary.txt > /dev/null
+	grep -q "^FAIL  annotation func SS" $(F)/negative/summary.txt
+	grep -q "^FAIL  spef func SS: .*none for u_slice3" $(F)/negative/summary.txt
+	@echo "negative flat timing: failed as it should"
