@@ -313,3 +313,18 @@ include flow/top.mk
 
 # FLAT TIMING
 include flow/flat.mk
+
+# FULL SIGN-OFF
+# Every level from the RTL to GDS, the sign-off command on each (slice first,
+# since the top's levels check reads the slice's run), then the project's own
+# checks and flat timing. It runs outside CI.
+.PHONY: signoff signoff-slice signoff-top
+
+signoff-slice: slice-final slice-views
+	signoff run signoff/prc_slice.toml -j $(THREADS)
+
+signoff-top: top
+	signoff run signoff/prc_top.toml -j 4
+
+signoff:
+	$(PYTHON) flow/run_steps.py signoff-slice signoff-top checks flat-timing

@@ -1,27 +1,38 @@
 # TOP LEVEL
-# prc_top with its eight slices as hardened blocks, through placement. Included
+# prc_top with its eight slices as hardened blocks, from RTL to GDS. Included
 # by the root Makefile, whose tool calls, libraries and settings it shares.
 
 T := build/top
 TOP_SETTINGS := flow/top_settings.tcl
+TOP_SCAN_SETTINGS := flow/top_scan.cfg
 
 # Top steps run on four cores of their own, beside the slice's.
 TOP_THREADS ?= 4
 TOP_CPUS ?= 8-11
+$(T)/%: THREADS := $(TOP_THREADS)
+$(T)/%: PIN := taskset -c $(TOP_CPUS)
 
 # SLICE VIEWS
 # The slice's own views are taken as soon as its flow has written them. Until
 # then a stand-in is made from the slice's power grid or floorplan DEF, or from
-# the planned outline.
+# the planned outline, and its slow view serves both corners.
 SLICE_VIEWS := build/slice/views
 SLICE_PLAN_DEF ?= $(firstword $(wildcard build/slice/pdn/prc_slice.def build/slice/floorplan/prc_slice.def))
 ifneq ($(and $(wildcard $(SLICE_VIEWS)/prc_slice.lef),$(wildcard $(SLICE_VIEWS)/prc_slice_slow.lib)),)
 TOP_SLICE_LEF := $(SLICE_VIEWS)/prc_slice.lef
 TOP_SLICE_LIB := $(SLICE_VIEWS)/prc_slice_slow.lib
+TOP_SLICE_FAST_LIB := $(SLICE_VIEWS)/prc_slice_fast.lib
 else
 TOP_SLICE_LEF := $(T)/abstract/prc_slice.lef
 TOP_SLICE_LIB := $(T)/abstract/prc_slice_slow.lib
+TOP_SLICE_FAST_LIB := $(TOP_SLICE_LIB)
 endif
+TOP_SLICE_GDS := build/slice/final/prc_slice.gds
+
+# The slice's files are read and never made from here. Stamps hash them, and
+# only the stand-in is a prerequisite.
+TOP_VIEWS := $(TOP_SLICE_LEF) $(TOP_SLICE_LIB) $(TOP_SLICE_FAST_LIB)
+TOP_STANDIN := $(filter $(T)/%,$(TOP_VIEWS))
 
 # DESIGN
 # The top's own units; the slices are black boxes bound to their timing view.
@@ -30,29 +41,44 @@ TOP_UNITS := prc_clock_gate prc_ingress prc_scheduler prc_bcast_stage prc_gram_a
 TOP_RTL ?=
 TOP_RTL_FILES := $(or $(TOP_RTL),$(foreach unit,$(TOP_UNITS),rtl/$(unit).sv))
 TOP_SDC ?= constraints/prc_top.func.sdc
+TOP_SHIFT_SDC ?= constraints/prc_top.shift.sdc
 TOP_NETLIST := $(T)/synth/prc_top.v
 
 TOP_LIBS := $(call corner_libs,SS)
+TOP_FAST_LIBS := $(call corner_libs,FF)
 TOP_CELL_LEFS := $(foreach vt,R L SL,$(LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+TOP_CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 TOP_DONT_USE := $(call setting,synthesis,dont_use)
 
 # Every step of the top gets the same inputs, whatever the slice exports.
 TOP_ENV = THREADS=$(TOP_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) \
-	CELL_LEFS="$(TOP_CELL_LEFS)" LIB_FILES="$(TOP_LIBS)" SLICE_LEF=$(abspath $(TOP_SLICE_LEF)) \
-	SLICE_LIB=$(abspath $(TOP_SLICE_LIB)) SDC=$(abspath $(TOP_SDC)) DONT_USE="$(TOP_DONT_USE)" \
+	CELL_LEFS="$(TOP_CELL_LEFS)" LIB_FILES="$(TOP_LIBS)" FAST_LIB_FILES="$(TOP_FAST_LIBS)" \
+	SLICE_LEF=$(abspath $(TOP_SLICE_LEF)) SLICE_LIB=$(abspath $(TOP_SLICE_LIB)) \
+	SLICE_FAST_LIB=$(abspath $(TOP_SLICE_FAST_LIB)) SDC=$(abspath $(TOP_SDC)) DONT_USE="$(TOP_DONT_USE)" \
 	TOP_SETTINGS=$(abspath $(TOP_SETTINGS)) TOP_BUILD=$(abspath $(T)) TOP_ROUTE_ESTIMATE=$(TOP_ROUTE_ESTIMATE)
+
+# The slice's scan scripts, run on the top. They read their settings, stages
+# and libraries from these names.
+TOP_SCAN_ENV = THREADS=$(TOP_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) SLICE_SETTINGS=$(abspath $(TOP_SCAN_SETTINGS)) \
+	BUILD_DIR=$(abspath $(T)) DESIGN=prc_top LIB_FILES="$(TOP_LIBS)" FAST_LIB_FILES="$(TOP_FAST_LIBS)" \
+	MACRO_LIBS=$(abspath $(TOP_SLICE_LIB)) TECH_LEF=$(TECH_LEF) \
+	CELL_LEFS="$(TOP_CELL_LEFS) $(abspath $(TOP_SLICE_LEF))" SDC_FILE=$(abspath $(TOP_SDC))
 
 # A script of the tool set that estimates routing congestion on the placed top,
 # run at the end of placement where one is named.
 TOP_ROUTE_ESTIMATE ?=
 
-TOP_TARGETS := $(T)/synth/prc_top.v $(T)/floorplan/prc_top.odb $(T)/placed/prc_top.odb $(T)/placed/prc_top.png
-$(TOP_TARGETS): THREADS := $(TOP_THREADS)
-$(TOP_TARGETS): PIN := taskset -c $(TOP_CPUS)
+# Stamps hash a stage's inputs, so that a rebuilt file of equal content starts
+# nothing. A stage that fails takes its database away, so that make cannot take
+# it for built.
+TOP_FLOW_TCL := flow/top_read.tcl $(TOP_SETTINGS)
+TOP_WORDS := -- $(TOOL_VERSIONS) $(TOP_LIBS) $(TOP_FAST_LIBS) $(TECH_LEF) $(TOP_CELL_LEFS)
+top_stamp = @$(STAMP) $(T)/stamps/$(1) $(2) $(TOP_VIEWS) $(TOP_WORDS)
 
-.PHONY: top-abstract top-synth top-floorplan top-place top-picture
+.PHONY: top-abstract top-synth top-floorplan top-scan top-global-place top-stitch top-place top-picture \
+	top-cts top-shift-hold top-route top-final top-gds top-final-picture top-power-sources top
 
-$(T)/logs:
+$(T)/logs $(T)/stamps:
 	mkdir -p $@
 
 # STAND-IN SLICE VIEWS
@@ -63,7 +89,7 @@ $(T)/abstract/prc_slice.lef $(T)/abstract/prc_slice_slow.lib &: flow/top_abstrac
 		--budgets signoff/prc_slice.toml --design designs/prc_slice.json \
 		--lef $(T)/abstract/prc_slice.lef --lib $(T)/abstract/prc_slice_slow.lib
 
-top-abstract: $(TOP_SLICE_LEF) $(TOP_SLICE_LIB)
+top-abstract: $(T)/abstract/prc_slice.lef $(T)/abstract/prc_slice_slow.lib
 
 # SYNTHESIS
 TOP_SYNTH_ENV = DESIGN=prc_top OUT_DIR=$(abspath $(T)/synth) RTL_FILES="$(TOP_RTL_FILES)" \
@@ -73,7 +99,10 @@ TOP_SYNTH_ENV = DESIGN=prc_top OUT_DIR=$(abspath $(T)/synth) RTL_FILES="$(TOP_RT
 	EFFORT=$(call setting,synthesis,effort) RESET_PORT=$(call setting,synthesis,reset) KEEP_REGISTERS= \
 	LEAK_PRICE= THREADS=$(TOP_THREADS)
 
-$(TOP_NETLIST): $(TOP_RTL_FILES) $(TOP_SDC) $(TOP_SLICE_LEF) $(TOP_SLICE_LIB) $(SYNTH_SCRIPT) | $(T)/logs
+$(T)/stamps/synth: FORCE $(TOP_STANDIN) | $(T)/stamps
+	$(call top_stamp,synth,$(TOP_RTL_FILES) $(TOP_SDC) $(SYNTH_SCRIPT))
+
+$(TOP_NETLIST): $(T)/stamps/synth | $(T)/logs
 	mkdir -p $(T)/synth
 	$(TOP_SYNTH_ENV) $(call run_synth,$(T)/logs/synth.log)
 	cp $(T)/synth/synth.v $@
@@ -81,25 +110,138 @@ $(TOP_NETLIST): $(TOP_RTL_FILES) $(TOP_SDC) $(TOP_SLICE_LEF) $(TOP_SLICE_LIB) $(
 top-synth: $(TOP_NETLIST)
 
 # FLOORPLAN, PINS AND POWER GRID
-$(T)/floorplan/prc_top.odb: $(TOP_NETLIST) $(TOP_SETTINGS) flow/top_read.tcl flow/top_floorplan.tcl | $(T)/logs
+$(T)/stamps/floorplan: FORCE $(TOP_NETLIST) | $(T)/stamps
+	$(call top_stamp,floorplan,$(TOP_NETLIST) $(TOP_SDC) flow/top_floorplan.tcl $(TOP_FLOW_TCL))
+
+$(T)/floorplan/prc_top.odb: $(T)/stamps/floorplan | $(T)/logs
 	mkdir -p $(T)/floorplan
-	$(TOP_ENV) NETLIST=$(abspath $(TOP_NETLIST)) $(call run_pnr,flow/top_floorplan.tcl,$(T)/logs/floorplan.log)
+	($(TOP_ENV) NETLIST=$(abspath $(TOP_NETLIST)) $(call run_pnr,flow/top_floorplan.tcl,$(T)/logs/floorplan.log)) \
+		|| { rm -f $@; exit 1; }
 
 top-floorplan: $(T)/floorplan/prc_top.odb
 
-# PLACEMENT, REPAIR AND PLACED TIMING
-$(T)/placed/prc_top.odb: $(T)/floorplan/prc_top.odb $(TOP_SETTINGS) flow/top_read.tcl flow/top_place.tcl | $(T)/logs
+# SCAN FLOPS
+# The slice's swap script starts from the grid stage. The top builds its grid
+# with the floorplan, so that stage stands in for it.
+$(T)/stamps/scan: FORCE $(T)/floorplan/prc_top.odb | $(T)/stamps
+	$(call top_stamp,scan,$(T)/floorplan/prc_top.odb $(TOP_SDC) $(TOP_SCAN_SETTINGS) flow/scan_swap.tcl \
+		flow/common.tcl flow/settings.tcl)
+
+$(T)/scan/prc_top.odb: $(T)/stamps/scan
+	ln -sfn floorplan $(T)/pdn
+	($(TOP_SCAN_ENV) $(call run_pnr,flow/scan_swap.tcl,$(T)/logs/scan.log)) || { rm -f $@; exit 1; }
+
+top-scan: $(T)/scan/prc_top.odb
+
+# GLOBAL PLACEMENT
+$(T)/stamps/global_place: FORCE $(T)/scan/prc_top.odb | $(T)/stamps
+	$(call top_stamp,global_place,$(T)/scan/prc_top.odb $(TOP_SDC) flow/top_place.tcl $(TOP_FLOW_TCL))
+
+$(T)/global_place/prc_top.odb: $(T)/stamps/global_place
+	mkdir -p $(T)/global_place
+	($(TOP_ENV) $(call run_pnr,flow/top_place.tcl,$(T)/logs/global_place.log)) || { rm -f $@; exit 1; }
+
+top-global-place: $(T)/global_place/prc_top.odb
+
+# SCAN STITCHING
+$(T)/stamps/stitched: FORCE $(T)/global_place/prc_top.odb | $(T)/stamps
+	$(call top_stamp,stitched,$(T)/global_place/prc_top.odb $(T)/global_place/scan_cells.txt $(TOP_SDC) \
+		$(TOP_SCAN_SETTINGS) flow/top_scan_chains.py flow/scan_chains.py flow/settings.py flow/stitch.tcl \
+		flow/common.tcl flow/settings.tcl)
+
+$(T)/stitched/prc_top.odb: $(T)/stamps/stitched
+	mkdir -p $(T)/stitched
+	$(PYTHON) flow/top_scan_chains.py --cells $(T)/global_place/scan_cells.txt --settings $(TOP_SCAN_SETTINGS) \
+		--tcl $(T)/stitched/scan_chains.tcl --json $(T)/stitched/scan_chains.json
+	($(TOP_SCAN_ENV) $(call run_pnr,flow/stitch.tcl,$(T)/logs/stitched.log)) || { rm -f $@; exit 1; }
+
+top-stitch: $(T)/stitched/prc_top.odb
+
+# SCAN ENABLE TREE, REPAIR, DETAILED PLACEMENT AND PLACED TIMING
+$(T)/stamps/placed: FORCE $(T)/stitched/prc_top.odb | $(T)/stamps
+	$(call top_stamp,placed,$(T)/stitched/prc_top.odb $(TOP_SDC) flow/top_detail.tcl $(TOP_FLOW_TCL))
+
+$(T)/placed/prc_top.odb: $(T)/stamps/placed
 	mkdir -p $(T)/placed
-	$(TOP_ENV) $(call run_pnr,flow/top_place.tcl,$(T)/logs/placed.log)
+	($(TOP_ENV) $(call run_pnr,flow/top_detail.tcl,$(T)/logs/placed.log)) || { rm -f $@; exit 1; }
 
 top-place: $(T)/placed/prc_top.odb
 
-# PICTURE
+# CLOCK TREE AND REPAIR AT BOTH CORNERS
+$(T)/stamps/cts: FORCE $(T)/placed/prc_top.odb | $(T)/stamps
+	$(call top_stamp,cts,$(T)/placed/prc_top.odb $(TOP_SDC) flow/top_cts.tcl $(TOP_FLOW_TCL))
+
+$(T)/cts/prc_top.odb: $(T)/stamps/cts
+	($(TOP_ENV) $(call run_pnr,flow/top_cts.tcl,$(T)/logs/cts.log)) || { rm -f $@; exit 1; }
+
+top-cts: $(T)/cts/prc_top.odb
+
+# HOLD ON THE SHIFT PATHS
+$(T)/stamps/shift_hold: FORCE $(T)/cts/prc_top.odb | $(T)/stamps
+	$(call top_stamp,shift_hold,$(T)/cts/prc_top.odb $(TOP_SHIFT_SDC) flow/top_shift_hold.tcl $(TOP_FLOW_TCL))
+
+$(T)/shift_hold/prc_top.odb: $(T)/stamps/shift_hold
+	($(TOP_ENV) SDC=$(abspath $(TOP_SHIFT_SDC)) $(call run_pnr,flow/top_shift_hold.tcl,$(T)/logs/shift_hold.log)) \
+		|| { rm -f $@; exit 1; }
+
+top-shift-hold: $(T)/shift_hold/prc_top.odb
+
+# ROUTING AND FILL
+$(T)/stamps/routed: FORCE $(T)/shift_hold/prc_top.odb | $(T)/stamps
+	$(call top_stamp,routed,$(T)/shift_hold/prc_top.odb $(TOP_SDC) flow/top_route.tcl $(TOP_FLOW_TCL))
+
+$(T)/routed/prc_top.odb: $(T)/stamps/routed
+	($(TOP_ENV) $(call run_pnr,flow/top_route.tcl,$(T)/logs/routed.log)) || { rm -f $@; exit 1; }
+
+top-route: $(T)/routed/prc_top.odb
+
+# FINAL DATABASE, NETLISTS AND GDS
+$(T)/stamps/final: FORCE $(T)/routed/prc_top.odb | $(T)/stamps
+	$(call top_stamp,final,$(T)/routed/prc_top.odb $(TOP_SDC) flow/top_final.tcl $(TOP_FLOW_TCL))
+
+$(T)/final/prc_top.odb: $(T)/stamps/final
+	($(TOP_ENV) $(call run_pnr,flow/top_final.tcl,$(T)/logs/final.log)) || { rm -f $@; exit 1; }
+
+top-final: $(T)/final/prc_top.odb
+
+# The slice's memories have no layout in the kit and stay empty cells.
+$(T)/stamps/gds: FORCE $(T)/final/prc_top.odb | $(T)/stamps
+	$(call top_stamp,gds,$(T)/final/prc_top.def flow/top_gds.py $(TOP_SLICE_GDS) $(TOP_CELL_GDS))
+
+$(T)/final/prc_top.gds: $(T)/stamps/gds
+	$(PYTHON) flow/top_gds.py --def $(T)/final/prc_top.def --lef $(TECH_LEF) $(TOP_CELL_LEFS) $(TOP_SLICE_LEF) \
+		--gds $(TOP_CELL_GDS) --block prc_slice=$(TOP_SLICE_GDS) --empty fakeram7_256x32 \
+		--tech $(PLATFORM_DIR)/KLayout/asap7.lyt --top prc_top --out $@ > $(T)/logs/gds.log 2>&1 \
+		|| { tail -20 $(T)/logs/gds.log; exit 1; }
+
+top-gds: $(T)/final/prc_top.gds
+
+# FEED POINTS OF THE CHIP GRID
+# Written for the sign-off configuration's power sources, which must list the
+# same points. The chip's M8 straps are taken as horizontal, 24 um apart for
+# each net, with VDD from y = 6 um and VSS 12 um above each VDD strap.
+$(T)/final/power_sources.toml: $(T)/final/prc_top.odb flow/top_power_sources.py signoff/prc_top.toml
+	$(PYTHON) flow/top_power_sources.py --def $(T)/final/prc_top.def --pitch 24 --vdd-first 6 --vss-offset 12 \
+		--out $@.new
+	while read -r line; do grep -qxF "$$line" signoff/prc_top.toml \
+		|| { echo "signoff/prc_top.toml lists other feed points than $@.new"; exit 1; }; done < $@.new
+	mv $@.new $@
+
+top-power-sources: $(T)/final/power_sources.toml
+
+# PICTURES
 # The open OpenROAD draws from the DEF, because it cannot read the placer's database.
+top_picture = TECH_LEF=$(TECH_LEF) CELL_LEFS="$(TOP_CELL_LEFS)" SLICE_LEF=$(abspath $(TOP_SLICE_LEF)) \
+	PICTURE_DEF=$(abspath $(1)) PICTURE_PNG=$(abspath $(2)) QT_QPA_PLATFORM=offscreen \
+	$(PIN) openroad -no_init -no_splash -exit flow/top_picture.tcl > $(3) 2>&1 || { tail -20 $(3); exit 1; }
+
 $(T)/placed/prc_top.png: $(T)/placed/prc_top.odb flow/top_picture.tcl
-	TECH_LEF=$(TECH_LEF) CELL_LEFS="$(TOP_CELL_LEFS)" SLICE_LEF=$(abspath $(TOP_SLICE_LEF)) \
-		PICTURE_DEF=$(abspath $(T)/placed/prc_top.def) PICTURE_PNG=$(abspath $@) QT_QPA_PLATFORM=offscreen \
-		$(PIN) openroad -no_init -no_splash -exit flow/top_picture.tcl > $(T)/logs/picture.log 2>&1 \
-		|| { tail -20 $(T)/logs/picture.log; exit 1; }
+	$(call top_picture,$(T)/placed/prc_top.def,$@,$(T)/logs/picture.log)
+
+$(T)/final/prc_top.png: $(T)/final/prc_top.odb flow/top_picture.tcl
+	$(call top_picture,$(T)/final/prc_top.def,$@,$(T)/logs/final_picture.log)
 
 top-picture: $(T)/placed/prc_top.png
+top-final-picture: $(T)/final/prc_top.png
+
+top: $(T)/final/prc_top.gds $(T)/final/power_sources.toml $(T)/final/prc_top.png

@@ -76,13 +76,29 @@ add_pdn_stripe -grid top_grid -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid top_grid -layer M7 -width $strap_width -spacing [expr {$strap_pitch / 2.0 - $strap_width}] \
   -pitch $strap_pitch -offset $strap_offset -starts_with POWER -extend_to_boundary
 add_pdn_connect -grid top_grid -layers {M1 M2}
-add_pdn_connect -grid top_grid -layers {M2 M7}
+add_pdn_connect -grid top_grid -layers {M2 M7} -cut_pitch [list $v6_cut_pitch $v6_cut_pitch]
 
 # The default via arrays between wide M6 and M7 put the V6 cuts too close, so
 # the cut pitch is given.
 define_pdn_grid -name slice_grid -macro -cells $slice_master -grid_over_boundary
 add_pdn_connect -grid slice_grid -layers {M6 M7} -cut_pitch [list $v6_cut_pitch $v6_cut_pitch]
 pdngen
+
+# ROUTING OVER THE SLICES
+# The slice's abstract leaves gaps in its obstructions where its own wires are
+# not, and the router would thread the top's wires through them. Only M7 may
+# cross a slice, so M1 to M6 are blocked over it, short of the pins on its
+# edges. The router reaches a pin through a via on it, so every layer stays
+# open there.
+set tech [ord::get_db_tech]
+set inset [ord::microns_to_dbu $slice_pin_clearance]
+for {set n 0} {$n < $slice_count} {incr n} {
+  set box [[$block findInst u_slice$n] getBBox]
+  foreach layer $slice_blocked_layers {
+    odb::dbObstruction_create $block [$tech findLayer $layer] [$box xMin] [expr {[$box yMin] + $inset}] \
+      [$box xMax] [expr {[$box yMax] - $inset}]
+  }
+}
 
 # ANTENNA PINS
 # Each antN_* pin continues the slice pin ant_* straight north to the die edge.

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] top_read.tcl]
 read_libraries
-read_db $build/floorplan/prc_top.odb
+read_db $build/scan/prc_top.odb
 read_constraints
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set_dont_use $::env(DONT_USE)
@@ -47,10 +47,9 @@ proc channel_center {n} {
 }
 
 # UNIT AND STAGE BOXES
-# The ingress and the tree stages are held in boxes of their own. Only the
-# registers keep their module's name after synthesis, so each box also takes
-# the logic in the fan-in cones of its registers, up to other registers, ports
-# and the slices.
+# The tree stages are held in boxes of their own. Only the registers keep their
+# module's name after synthesis, so each box also takes the logic in the fan-in
+# cones of its registers, up to other registers, ports and the slices.
 set boxes [dict create]
 set claimed [dict create]
 
@@ -121,15 +120,11 @@ proc hold_in_box {name type members x0 y0 x1 y1} {
   puts [format "BOX %-16s %5d cells in x %.1f to %.1f, y %.1f to %.1f um" $name [llength $members] $x0 $x1 $y0 $y1]
 }
 
-# The ingress takes the west end of the spine, beside the stream pins. The
-# scheduler and the inversion engine are left to the placer: boxes for them
-# beside the roots crowded the routes more than the 480-bit inverse bus that
-# now runs between them.
-set registers [registers_of u_ingress]
-set members [with_fan_in $registers]
-set width [box_width $members $spine_height]
-hold_in_box u_ingress $box_type $members $spine_bottom $spine_bottom [expr {$spine_bottom + $width}] $spine_top
-dict set boxes u_ingress $registers
+# The ingress, the scheduler and the inversion engine are left to the placer.
+# A box that kept the ingress at the west end crowded every horizontal track
+# at its east edge, which the 400 read lines of its queues cross to reach the
+# scheduler's selection logic. Boxes for the scheduler and the engine beside
+# the roots crowded the routes more than the 480-bit inverse bus between them.
 
 # Leaf stages go under their slice, the first adders under the channel between
 # their two slices, quarter stages at the quarter points and roots in the middle.
@@ -201,58 +196,8 @@ foreach name [dict keys $boxes] {
   odb::dbRegion_destroy [$block findRegion $name]
 }
 
-# REPAIR
-estimate_parasitics -placement
-repair_design
-repair_timing -setup -setup_margin 0
-
-# DETAILED PLACEMENT
-detailed_placement
-check_placement -verbose
-estimate_parasitics -placement
-
-# REPORTS
-tee -quiet -file $reports/placed_timing.rpt {report_worst_slack -max -digits 1}
-tee -quiet -append -file $reports/placed_timing.rpt {report_tns -max -digits 1}
-tee -quiet -append -file $reports/placed_timing.rpt {report_worst_slack -min -digits 1}
-tee -quiet -append -file $reports/placed_timing.rpt {report_design_area}
-report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format full_clock_expanded \
-  -fields {slew cap fanout} -digits 1 > $reports/placed_setup.rpt
-report_checks -path_delay min -group_path_count 3 -digits 1 > $reports/placed_hold.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/placed_electrical.rpt
-
-# Utilization of the spine and the north band: cell area over row area.
-proc band_of {box} {
-  if {[microns [$box yMax]] <= $::spine_top + 0.001} {
-    return spine
-  }
-  return north
-}
-
-set cell_area [dict create spine 0.0 north 0.0]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    continue
-  }
-  dict set cell_area [band_of [$inst getBBox]] \
-    [expr {[dict get $cell_area [band_of [$inst getBBox]]] + [microns [microns [[$inst getMaster] getArea]]]}]
-}
-set row_area [dict create spine 0.0 north 0.0]
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  dict set row_area [band_of $box] [expr {[dict get $row_area [band_of $box]] + [microns [$box dx]] * [microns [$box dy]]}]
-}
-
-set summary [open $reports/placed_summary.txt w]
-foreach band {spine north} {
-  set line [format "utilization %s %.1f %% (%.0f of %.0f um2)" $band \
-    [expr {100.0 * [dict get $cell_area $band] / [dict get $row_area $band]}] [dict get $cell_area $band] \
-    [dict get $row_area $band]]
-  puts $line
-  puts $summary $line
-}
-
 # Where the registers of each box ended up
+set summary [open $reports/global_place_summary.txt w]
 foreach name [dict keys $boxes] {
   set xs {}
   set ys {}
@@ -266,40 +211,24 @@ foreach name [dict keys $boxes] {
   puts $line
   puts $summary $line
 }
-
-# Port paths against their budgets
-proc port_slack {direction ports} {
-  tee -quiet -variable text [list report_checks -$direction [get_ports $ports] -path_delay max -format end -digits 1]
-  if {![regexp {(-?[0-9.]+)\s*\(?(VIOLATED|MET)\)?\s*$} [string trim $text] -> slack]} {
-    error "no path $direction $ports"
-  }
-  return $slack
-}
-
-foreach {label direction ports} {
-  "layer stream in" from {lyr_valid lyr_last lyr_data[*]}
-  "layer ready out" to lyr_ready
-  "coefficient stream in" from {coef_valid coef_last coef_data[*]}
-  "coefficient ready out" to coef_ready
-  "antenna buses out" to {ant*_valid ant*_first ant*_data[*]}
-  "status out" to {sts_stale sts_error}
-  "scan out" to {scan_out[*]}
-} {
-  set line [format "port slack %-22s %7.1f ps" $label [port_slack $direction $ports]]
-  puts $line
-  puts $summary $line
-}
-
-set worst [sta::worst_slack -max]
-set line [format "setup WNS %.1f ps, TNS %.1f ps, against a goal of %.1f ps: %s" $worst \
-  [sta::total_negative_slack -max] $setup_goal [expr {$worst >= $setup_goal ? "met" : "missed"}]]
-puts $line
-puts $summary $line
 close $summary
 
-save_stage placed
-
-# The routing estimate comes from the tool set's own hook, if it has one.
-if {[info exists ::env(TOP_ROUTE_ESTIMATE)] && $::env(TOP_ROUTE_ESTIMATE) ne ""} {
-  source $::env(TOP_ROUTE_ESTIMATE)
+# SCAN CELLS
+# The chains are ordered by where their flops have landed.
+file mkdir $build/global_place
+set handle [open $build/global_place/scan_cells.txt w]
+foreach inst [$block getInsts] {
+  if {[regexp {^SDF} [[$inst getMaster] getName]]} {
+    set box [$inst getBBox]
+    puts $handle "cell [$inst getName] [$box xCenter] [$box yCenter]"
+  }
 }
+foreach bterm [$block getBTerms] {
+  if {[regexp {^scan_(in|out)\[} [$bterm getName]]} {
+    set box [$bterm getBBox]
+    puts $handle "port [$bterm getName] [$box xCenter] [$box yCenter]"
+  }
+}
+close $handle
+
+save_stage global_place

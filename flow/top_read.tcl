@@ -15,6 +15,25 @@ proc read_libraries {} {
   read_liberty $::env(SLICE_LIB)
 }
 
+# Both corners, for the steps from the clock tree on. The slice's fast view
+# stands in the fast corner where the slice has one.
+proc read_corner_libraries {} {
+  read_lef $::env(TECH_LEF)
+  foreach lef $::env(CELL_LEFS) {
+    read_lef $lef
+  }
+  read_lef $::env(SLICE_LEF)
+  define_corners ss ff
+  foreach lib $::env(LIB_FILES) {
+    read_liberty -corner ss $lib
+  }
+  foreach lib $::env(FAST_LIB_FILES) {
+    read_liberty -corner ff $lib
+  }
+  read_liberty -corner ss $::env(SLICE_LIB)
+  read_liberty -corner ff $::env(SLICE_FAST_LIB)
+}
+
 # CONSTRAINTS
 # A warning while the constraints are read stops the run, so that a
 # constraint that matches nothing cannot pass unnoticed.
@@ -37,4 +56,64 @@ proc save_stage {name} {
   file mkdir $::build/$name
   write_db $::build/$name/prc_top.odb
   write_def $::build/$name/prc_top.def
+}
+
+# STAGES
+proc load_stage {name} {
+  read_corner_libraries
+  read_db $::build/$name/prc_top.odb
+  read_constraints
+}
+
+# Behind the tree the port delays count from the clock arrival, which builds
+# the timing graph while the constraints are read. The graph is built first,
+# because building it repeats the libraries' notes, which the strict read would
+# take for faults.
+proc load_built_stage {name} {
+  read_corner_libraries
+  read_db $::build/$name/prc_top.odb
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  report_worst_slack -max
+  set ::clock_tree_built 1
+  read_constraints
+}
+
+# REPORTS
+proc corner_slack {corner delay} {
+  tee -quiet -variable text [list report_checks -path_delay $delay -corner $corner -format slack_only -digits 1]
+  if {![regexp {(-?[0-9.]+)\s*$} [string trim $text] -> slack]} {
+    error "no $delay slack at corner $corner"
+  }
+  return $slack
+}
+
+proc report_stage {name} {
+  set path $::build/reports/$name.rpt
+  file mkdir [file dirname $path]
+  file delete $path
+  foreach command {
+    {report_tns -digits 1}
+    {report_design_area}
+    {report_checks -path_delay max -corner ss -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1}
+    {report_checks -path_delay max -corner ff -group_path_count 2 -digits 1}
+    {report_checks -path_delay min -corner ss -group_path_count 3 -digits 1}
+    {report_checks -path_delay min -corner ff -group_path_count 5 -format full_clock_expanded -digits 1}
+    {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+  } {
+    tee -quiet -append -file $path $command
+  }
+  set summary "$name:"
+  foreach corner {ss ff} {
+    append summary " setup $corner [corner_slack $corner max] ps,"
+  }
+  foreach corner {ss ff} {
+    append summary " hold $corner [corner_slack $corner min] ps,"
+  }
+  append summary " TNS [format %.1f [sta::total_negative_slack -max]] ps,"
+  append summary " design area [format %.0f [expr {[rsz::design_area] * 1e12}]] um2"
+  tee -quiet -append -file $path [list puts $summary]
+  puts $summary
+  set handle [open $::build/reports/summary.txt a]
+  puts $handle $summary
+  close $handle
 }

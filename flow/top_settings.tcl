@@ -21,6 +21,8 @@ set rail_width 0.018
 set strap_width 0.544
 set strap_first 3.0           ;# VDD centre east of each slice's west edge
 set v6_cut_pitch 0.078
+set slice_blocked_layers {M1 M2 M3 M4 M5 M6}
+set slice_pin_clearance 0.3   ;# blockage edge from the slice's pin edges
 
 # PINS
 set pin_depth 0.288
@@ -35,3 +37,24 @@ set box_density 0.5
 set box_least_width 6.0
 set port_buffer BUFx4_ASAP7_75t_R
 set setup_goal -51.0
+
+# CLOCK TREE
+set clock_port clk
+# The platform's clock wire value is that of a thin layer; the tree is routed
+# high, so it is estimated on M5.
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_root_buffer BUFx12f_ASAP7_75t_R
+set clock_ndr root_only
+set cts_setup_margin 10
+# Flat timing reads hold 4 to 6 ps worse than the views do.
+set hold_margin 5
+
+# ROUTING
+set clock_layers M4-M7
+set route_adjustment 0.0
+set route_slew_margin 10      ;# percent, for the growth from global to detailed routes
+set route_setup_margin 5
+set route_end_iteration 64
+set fill_cells {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_*
+  FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

@@ -8,3 +8,9 @@ prc_slice,cts,27064,24870,4183,2193,10.3,4149,58.2,29.6,0.0,21.7,10.9,14.3,,
 prc_slice,global_route,,,,,,,,28.8,0.0,22.9,11.2,,0,
 prc_slice,routed,27604,24870,4183,2733,10.1,4193,58.6,34.6,0.0,23.1,9.3,17.5,0,0
 prc_slice,signoff,27604,24870,4183,2733,10.1,4193,58.6,39.6,0.0,20.5,3.5,769,,0
+prc_top,global_place,27431,20750,7413,6680,7.7,4778,16.5,,,,,6.3,,
+prc_top,placed,28002,21309,7413,6689,9.8,4840,16.7,8.9,0.0,,,4.9,,
+prc_top,cts,29711,21309,7413,8398,10.4,5079,17.5,-71.9,-785.0,22.3,7.6,18.4,,
+prc_top,global_route,,,,,,,,-199.0,-10401.5,24.0,3.8,,0,
+prc_top,routed,38209,21358,7413,16847,25.0,5879,20.2,14.7,0.0,26.0,9.9,33.4,0,100
+prc_top,signoff,40373,21599,7413,18770,26.9,5958,20.5,31.7,0.0,25.4,9.4,3256,,120

@@ -1,0 +1,81 @@
+source [file join [file dirname [info script]] top_read.tcl]
+load_built_stage shift_hold
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
+set_dont_use $::env(DONT_USE)
+set_wire_rc -clock -layer $clock_wire_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
+set reports $build/reports
+file mkdir $reports
+
+# GLOBAL ROUTE
+# A route that ends with overflow stops here, before the detailed route.
+proc route_globally {report} {
+  tee -file $report [list global_route -verbose]
+  set handle [open $report]
+  set text [read $handle]
+  close $handle
+  if {![regexp {\nTotal\s+\d+\s+\d+\s+[\d.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $text -> horizontal vertical overflow]} {
+    error "no congestion table in $report"
+  }
+  if {$overflow} {
+    error "global route ends with an overflow of $overflow tracks"
+  }
+}
+
+route_globally $reports/congestion.rpt
+estimate_parasitics -global_routing
+report_stage global_route
+
+# REPAIR ON GLOBAL ROUTES
+# The scan enable tree is repaired with its case lifted, as at placement,
+# because its leaves lengthen once they are routed.
+set enable [get_ports scan_en]
+unset_case_analysis $enable
+repair_design -slew_margin $route_slew_margin
+set_case_analysis 0 $enable
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $route_setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+route_globally $reports/congestion_repaired.rpt
+estimate_parasitics -global_routing
+report_stage global_route_repaired
+
+# ANTENNAS
+# The kit states no antenna rules, so the check stands in for a repair.
+set antennas [check_antennas -report_file $reports/antenna_global.rpt]
+puts "antenna violations on global routes: $antennas"
+
+# FILL
+# The rows are filled before detailed routing, so that the router sees the
+# cells' metal and no cell comes in under a finished wire.
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# DETAILED ROUTE
+tee -variable routed [list detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter $route_end_iteration \
+  -verbose 1]
+set counts [regexp -all -inline -line {^.*Number of violations = \d+\..*$} $routed]
+if {![regexp {Number of violations = (\d+)\.} [lindex $counts end] -> markers]} {
+  error "the router gave no violation count"
+}
+puts "router violations: $markers"
+set antennas [check_antennas -report_file $reports/antenna.rpt]
+puts "antenna violations: $antennas"
+
+save_stage routed
+
+# ROUTED TIMING
+# The database is saved first, because extraction drops the router's patches.
+set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_parasitics -for_timing
+report_stage routed
+
+# Markers left by the router are judged by the sign-off's routing check, which
+# reads the saved design afresh.
+set handle [open $reports/route_markers.txt w]
+puts $handle "router violations $markers"
+puts $handle "antenna violations $antennas"
+close $handle
