@@ -44,8 +44,11 @@ Power
 -----
 
 The chip grid feeds the top's M7 straps where its M8 straps cross them. The M8
-straps run every 24 um for each net across the whole die, so every M7 strap pair
-of the top is fed at the same x positions in every slice column. The top uses
+straps run east to west across the whole die, every 24 um for each net, with
+VDD at y = 6 + 24k um from the die's south edge and VSS 12 um above each. The
+top's M7 straps run north to south every 12 um for each net, VDD at 2.728 um
+from each slice's west edge and VSS 6 um east of it, so every slice sees the
+same landing points. The top uses
 1.5% and the slice 1.0% of the supply for static drop, at 3 mW for each SRAM.
 
 Clock
