@@ -75,3 +75,7 @@ max = 24
 [[goal]]
 figure = "bench_forming_cycles"
 max = 40000
+
+[[goal]]
+figure = "die_area_um2"
+max = 141010
