@@ -67,3 +67,8 @@ CHECK_SIM_RANDOM := -initreg random:7
 # status and reads the verdict lines from LOG.
 run_timer = $(call timed,$(2)) timeout $(3) $(PIN) laypnr -threads $(THREADS) -no_init -no_splash -exit -log $(2) $(1) \
 	> /dev/null 2>&1
+
+# TOP REPAIR SETTINGS
+# Sourced by every top stage after its constraints: the router's own setting
+# that ends the crosstalk cures of nets into and over hardened blocks.
+TOP_REPAIR_SETTINGS := tools/top_repair.tcl
