@@ -55,7 +55,8 @@ TOP_ENV = THREADS=$(TOP_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LE
 	CELL_LEFS="$(TOP_CELL_LEFS)" LIB_FILES="$(TOP_LIBS)" FAST_LIB_FILES="$(TOP_FAST_LIBS)" \
 	SLICE_LEF=$(abspath $(TOP_SLICE_LEF)) SLICE_LIB=$(abspath $(TOP_SLICE_LIB)) \
 	SLICE_FAST_LIB=$(abspath $(TOP_SLICE_FAST_LIB)) SDC=$(abspath $(TOP_SDC)) DONT_USE="$(TOP_DONT_USE)" \
-	TOP_SETTINGS=$(abspath $(TOP_SETTINGS)) TOP_BUILD=$(abspath $(T)) TOP_ROUTE_ESTIMATE=$(TOP_ROUTE_ESTIMATE)
+	TOP_SETTINGS=$(abspath $(TOP_SETTINGS)) TOP_BUILD=$(abspath $(T)) TOP_ROUTE_ESTIMATE=$(TOP_ROUTE_ESTIMATE) \
+	TOP_REPAIR_SETTINGS=$(abspath $(TOP_REPAIR_SETTINGS))
 
 # The slice's scan scripts, run on the top. They read their settings, stages
 # and libraries from these names.
@@ -71,7 +72,7 @@ TOP_ROUTE_ESTIMATE ?=
 # Stamps hash a stage's inputs, so that a rebuilt file of equal content starts
 # nothing. A stage that fails takes its database away, so that make cannot take
 # it for built.
-TOP_FLOW_TCL := flow/top_read.tcl $(TOP_SETTINGS)
+TOP_FLOW_TCL := flow/top_read.tcl $(TOP_SETTINGS) $(TOP_REPAIR_SETTINGS)
 TOP_WORDS := -- $(TOOL_VERSIONS) $(TOP_LIBS) $(TOP_FAST_LIBS) $(TECH_LEF) $(TOP_CELL_LEFS)
 top_stamp = @$(STAMP) $(T)/stamps/$(1) $(2) $(TOP_VIEWS) $(TOP_WORDS)
 

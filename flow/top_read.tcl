@@ -45,6 +45,7 @@ proc read_constraints {} {
     error "[llength $faults] warnings while reading $::env(SDC)"
   }
   source $::env(PLATFORM_DIR)/setRC.tcl
+  repair_settings
 }
 
 proc microns {dbu_value} {
@@ -56,6 +57,15 @@ proc save_stage {name} {
   file mkdir $::build/$name
   write_db $::build/$name/prc_top.odb
   write_def $::build/$name/prc_top.def
+}
+
+# REPAIR SETTINGS
+# The router's repairs also buffer nets into and over the slices against
+# crosstalk, which no limit asks for. The tool set's script turns that off.
+proc repair_settings {} {
+  if {[info exists ::env(TOP_REPAIR_SETTINGS)] && $::env(TOP_REPAIR_SETTINGS) ne ""} {
+    source $::env(TOP_REPAIR_SETTINGS)
+  }
 }
 
 # STAGES
