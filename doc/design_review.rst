@@ -137,3 +137,60 @@ it. Bench runs are named as in the verification plan.
        the frame's last cycle.
      - bench run ``timing_r2``; slice assertion that the channel buffer is
        never read and written in one cycle
+
+Spine boundary
+--------------
+
+The boundary between the ingress, the scheduler and the inversion engine was
+changed after the first top layout, so that each bus item and inverse beat is
+registered next to its storage. The new boundary in the specification was
+read against the requirements by the same method before the RTL changed. The
+cases that found no fault were beat 0 and beat 1 timing with late and held
+beats, a pop meeting a push at the queue head, CONFIG in the decision and
+launch cycles, R2 and C5, the 16-cycle quiet rule, two jobs in flight, the
+release of the result against a second inversion, and reset during a launch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A COEF item carried no completion flag, so a design that took index 127
+       for the last word would queue the group of a packet whose ``last``
+       came on beat 130, and a later slot start would swap instead of giving
+       ``sts_stale``.
+     - moderate
+     - The ingress registers a completion flag with each COEF item, and the
+       scheduler queues the group from it.
+     - bench run ``errors`` (slot start between a too-long packet and its
+       resend); scheduler assertion that a queue push follows a launched COEF
+       item with the flag set
+   * - S2
+     - The text said a reset clears the engine's broadcast state with the top
+       logic, but the engine takes the root stage's reset one cycle later and
+       drives two more beats into the resetting root stage.
+     - minor
+     - The specification states the engine's own reset and that the root
+       stage drops those beats.
+     - bench run ``reset_inverse`` (reset at each of the ten inverse beats)
+   * - S3
+     - The text required GRAM and WEIGHT items to carry the old mux's zero
+       data, which would make the ingress clear its register on a decision
+       that depends on ``lyr_valid`` in the same cycle.
+     - minor
+     - PRECODE, LAYER and COEF items carry the old mux's values, and
+       ``bc_data`` of GRAM and WEIGHT items is don't care. The ingress selects
+       from its own state and the scheduler's registered outputs.
+     - assertion at the root that every PRECODE, LAYER and COEF item equals
+       the source that the old mux selected
+   * - S4
+     - The scheduler's assertion on GRAM launch timing (R2) read the queue head
+       group, which no longer travels with the item.
+     - minor
+     - The assertion reads the group from the ingress's item register.
+     - the R2 assertion itself, in every bench run

@@ -327,6 +327,42 @@ With four MAC units a group needs eight forming frames. Precoding therefore neve
 drops below 3/4 of 122.88 M/s (92.16 M/s) while forming waits, and runs at
 122.88 M/s otherwise.
 
+Launch and inverse selection
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each bus item and each inverse beat is selected and registered next to the
+storage that holds it, so that no wide read bus crosses the spine.
+
+- The ingress holds beat 0, beat 1 and the coefficient queue, and registers
+  the item's 64 data bits next to them, with a COEF item's group, index and
+  completion flag, in the cycle in which the scheduler registers the item's
+  kind, keep flag and the group and index of the other kinds. The ingress
+  chooses the source from its own state and the scheduler's registered
+  outputs, so no decision returns from the scheduler in the same cycle. It
+  takes beat 0 for an item that is in the root in phase 0, beat 1 for one in
+  phase 1, and otherwise the queue head, or the entry after it while the head
+  is being popped. The item reaches the
+  root in the cycle after the launch, as before.
+- PRECODE, LAYER and COEF items carry the data, group and index that the
+  launch mux gave before. ``bc_data`` of GRAM and WEIGHT items is don't care.
+- The completion flag is set on beat 128 of a packet whose ``last`` is on that
+  beat. The scheduler queues a COEF item's group from that flag and group,
+  taken in the launch cycle, with the same delay to the channel write as
+  before.
+- The inversion engine keeps its ten result mantissas in its own output
+  register and drives the root's inverse lanes itself. The scheduler sends a
+  one-cycle start command under the rules of Forming step 3. The engine puts
+  element (0,0) with ``inv_first`` on the lanes in the next cycle and one
+  element in each of the nine cycles after it, each from a register in the
+  engine. It releases the result when element (3,3) is on the lanes, and a
+  new result cannot be written before then. The lanes are low whenever no
+  beat is sent.
+
+The timing of both buses at the root is unchanged. The engine's broadcast
+state is cleared by the engine's own reset, one cycle after the top logic's.
+The root stage, which is reset with the top logic, drops any beat on the lanes
+in those cycles.
+
 Slice timing
 ------------
 
@@ -524,8 +560,8 @@ on M1 to M6.
 The die is 960.0 x 146.9 um. The slices stand in one row along its north edge,
 all in orientation R0, at a pitch of 120 um with channels of 6 um (at most
 10 um). The spine
-below them is 29.7 um tall, set by the routing of the 480-bit inverse result
-and the broadcast buses: a trial route failed at 20 um and routed cleanly at
+below them is 29.7 um tall, set by the routing of the broadcast buses and,
+in the first layout, of the 480-bit inverse result: a trial route failed at 20 um and routed cleanly at
 29.7 um. A band of four rows above the slices holds only the buffers of the
 antenna ports. The ingress sits at the west end with both stream inputs, the
 inversion engine and the tree roots in the middle, and tree stages at the quarter
