@@ -200,10 +200,15 @@ slice-final: $(FINAL).gds
 
 # VIEWS FOR THE TOP
 # Each corner's timing view comes from a session of its own, with the
-# functional constraints less their port drivers.
+# functional constraints less their port drivers. The router's abstract is
+# kept as the raw LEF, and the top reads a copy whose obstructions stand clear
+# of the signal pins, together with the keep-clear rectangles for its blockages.
 VIEWS := $(B)/views
 VIEW_SDC := $(VIEWS)/$(DESIGN).func_undriven.sdc
-VIEW_FILES := $(VIEWS)/$(DESIGN).lef $(foreach corner,slow typical fast,$(VIEWS)/$(DESIGN)_$(corner).lib)
+VIEW_RAW_LEF := $(VIEWS)/$(DESIGN).raw.lef
+VIEW_KEEP_CLEAR := $(VIEWS)/$(DESIGN).keep_clear
+VIEW_TIMING := $(foreach corner,slow typical fast,$(VIEWS)/$(DESIGN)_$(corner).lib)
+VIEW_FILES := $(VIEWS)/$(DESIGN).lef $(VIEW_KEEP_CLEAR) $(VIEW_TIMING)
 view_libs = $(if $(filter slow,$(1)),$(LIB_FILES),$(if $(filter fast,$(1)),$(FAST_LIB_FILES),$(call corner_libs,TT)))
 
 $(VIEW_SDC): $(SDC_FUNC)
@@ -211,9 +216,14 @@ $(VIEW_SDC): $(SDC_FUNC)
 	grep -v '^ *set_driving_cell' $< > $@
 	! grep -q set_driving_cell $@
 
-$(VIEW_FILES) &: $(FINAL).odb $(VIEW_SDC) flow/views.tcl
+$(VIEW_RAW_LEF) $(VIEW_TIMING) &: $(FINAL).odb $(VIEW_SDC) flow/views.tcl
 	$(foreach corner,slow typical fast,VIEW_CORNER=$(corner) VIEW_LIBS="$(call view_libs,$(corner))" \
 		VIEW_SDC=$(abspath $(VIEW_SDC)) $(call run_pnr,flow/views.tcl,$(B)/logs/views_$(corner).log) && ) true
+	mv $(VIEWS)/$(DESIGN).lef $(VIEW_RAW_LEF)
+
+$(VIEWS)/$(DESIGN).lef $(VIEW_KEEP_CLEAR) &: $(VIEW_RAW_LEF) flow/slice_abstract.py flow/check_slice_frame.py
+	$(PYTHON) flow/slice_abstract.py --lef $(VIEW_RAW_LEF) --tech $(TECH_LEF) --out $(VIEWS)/$(DESIGN).lef \
+		--keep-clear $(VIEW_KEEP_CLEAR)
 
 slice-views: $(VIEW_FILES)
 
@@ -317,14 +327,15 @@ include flow/flat.mk
 # FULL SIGN-OFF
 # Every level from the RTL to GDS, the sign-off command on each (slice first,
 # since the top's levels check reads the slice's run), then the project's own
-# checks and flat timing. It runs outside CI.
+# checks and flat timing. It runs outside CI. Each whole run records its main
+# figures in runs/signoff.csv.
 .PHONY: signoff signoff-slice signoff-top
 
 signoff-slice: slice-final slice-views
-	signoff run signoff/prc_slice.toml -j $(THREADS)
+	signoff run signoff/prc_slice.toml -j $(THREADS) --record
 
 signoff-top: top
-	signoff run signoff/prc_top.toml -j 4
+	signoff run signoff/prc_top.toml -j 4 --record
 
 signoff:
 	$(PYTHON) flow/run_steps.py signoff-slice signoff-top checks flat-timing

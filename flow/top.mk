@@ -31,7 +31,7 @@ TOP_SLICE_GDS := build/slice/final/prc_slice.gds
 
 # The slice's files are read and never made from here. Stamps hash them, and
 # only the stand-in is a prerequisite.
-TOP_VIEWS := $(TOP_SLICE_LEF) $(TOP_SLICE_LIB) $(TOP_SLICE_FAST_LIB)
+TOP_VIEWS := $(TOP_SLICE_LEF) $(basename $(TOP_SLICE_LEF)).keep_clear $(TOP_SLICE_LIB) $(TOP_SLICE_FAST_LIB)
 TOP_STANDIN := $(filter $(T)/%,$(TOP_VIEWS))
 
 # DESIGN
@@ -83,12 +83,14 @@ $(T)/logs $(T)/stamps:
 	mkdir -p $@
 
 # STAND-IN SLICE VIEWS
-$(T)/abstract/prc_slice.lef $(T)/abstract/prc_slice_slow.lib &: flow/top_abstract.py signoff/prc_slice.toml \
-		designs/prc_slice.json $(SLICE_PLAN_DEF)
+$(T)/abstract/prc_slice.lef $(T)/abstract/prc_slice.keep_clear $(T)/abstract/prc_slice_slow.lib &: \
+		flow/top_abstract.py flow/slice_abstract.py signoff/prc_slice.toml designs/prc_slice.json $(SLICE_PLAN_DEF)
 	mkdir -p $(T)/abstract
 	$(PYTHON) flow/top_abstract.py $(if $(SLICE_PLAN_DEF),--def $(SLICE_PLAN_DEF)) \
 		--budgets signoff/prc_slice.toml --design designs/prc_slice.json \
-		--lef $(T)/abstract/prc_slice.lef --lib $(T)/abstract/prc_slice_slow.lib
+		--lef $(T)/abstract/prc_slice.raw.lef --lib $(T)/abstract/prc_slice_slow.lib
+	$(PYTHON) flow/slice_abstract.py --lef $(T)/abstract/prc_slice.raw.lef --tech $(TECH_LEF) \
+		--out $(T)/abstract/prc_slice.lef --keep-clear $(T)/abstract/prc_slice.keep_clear
 
 top-abstract: $(T)/abstract/prc_slice.lef $(T)/abstract/prc_slice_slow.lib
 

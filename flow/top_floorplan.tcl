@@ -87,29 +87,90 @@ pdngen
 # ROUTING OVER THE SLICES
 # The slice's abstract leaves gaps in its obstructions where its own wires are
 # not, and the router would thread the top's wires through them. Only M7 may
-# cross a slice, so M1 to M6 are blocked over it, short of the pins on its
-# edges. The router reaches a pin through a via on it, so every layer stays
-# open there.
-set tech [ord::get_db_tech]
-set inset [ord::microns_to_dbu $slice_pin_clearance]
-for {set n 0} {$n < $slice_count} {incr n} {
-  set box [[$block findInst u_slice$n] getBBox]
-  foreach layer $slice_blocked_layers {
-    odb::dbObstruction_create $block [$tech findLayer $layer] [$box xMin] [expr {[$box yMin] + $inset}] \
-      [$box xMax] [expr {[$box yMax] - $inset}]
-  }
-}
-
-# ANTENNA PINS
-# Each antN_* pin continues the slice pin ant_* straight north to the die edge.
-proc pin_box {inst pin_name} {
-  set mterm [[$inst getMaster] findMTerm $pin_name]
-  set box [[lindex [[lindex [$mterm getMPins] 0] getGeometry] 0] getBox]
+# cross a slice, so M1 to M6 are blocked over it, but for the keep-clear
+# rectangles that the abstract leaves at its pins. These lie beside the
+# abstract in the slice's own coordinates, and each instance's orientation and
+# origin carry them into the top.
+proc to_top {inst box} {
   set transform [odb::dbTransform]
   $transform setOrient [$inst getOrient]
   $transform setOffset [$inst getOrigin]
   $transform apply $box
   return $box
+}
+
+proc subtract_boxes {boxes holes} {
+  foreach hole $holes {
+    lassign $hole hx0 hy0 hx1 hy1
+    set pieces {}
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      if {$hx0 >= $x1 || $hx1 <= $x0 || $hy0 >= $y1 || $hy1 <= $y0} {
+        lappend pieces $box
+        continue
+      }
+      if {$hy0 > $y0} {
+        lappend pieces [list $x0 $y0 $x1 $hy0]
+      }
+      if {$hy1 < $y1} {
+        lappend pieces [list $x0 $hy1 $x1 $y1]
+      }
+      set low [expr {max($y0, $hy0)}]
+      set high [expr {min($y1, $hy1)}]
+      if {$hx0 > $x0} {
+        lappend pieces [list $x0 $low $hx0 $high]
+      }
+      if {$hx1 < $x1} {
+        lappend pieces [list $hx1 $low $x1 $high]
+      }
+    }
+    set boxes $pieces
+  }
+  return $boxes
+}
+
+set keep_clear_file [file rootname $::env(SLICE_LEF)].keep_clear
+if {![file exists $keep_clear_file]} {
+  error "no keep-clear rectangles beside $::env(SLICE_LEF)"
+}
+set keep_clear [dict create]
+set handle [open $keep_clear_file]
+foreach line [split [read $handle] "\n"] {
+  if {[string index $line 0] eq "#" || [llength $line] == 0} {
+    continue
+  }
+  if {[llength $line] != 5} {
+    error "$keep_clear_file: cannot read '$line'"
+  }
+  set box {}
+  foreach value [lrange $line 1 end] {
+    lappend box [ord::microns_to_dbu $value]
+  }
+  dict lappend keep_clear [lindex $line 0] $box
+}
+close $handle
+
+set tech [ord::get_db_tech]
+set blockages 0
+foreach layer $slice_blocked_layers {
+  set holes [expr {[dict exists $keep_clear $layer] ? [dict get $keep_clear $layer] : {}}]
+  set boxes [subtract_boxes [list [list 0 0 [$master getWidth] [$master getHeight]]] $holes]
+  for {set n 0} {$n < $slice_count} {incr n} {
+    set inst [$block findInst u_slice$n]
+    foreach box $boxes {
+      set rect [to_top $inst [odb::Rect {*}$box]]
+      odb::dbObstruction_create $block [$tech findLayer $layer] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]
+      incr blockages
+    }
+  }
+}
+puts "slice blockages: $blockages rectangles on $slice_blocked_layers"
+
+# ANTENNA PINS
+# Each antN_* pin continues the slice pin ant_* straight north to the die edge.
+proc pin_box {inst pin_name} {
+  set mterm [[$inst getMaster] findMTerm $pin_name]
+  return [to_top $inst [[lindex [[lindex [$mterm getMPins] 0] getGeometry] 0] getBox]]
 }
 
 for {set n 0} {$n < $slice_count} {incr n} {

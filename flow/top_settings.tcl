@@ -22,7 +22,6 @@ set strap_width 0.544
 set strap_first 3.0           ;# VDD centre east of each slice's west edge
 set v6_cut_pitch 0.078
 set slice_blocked_layers {M1 M2 M3 M4 M5 M6}
-set slice_pin_clearance 0.3   ;# blockage edge from the slice's pin edges
 
 # PINS
 set pin_depth 0.288

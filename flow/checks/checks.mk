@@ -3,9 +3,9 @@
 
 CHECKS_DIR := build/checks
 CHECKS_LIST := check-scan-slice check-scan-top check-reset-top check-reset-slice check-slice-area \
-	check-slice-row check-ir check-antenna-pins
+	check-slice-row check-ir check-antenna-pins check-slice-frame
 CHECKS_NEGATIVE_LIST := negative-scan-length negative-scan-link negative-reset-short negative-reset-broken \
-	negative-slice-area negative-slice-row negative-ir negative-antenna-pins
+	negative-slice-area negative-slice-row negative-ir negative-antenna-pins negative-slice-frame
 
 .PHONY: checks checks-negative $(CHECKS_LIST) $(CHECKS_NEGATIVE_LIST) check-models check-slice-netlist
 
@@ -122,6 +122,13 @@ check-antenna-pins:
 	$(PYTHON) flow/checks/antenna_pins.py --top-def $(CHECK_TOP_DEF) --lef $(CHECK_SLICE_LEF) \
 		--slice-def $(CHECK_SLICE_OWN_DEF)
 
+# The abstract that the top reads keeps the closed slice's outline and pins.
+SLICE_FRAME := flow/prc_slice.frame.lef
+CHECK_FRAME = $(PYTHON) flow/check_slice_frame.py --reference $(SLICE_FRAME)
+
+check-slice-frame:
+	$(CHECK_FRAME) build/slice/views/prc_slice.lef
+
 # NEGATIVE TESTS
 # Each feeds a check one bad input, and passes only if the check fails on it
 # for the expected reason. The layout checks first pass a good small case.
@@ -198,3 +205,13 @@ negative-antenna-pins:
 	mkdir -p $(CHECK_NEGATIVE)
 	$(call PINS_CASE,top_good) > $(CHECK_NEGATIVE)/pins_good.log
 	@$(call check_fails,$(call PINS_CASE,top_pin_shifted),pins_shifted,^FAIL  slice 5: 3 of 4 top pins)
+
+# The reference itself passes, and a copy with its first pin moved east by one
+# grid step (0.001 um) must fail.
+negative-slice-frame:
+	mkdir -p $(CHECK_NEGATIVE)
+	$(CHECK_FRAME) $(SLICE_FRAME) > $(CHECK_NEGATIVE)/frame_good.log
+	awk '/^  PIN /{pins++} pins == 1 && $$1 == "RECT" && !moved {printf "        RECT  %s %s %s %s ;\n", $$2 + 0.001, $$3, $$4 + 0.001, $$5; moved = 1; next} {print}' \
+		$(SLICE_FRAME) > $(CHECK_NEGATIVE)/frame_moved.lef
+	! cmp -s $(SLICE_FRAME) $(CHECK_NEGATIVE)/frame_moved.lef
+	@$(call check_fails,$(CHECK_FRAME) $(CHECK_NEGATIVE)/frame_moved.lef,frame_moved,^FAIL  PIN )
