@@ -436,9 +436,121 @@ Precoding (``prc_cmac``, ``prc_out_stage``)
 
 Output conversion (``prc_out_stage``)
    y = P[26:11], two's complement truncation that keeps the low 16 bits of
-   P >> 11 (no saturation). The rounding change planned for later replaces only
-   the logic between the conversion input register and the conversion output
-   register.
+   P >> 11 (no saturation). The frozen design truncates until the rounding
+   ECO, which replaces only the logic between the conversion input register
+   and the conversion output register (see Output rounding after the ECO).
+
+Output rounding after the ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO on the closed slice changes the output conversion from truncation to
+convergent rounding with saturation. The rule is the same for I and Q. With
+q = P >> 11 and r = P[10:0]:
+
+   y = sat16(q + u), where u = 1 when r > 1024, or when r = 1024 and
+   P[11] = 1, and u = 0 otherwise.
+
+sat16 clamps to -32768 to 32767. This rounds P / 2^11 to the nearest integer,
+ties to the even one, and saturates the rounded value, so the tie at 32767.5
+saturates while the tie at -32768.5 rounds to -32768 without saturating. The
+rule holds for every 31-bit value of the register. Note that q + u reaches
+2^19 for the largest sums, one bit beyond the 20 bits of q, and must not
+wrap to a negative value.
+
+Rounding and saturation sit between the conversion input register (cycle 12
+in Pipeline and latency) and the conversion output register (cycle 13). The
+registers, the pairing and the antenna bus keep their timing, so the latency
+and the antenna beat timing are unchanged. A zero subcarrier still leaves as
+zero samples.
+
+The first table gives the rounding cases. P (hex) is the register value in
+31 bits and P its signed value. The truncated column is the frozen design's
+result and the rounded column the result after the ECO.
+
+============================  ========  =========  =====  =======  =========  =======
+case                          P (hex)   P          P[11]  P[10:0]  truncated  rounded
+============================  ========  =========  =====  =======  =========  =======
+tie                           00000400  1024       0      400      0          0
+tie                           00000C00  3072       1      400      1          2
+tie                           7FFFFC00  -1024      1      400      -1         0
+tie                           7FFFF400  -3072      0      400      -2         -2
+tie                           0181CC00  25283584   1      400      12345      12346
+tie                           7E7E3400  -25283584  0      400      -12346     -12346
+just below a tie              000003FF  1023       0      3FF      0          0
+just above a tie              00000401  1025       0      401      0          1
+just below a tie              00000BFF  3071       1      3FF      1          1
+just above a tie              00000C01  3073       1      401      1          2
+just below a tie              7FFFFBFF  -1025      1      3FF      -1         -1
+just above a tie              7FFFFC01  -1023      1      401      -1         0
+just below a tie              7FFFF3FF  -3073      0      3FF      -2         -2
+just above a tie              7FFFF401  -3071      0      401      -2         -1
+zero                          00000000  0          0      000      0          0
+minus one                     7FFFFFFF  -1         1      7FF      -1         0
+upper rail, tie               03FFF400  67105792   0      400      32766      32766
+upper rail, last unsaturated  03FFFBFF  67107839   1      3FF      32767      32767
+upper rail, first saturated   03FFFC00  67107840   1      400      32767      32767
+lower rail, tie               7C000400  -67107840  0      400      -32768     -32768
+lower rail, last unsaturated  7BFFFC00  -67109888  1      400      32767      -32768
+lower rail, first saturated   7BFFFBFF  -67109889  1      3FF      32767      -32768
+============================  ========  =========  =====  =======  =========  =======
+
+The second table covers every combination of P[30:26]. A combination with
+P[30] = 0 is taken at its smallest value and one with P[30] = 1 at its
+largest, which are the values closest to the 16-bit range, except 00000 and
+11111, which are taken at their far ends. The last two rows are the largest
+and smallest sums of four 29-bit products.
+
+====================  ========  ===========  =====  =======  =========  =======
+P[30:26]              P (hex)   P            P[11]  P[10:0]  truncated  rounded
+====================  ========  ===========  =====  =======  =========  =======
+00000                 03FFFFFF  67108863     1      7FF      32767      32767
+00001                 04000000  67108864     0      000      -32768     32767
+00010                 08000000  134217728    0      000      0          32767
+00011                 0C000000  201326592    0      000      -32768     32767
+00100                 10000000  268435456    0      000      0          32767
+00101                 14000000  335544320    0      000      -32768     32767
+00110                 18000000  402653184    0      000      0          32767
+00111                 1C000000  469762048    0      000      -32768     32767
+01000                 20000000  536870912    0      000      0          32767
+01001                 24000000  603979776    0      000      -32768     32767
+01010                 28000000  671088640    0      000      0          32767
+01011                 2C000000  738197504    0      000      -32768     32767
+01100                 30000000  805306368    0      000      0          32767
+01101                 34000000  872415232    0      000      -32768     32767
+01110                 38000000  939524096    0      000      0          32767
+01111                 3C000000  1006632960   0      000      -32768     32767
+10000                 43FFFFFF  -1006632961  1      7FF      32767      -32768
+10001                 47FFFFFF  -939524097   1      7FF      -1         -32768
+10010                 4BFFFFFF  -872415233   1      7FF      32767      -32768
+10011                 4FFFFFFF  -805306369   1      7FF      -1         -32768
+10100                 53FFFFFF  -738197505   1      7FF      32767      -32768
+10101                 57FFFFFF  -671088641   1      7FF      -1         -32768
+10110                 5BFFFFFF  -603979777   1      7FF      32767      -32768
+10111                 5FFFFFFF  -536870913   1      7FF      -1         -32768
+11000                 63FFFFFF  -469762049   1      7FF      32767      -32768
+11001                 67FFFFFF  -402653185   1      7FF      -1         -32768
+11010                 6BFFFFFF  -335544321   1      7FF      32767      -32768
+11011                 6FFFFFFF  -268435457   1      7FF      -1         -32768
+11100                 73FFFFFF  -201326593   1      7FF      32767      -32768
+11101                 77FFFFFF  -134217729   1      7FF      -1         -32768
+11110                 7BFFFFFF  -67108865    1      7FF      32767      -32768
+11111                 7C000000  -67108864    0      000      -32768     -32768
+01111 (largest sum)   3FFFFFFC  1073741820   1      7FC      -1         32767
+10000 (smallest sum)  40000000  -1073741824  0      000      0          -32768
+====================  ========  ===========  =====  =======  =========  =======
+
+Not every row can occur in operation. A product of a 12-bit weight and a
+16-bit sample lies in [-(2^26 - 2^11), 2^26], so the real part of P lies in
+[-(2^29 - 2^13), 2^29 - 2^13] and the imaginary part in [-(2^29 - 2^14), 2^29].
+P[30] therefore equals P[29], except for an imaginary part of exactly 2^29,
+which needs every weight at -2048 - 2048j and every sample at -32768 - 32768j.
+The weights that forming writes are smaller again. Each is a sum of four
+products of a coefficient (at most 2^11.5 in magnitude) and an inverse element
+(at most 2^23, since the inverse is positive definite and its peak is below
+2^23), over 2^26, so its magnitude is at most 2^10.5, about 1448. P then stays
+within about 2^28 in magnitude, and only the rows with P[30:28] = 000 or 111
+occur in the full chain: the whole first table and the rows 00000 to 00011
+and 11100 to 11111 of the second.
 
 Pipeline and latency
 --------------------

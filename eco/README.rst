@@ -1,0 +1,87 @@
+ECO patches
+===========
+
+The rounding ECO changes the slice's output conversion from truncation to
+convergent rounding with saturation (specification, Output rounding after the
+ECO). The frozen RTL, bench, model and vectors stay as they are. The patches
+here go into a copy of ``rtl``, ``tb``, ``model``, ``tests`` and ``designs``,
+and everything that the ECO builds or checks reads that copy.
+
+Order
+-----
+
+make applies the patches at the root of the copy with ``patch -p1`` and no
+fuzz, in this order:
+
+1. ``rtl.patch``, the RTL change of ``prc_out_stage``
+2. ``model_tests.patch``, the model, the vectors and the benches
+3. any other patch, in name order
+
+The vectors of every run are then written in the copy, in the rounding mode,
+by the generator:
+
+.. code-block:: sh
+
+   python3 model/gen_vectors.py
+
+The regenerated vectors are not kept in the patch, because the expected data
+of all runs come to several megabytes. ``python3 -m pytest model/test_model.py``
+and ``python3 model/gen_vectors.py --check`` must pass in the copy afterwards.
+
+model_tests.patch
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - file
+     - change
+   * - ``model/prc_model.py``
+     - output conversion modes ``truncate`` (the default, as in the frozen
+       design) and ``round``, taken by ``convert``, ``precode`` and
+       ``Subcarrier.beats``
+   * - ``model/gen_vectors.py``
+     - ``--conversion``, ``round`` by default. The ``idle_latency`` run gains
+       a second part after a reset, in which each table row within the
+       chain's reach is the I or Q sum of one antenna in one subcarrier
+   * - ``model/test_model.py``
+     - every table row in both modes, the generator's row list, and the sums
+       that the directed subcarriers give
+   * - ``tb/prc_tb.sv``
+     - ``+cases=DIR`` names the folder of the vectors (``tests/cases`` by
+       default)
+   * - ``tests/unit/prc_out_stage_tb.sv``
+     - new unit bench of the output stage: every table row in I and in Q,
+       the same rows under the zero flag, then 4,000 random sums against the
+       bench's own reference
+   * - ``tests/unit/prc_slice_tb.sv``
+     - expects rounded antenna samples
+
+With ``--conversion truncate`` the patched generator writes the frozen vectors
+of every run byte for byte, except that ``idle_latency`` gains its second part.
+The stimulus of every other run is therefore unchanged, and so are the
+throughput and latency figures.
+
+Notes
+-----
+
+* The directed rows join ``idle_latency`` rather than a run of their own,
+  because the bench already has the twelve runs that sign-off allows.
+* The directed part uses one group. Antenna 0 has a full-scale coefficient
+  along (1, 1, 1, 1) and the other antennas the three directions orthogonal to
+  it, so the inverse is close to rank one and antenna 0's weights reach about
+  850 in I and Q. The samples of each subcarrier are solved exactly for its
+  row. Rows near zero go to antennas of all eight slices in turn, the large
+  ones to antenna 0.
+* The chain reaches the whole rounding table and the rows 00000 to 00011 and
+  11100 to 11111 of the overflow table, each in I and in Q. The other rows
+  need a sum above about 2^28 in magnitude, which formed weights of at most
+  about 1448 cannot give. Only the unit bench drives them.
+* Sign-off runs the bench from the project's root, where ``tests/cases`` holds
+  the frozen vectors. The ECO's design description must therefore add
+  ``+cases=`` with the copy's ``tests/cases`` to every run.
+* The unit bench of the output stage needs the copy's bench,
+  ``tb/ICGx1_ASAP7_75t_R.sv``, ``rtl/prc_clock_gate.sv`` and
+  ``rtl/prc_out_stage.sv``, and ends with ``BENCH PASS``. It fails on the
+  truncating output stage.
