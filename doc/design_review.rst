@@ -194,3 +194,43 @@ release of the result against a second inversion, and reset during a launch.
      - minor
      - The assertion reads the group from the ingress's item register.
      - the R2 assertion itself, in every bench run
+
+Output rounding
+---------------
+
+The rounding section of the specification was read against the requirements
+and the out stage's RTL before the RTL patch was written. The rule was
+compared with round half to even and clamping for every 31-bit register value,
+every table row was recomputed, and the placement of the logic between the
+conversion registers, their clock gating, reset and the zero subcarrier were
+worked through without a fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The 26 table rows that the whole chain cannot reach were checked only by
+       the out stage's testbench, which no make target ran. An out stage that
+       adds the rounding bit in 20 bits passed every run that make executed.
+     - moderate
+     - The ECO's checks run the out stage testbench on the patched copy and
+       pass only on its ``BENCH PASS`` line. The specification says which rows
+       rest on it.
+     - out stage testbench (fails on the truncating stage and on the 20-bit
+       increment)
+   * - E2
+     - The text named only the 20-bit wrap, which operation never reaches, and
+       not the 16-bit one at P[26:11] = 7FFF, so a stage that saturates on
+       P[30:26] before the increment would meet the text and give -32768 for
+       32767.5.
+     - minor
+     - Saturation is decided on q + u in at least 21 bits, and both wraps are
+       named.
+     - table rows "upper rail, first saturated" and 00000 in ``idle_latency``
+       and the out stage testbench

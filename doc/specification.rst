@@ -453,9 +453,11 @@ q = P >> 11 and r = P[10:0]:
 sat16 clamps to -32768 to 32767. This rounds P / 2^11 to the nearest integer,
 ties to the even one, and saturates the rounded value, so the tie at 32767.5
 saturates while the tie at -32768.5 rounds to -32768 without saturating. The
-rule holds for every 31-bit value of the register. Note that q + u reaches
-2^19 for the largest sums, one bit beyond the 20 bits of q, and must not
-wrap to a negative value.
+rule holds for every 31-bit value of the register. Saturation must be
+decided on q + u, after the increment, in at least 21 bits. Two wraps are
+possible otherwise. An increment of P[26:11] = 7FFF in 16 bits gives -32768
+for P from 03FFFC00 to 03FFFFFF, which operation reaches, and q + u reaches
+2^19 for the largest sums, one bit beyond the 20 bits of q.
 
 Rounding and saturation sit between the conversion input register (cycle 12
 in Pipeline and latency) and the conversion output register (cycle 13). The
@@ -550,7 +552,8 @@ products of a coefficient (at most 2^11.5 in magnitude) and an inverse element
 2^23), over 2^26, so its magnitude is at most 2^10.5, about 1448. P then stays
 within about 2^28 in magnitude, and only the rows with P[30:28] = 000 or 111
 occur in the full chain: the whole first table and the rows 00000 to 00011
-and 11100 to 11111 of the second.
+and 11100 to 11111 of the second. The other 26 rows are checked on the RTL
+only by the out stage's own testbench, which is one of the ECO's checks.
 
 Pipeline and latency
 --------------------
