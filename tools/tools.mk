@@ -42,6 +42,23 @@ unit-benches:
 	$(call unit_sim,prc_slice_tb,tests/unit/prc_slice_tb.sv tb/fakeram7_256x32.sv tb/ICGx1_ASAP7_75t_R.sv $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/prc_slice.json"))["files"]))'))
 	@echo "unit benches: pass"
 
+# Unit benches of the rounding ECO, on the patched copy that the ECO flow
+# makes. The out stage bench alone drives the table rows that the whole chain
+# cannot reach.
+ECO_UNIT_TREE := build/eco/tree
+ECO_UNIT_SIM_DIR := build/eco/unit
+eco_unit_sim = mkdir -p $(ECO_UNIT_SIM_DIR)/$(1) && poppy sim $(2) --top $(1) --seed 1 --threads 4 \
+	--cache $(ECO_UNIT_SIM_DIR)/$(1)/cache > $(ECO_UNIT_SIM_DIR)/$(1)/sim.log 2>&1; \
+	tail -1 $(ECO_UNIT_SIM_DIR)/$(1)/sim.log | grep -qx 'BENCH PASS' || { tail -20 $(ECO_UNIT_SIM_DIR)/$(1)/sim.log; exit 1; }
+
+.PHONY: eco-unit-benches
+eco-unit-benches: $(ECO_UNIT_TREE)/.patched
+	$(call eco_unit_sim,prc_out_stage_tb,$(addprefix $(ECO_UNIT_TREE)/,tests/unit/prc_out_stage_tb.sv \
+		tb/ICGx1_ASAP7_75t_R.sv rtl/prc_clock_gate.sv rtl/prc_out_stage.sv))
+	$(call eco_unit_sim,prc_slice_tb,$(addprefix $(ECO_UNIT_TREE)/,tests/unit/prc_slice_tb.sv tb/fakeram7_256x32.sv \
+		tb/ICGx1_ASAP7_75t_R.sv $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/prc_slice.json"))["files"]))')))
+	@echo "ECO unit benches: pass"
+
 # ROUTING ESTIMATE
 # Sourced at the end of the top's placement; the command is the router's own.
 TOP_ROUTE_ESTIMATE := tools/top_route_estimate.tcl
