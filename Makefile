@@ -339,3 +339,4 @@ signoff-top: top
 
 signoff:
 	$(PYTHON) flow/run_steps.py signoff-slice signoff-top checks flat-timing
+include flow/handoff.mk

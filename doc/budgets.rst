@@ -197,16 +197,134 @@ buffers on each of the 130 or so broadcast and inverse bits. The first
 synthesized netlist, timed with ideal clocks at SS, showed 45 ps at the input
 register.
 
+Budgets against the layouts
+---------------------------
+
+The closed layouts time the slice edge in three ways:
+
+- the slice alone against its budgets, by sign-off (``make signoff-slice``,
+  recorded in ``runs/signoff_slice.txt``)
+- the top with each slice as its timing view, by sign-off, in the whole run
+  on the first routed top layout and in the run of the layout checks on the
+  final one (both recorded in ``runs/signoff_top.txt``)
+- both levels flat on extracted wires (``make flat-timing``, recorded in
+  ``runs/flat_timing.txt``), on the first routed top layout
+
+The table gives the worst slack of the paths through each group of slice pins,
+as setup at SS and hold at FF, in ps. For the slice alone it is the slack
+against the budget, and for the others the slack of the whole path across the
+edge. The sign-off figures are read from the timing tables that each run
+writes, which keep the worst path to every endpoint. The slice's tables are
+those of ``signoff run signoff/prc_slice.toml --only slack,clocks`` on the
+recorded layout, whose worst setup (+39.6 ps) and hold (+3.5 ps) equal those
+of the recorded run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - budget min, max
+     - slice alone
+     - top, first routed
+     - top, final
+     - flat
+   * - broadcast, inverse
+     - -25, 215
+     - +515.3, +3.5
+     - +477.1, +67.0
+     - +456.1, +77.5
+     - +478.5, +66.3
+   * - reset
+     - -25, 215
+     - +224.8, +18.4
+     - +242.2, +76.3
+     - +243.8, +97.3
+     - not timed
+   * - Gram partial
+     - -55, 420
+     - +230.9, +59.3
+     - +40.8, +59.3
+     - +14.7, +83.1
+     - +48.0, not separated
+   * - antenna bus
+     - -35, 575
+     - +135.5, +34.2
+     - +204.2, +78.9
+     - +170.3, +75.5
+     - not separated, +33.7
+   * - scan in, ``func``
+     - -35, 540
+     - +188.7, +5.1
+     - +169.1, +33.3
+     - +188.8, +37.5
+     - not timed
+   * - scan out, ``func``
+     - -35, 600
+     - +104.8, +63.2
+     - +180.6, +103.8
+     - +176.0, +106.3
+     - not timed
+   * - scan in, ``shift``
+     - -35, 4130
+     - +5581.5, +5.1
+     - +5561.9, +33.3
+     - +5581.5, +37.5
+     - not timed
+   * - scan out, ``shift``
+     - -35, 4140
+     - +5547.6, +63.2
+     - +5623.3, +103.8
+     - +5618.7, +106.3
+     - not timed
+
+The flat run reports the Gram and antenna outputs as one group. Its worst
+output setup path ends in a Gram adder and its worst output hold path at an
+antenna pin, so the other figure of each bus is only known to be no worse. At
+TT, and in mode ``shift`` at every corner, each group has positive slack in
+the sign-off runs of both levels.
+
+The Gram outputs are the tightest crossing. On the final top layout the path
+from ``u_slice1/gram_data[25]`` to ``u_gram_add_l1_0.sum_data[48]`` is the
+top's worst setup path at +14.7 ps.
+
+The slack hides that two budgets are exceeded on the real spine. Where the
+slice alone and the flat run time the same path, the difference of their
+slacks is what the real outside part takes beyond its budget:
+
+- From ``bc_valid`` to ``clockgate$_76`` of ``u_slice1``, setup is +515.3 ps
+  alone and +478.5 ps flat. The outside part takes 36.8 ps more than the
+  215 ps input budget. Repair put two buffers and an inverter on that wire,
+  where the derivation counted one buffer.
+- From ``gram_data[0]`` of ``u_slice7`` to ``u_gram_add_l1_3``, setup is
+  +240.0 ps alone and +48.0 ps flat. The outside part takes 192 ps more than
+  the 420 ps output budget, about 612 ps in all. From the slice pin the path
+  needs 568.8 ps through one buffer and the 24-bit adder, where the
+  derivation counted 13.7 ps of wire and a 297 ps adder.
+
+Hold agrees or favours the layout. ``ant_data[35]`` has +34.2 ps alone and
++33.7 ps flat at FF, and ``inv_valid`` into ``clockgate$_168`` has +56.4 ps
+alone and +138.9 ps flat at SS.
+
+The 40 ps allowed between the levels' clocks held. At SS the slices'
+port-register means lie 3.7 to 16.0 ps below the top's port-register mean of
+633.0 ps (flat timing against the top's whole run, both on the first routed
+layout).
+
 What is not covered
 -------------------
 
-- The figures come from hand-placed cells and the placement estimate of
-  wire RC, not from the routed top. They must be confirmed by flat timing
-  across both levels with extracted parasitics.
-- The 40 ps between the levels holds only if the top's tree is balanced to
-  the slice's final timing views.
-- Where the adder of the reduction tree maps slower than 297 ps at SS, the
-  Gram budget must grow, and the slice must then be closed again.
+- The derivation rests on hand-placed cells and the placement estimate of
+  wire RC. Flat timing with extracted parasitics has since shown positive
+  slack across the edge, but the input and Gram budgets are exceeded on the
+  worst paths (above). Neither budget has been raised.
+- The excess of the outside part is known for the two paths above only. It
+  was not measured pin by pin.
+- The flat run covers ``bc_*``, ``inv_*``, ``ant_*`` and ``gram_*``, not
+  ``rst_n`` or the scan ports, and has not been run on the final top layout.
+- Any change of the slice, the ECO included, must keep its own setup slack
+  above the excess shown above (192 ps on the Gram outputs, 37 ps on the
+  broadcast inputs at SS), or flat timing will fail although the slice meets
+  its budgets.
 - In mode ``shift`` the clock gates' test enable is held at 1, and OpenSTA
   then passes no clock edge through the ICG cells. A timing session of our own
   therefore reports the gated registers as unconstrained in that mode (1009 in

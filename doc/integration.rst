@@ -26,35 +26,216 @@ IFFT side
 
 Slice N drives ``antN_valid``, ``antN_first`` and ``antN_data`` from its north
 edge, and the top continues each pin straight north at the same horizontal
-position. Within a bus the pins run in antenna order from the west:
-``antN_valid`` and ``antN_first`` first, then ``antN_data`` from bit 0 (antenna
-8N, I) to bit 63 (antenna 8N+7 in the second half of each beat, Q). The exact
-pin coordinates are in the top's LEF view. All 64 antennas carry a subcarrier in
-the same cycles, and the IFFT chains need no alignment of their own.
+position, on M5. Within a bus the pins run from the west in this order:
+``antN_first``, ``antN_valid``, then ``antN_data`` from bit 0 (antenna 8N, I)
+to bit 63 (antenna 8N+7 in the second half of each beat, Q). The document
+Antenna pin order lists every pin with its position, and ``make
+pin-order-check`` holds it to the layouts. All 64 antennas carry a subcarrier
+in the same cycles, and the IFFT chains need no alignment of their own.
 
-Reset
------
-
-``rst_n`` must be held low for at least 16 cycles. The design discards all
-traffic in flight, and the first symbol after a reset starts with
-``antN_first``. Weight sets are unconfigured after a reset, so symbols leave as
-zeros until a slot's CONFIG, its SRS packets and a slot start have gone through.
-
-Power
------
-
-The chip grid feeds the top's M7 straps where its M8 straps cross them. The M8
-straps run east to west across the whole die, every 24 um for each net, with
-VDD at y = 6 + 24k um from the die's south edge and VSS 12 um above each. The
-top's M7 straps run north to south every 12 um for each net, VDD at 2.728 um
-from each slice's west edge and VSS 6 um east of it, so every slice sees the
-same landing points. The top uses
-1.5% and the slice 1.0% of the supply for static drop, at 3 mW for each SRAM.
-
-Clock
------
+Clock arrival at the ports
+--------------------------
 
 ``clk`` enters at the middle of the die's south edge. The design has one clock
-domain and nothing asynchronous. In scan shift the clock runs at 10 ns with
-``scan_en`` high; chain i of slice n is on ``scan_in[4n+i]`` and
-``scan_out[4n+i]``, and the top's own chains on bits 35 to 32.
+domain and nothing asynchronous. Every port delay of the top counts from the
+mean clock arrival at the top's port registers, not from the ``clk`` pin. A
+stream source or IFFT chain that is clocked at that mean has the full budget
+of its port, so the chip's clock tree should reach them at about that time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+     - run
+   * - mean arrival at the top's port registers, final layout
+     - 576.0
+     - 413.4
+     - 321.4
+     - layout checks, ``runs/signoff_top.txt``
+   * - the same, first routed layout
+     - 633.0
+     - 454.2
+     - 352.7
+     - whole top sign-off, ``runs/signoff_top.txt``
+   * - clock insertion in the top's timing views, earliest and latest
+     - 468 to 590
+     - 343 to 421
+     - 272 to 328
+     - ``make handoff``
+   * - mean arrival at the slices' port registers, first routed layout
+     - 625.0
+     - not run
+     - 349.5
+     - ``make flat-timing``, ``runs/flat_timing.txt``
+
+The view figures are for a sharp edge at ``clk`` and grow with its slew. At
+every corner the top's port registers lie within 31.9 ps of their mean on the
+first routed layout and within 21.8 ps on the final one, against a limit of
+50.9 ps.
+
+The top's tree (``make top-cts``, ``runs/top_route.rst``) has 780 buffers in 19
+levels, with latencies from 389 to 630 ps. It balances the top's registers
+against each slice's own insertion delay, which the slice's timing views carry
+(137 to 213 ps at SS for a sharp edge), so the slice clock pins are reached
+early and the slices' registers land among the top's. Timed alone, the
+slice's port registers sit at a mean of 204.0 ps after its clock pin at SS and
+110.0 ps at FF (``signoff run signoff/prc_slice.toml --only slack,clocks``).
+In the flat run the eight slices' port-register means spread from 617.0 to
+629.3 ps at SS.
+
+Not measured: the clock at the slice clock pins after routing, and any corner
+but SS and FF in the flat run.
+
+Reset length
+------------
+
+``rst_n`` is synchronous and active low, and ``clk`` must run while it is low.
+It must be held low for at least 16 consecutive cycles. It is timed like a data
+input, with 410 ps of input delay in mode ``func``.
+
+- The pin is registered once at the west end, and the broadcast tree carries
+  the reset to every slice four cycles after the pin, to all slices in the same
+  cycle.
+- The 16 cycles clear the broadcast tree, the slices' pipelines and the Gram
+  reduction tree before the top logic leaves reset.
+- ``lyr_ready`` and ``coef_ready`` are low in every cycle whose previous cycle
+  or the one before had ``rst_n`` low, and rise within 16 cycles after
+  ``rst_n`` returns high if the streams have work.
+- ``antN_valid`` is low from the fifth cycle after ``rst_n`` is first low until
+  the first subcarrier launched after the reset. The last subcarrier before a
+  reset may be cut short.
+
+The bench's ``reset_min`` test cuts an SRS packet and a SYMBOL with a reset of
+16 cycles, and ``reset_mid`` resets while antenna beats are leaving. Both pass
+in the top's sign-off (``runs/signoff_top.txt``). The four-state checks find
+every control output known in the 41 cycles after a 16-cycle reset, on the
+top's RTL (``make check-reset-top``) and on the slice's final netlist from X
+and from a random start (``make check-reset-slice``, both in
+``runs/own_checks.txt``). A reset of one cycle leaves ``ant0_valid`` unknown
+(``make negative-reset-short``). Lengths between 2 and 15 cycles were not
+tried, and the top's netlist has no four-state reset run of its own.
+
+Power feed points
+-----------------
+
+The chip grid feeds the top's M7 straps where its M8 straps cross them. The
+top's drop was analysed with the M8 straps running east to west across the
+whole die, every 24 um for each net, VDD at y = 6 + 24k um from the die's south
+edge and VSS 12 um above each. The chip's grid must land on these points, or
+the drop must be analysed again with the real ones.
+
+- The top's M7 straps run north to south every 12 um for each net, VDD at
+  x = 5.704 + 12k um and VSS at x = 11.704 + 12k um. That is 2.728 um (VDD) and
+  8.728 um (VSS) east of each slice's west edge, because the slice pitch of
+  120 um is a multiple of 12 um.
+- The crossings give 480 VDD and 474 VSS feed points on six M8 straps of each
+  net. The sign-off configuration lists them, and ``make top-power-sources``
+  fails where they differ from the layout.
+- Each slice is fed only where the top's M7 straps cross its own M6 straps:
+  10 VDD columns by 18 rows (180 points) and 9 VSS columns by 19 rows (171
+  points), the same in every slice.
+
+Static drop is shared as 1.0% in the slice and 1.5% at the top, at 3 mW for
+each active SRAM, against the specification's 2.5% per rail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - slice
+     - top
+     - together
+   * - VDD
+     - 0.605%
+     - 1.18%
+     - 1.79%
+   * - VSS
+     - 0.651%
+     - 1.13%
+     - 1.78%
+
+The slice's figures are those of its drop run with the feed points above
+(``runs/signoff_slice.txt``), and the top's those of both top sign-off runs
+(``runs/signoff_top.txt``). The top's worst point lies inside slice 6 at
+8.25 mV. ``make check-ir``, which adds the two levels' sign-off reports, read
+0.664% and 0.642% from another slice run and passed with 1.84% and 1.77%
+(``runs/own_checks.txt``). The drop with the chip's real bumps and M8 and M9
+straps was not analysed.
+
+Scan chains
+-----------
+
+Scan is full, with mux-D scan flops, and there are 36 chains. Chain i of slice
+n runs from ``scan_in[4n+i]`` to ``scan_out[4n+i]``, and the top's own four
+chains from ``scan_in[35:32]`` to ``scan_out[35:32]``. In mode ``shift``
+``scan_en`` is held high and ``clk`` runs at 10 ns. The clock gates open while
+``scan_en`` is high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - flops each
+     - output
+   * - slice chain 0, 1, 2 (``scan_in[4n]`` to ``[4n+2]``)
+     - 1046
+     - as shifted in
+   * - slice chain 3 (``scan_in[4n+3]``)
+     - 1045
+     - inverted
+   * - top chain 32
+     - 1854
+     - as shifted in
+   * - top chains 33, 34, 35
+     - 1853
+     - inverted
+
+A full load takes 1854 shifts, 18.5 us at 10 ns. The lengths and the inverted
+outputs come from the stitching stages (``make slice-stitch``, ``make
+top-stitch``), which order each chain by placement and write the cell order
+that test generation needs.
+
+``make check-scan-slice`` shifts 64 bits through each chain of the final slice
+netlist, and ``make check-scan-top`` through the top's four chains of the placed
+top, from X and from a random start (``runs/own_checks.txt``). Not simulated:
+the slices' chains through the top's ports, and the top's chains on the routed
+top. Sign-off times mode ``shift`` at both levels (+5.44 ns of setup on the
+final top layout).
+
+Hand-off files
+--------------
+
+``make handoff`` writes both levels, as closed and after the ECO, to
+``build/handoff/LEVEL/STATE`` and lists every file with its size and SHA-256
+in ``build/handoff/MANIFEST.txt``. ``make handoff-closed`` writes the closed
+state alone. The ECO keeps the top's DEF and netlists, so only the top's GDS
+and timing views change with it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``DESIGN.gds``
+     - the merged layout
+   * - ``DESIGN.lef``
+     - the abstract
+   * - ``DESIGN_CORNER.lib``
+     - the timing view at slow, typical and fast, written from the
+       functional constraints without port drivers, one session a corner
+   * - ``DESIGN.v``, ``DESIGN_physical.v``
+     - the netlist without and with tap and fill cells
+   * - ``DESIGN_CORNER.spef``
+     - parasitics extracted with the platform's rules, one session a corner
+   * - ``DESIGN.func.sdc``, ``DESIGN.shift.sdc``, ``DESIGN.func_undriven.sdc``
+     - the constraints of both modes, and the one that the timing views were
+       written from
+
+ASAP7 has one set of extraction rules, so the three SPEF files of a level
+carry the same wires. The constraints take their port delays from the
+sign-off tool's ``at_mean_arrival``, which must be available where they are
+read. The SRAM has no layout in the kit and stays an empty cell in both GDS
+files.

@@ -62,3 +62,26 @@ flat-timing-negative:
 	grep -q "^FAIL  annotation func SS" $(F)/negative/summary.txt
 	grep -q "^FAIL  spef func SS: .*none for u_slice3" $(F)/negative/summary.txt
 	@echo "negative flat timing: failed as it should"
+
+# RUN RECORD
+# The committed excerpt of the last runs: verdicts, session times, the port
+# registers' clock arrival and the inputs that were timed. The inputs are
+# hashed here, so the report is refused once sign-off has written them again.
+FLAT_TIMING_REPORT ?= runs/flat_timing.txt
+FLAT_REPORT_INPUTS = $(FLAT_TOP_OUT)/layout/final.v $(FLAT_TOP_OUT)/parasitics/SS.spef $(FLAT_TOP_OUT)/parasitics/FF.spef \
+	$(FLAT_SLICE_OUT)/layout/final.v $(FLAT_SLICE_OUT)/parasitics/SS.spef $(FLAT_SLICE_OUT)/parasitics/FF.spef
+flat_arrival = echo "port register clock arrival (ps), func $(1)" && sed -n '/^instance  *mean/,/^port registers:/p' $(F)/top/func_$(1).log
+
+.PHONY: flat-timing-report
+flat-timing-report:
+	@for file in $(F)/top/summary.txt $(F)/top/times.txt $(F)/top/func_SS.log $(F)/top/func_FF.log \
+		$(F)/slice/summary.txt $(F)/negative/summary.txt $(FLAT_REPORT_INPUTS); do \
+		test -s $$file || { echo "flat timing report: missing $$file (make flat-timing flat-smoke flat-timing-negative)"; exit 1; }; done
+	@for file in $(FLAT_REPORT_INPUTS); do test $$file -nt $(F)/top/summary.txt \
+		&& { echo "flat timing report: $$file is newer than the flat run; make flat-timing again"; exit 1; }; done; true
+	{ echo "make flat-timing, $(FLAT_THREADS) threads"; cat $(F)/top/times.txt; echo; cat $(F)/top/summary.txt; echo; \
+		$(call flat_arrival,SS); echo; $(call flat_arrival,FF); echo; \
+		echo "inputs"; md5sum $(FLAT_REPORT_INPUTS); echo; \
+		echo "make flat-smoke, slice alone with its own constraints"; cat $(F)/slice/summary.txt; echo; \
+		echo "make flat-timing-negative, u_slice3 without parasitics"; cat $(F)/negative/summary.txt; } > $(FLAT_TIMING_REPORT)
+	@echo "flat timing report: $(FLAT_TIMING_REPORT)"
