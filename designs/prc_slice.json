@@ -52,7 +52,8 @@
       "+test=reset_mid",
       "+test=reset_min",
       "+test=idle_latency",
-      "+test=truncated_srs"
+      "+test=truncated_srs",
+      "+test=reset_inverse"
     ],
     "instance": "dut.u_slice0"
   },

@@ -65,8 +65,11 @@ Runs
      - ``+test=errors``
      - every case of the malformed packet table on both streams, headers with
        ``last`` set, faults of both streams in one cycle, each followed by good
-       traffic
-     - Malformed and dropped packets
+       traffic. A slot start comes between an SRS packet whose ``last`` is on
+       beat 130 and its resend, after the other group has formed, and must give
+       ``sts_stale`` and no swap.
+     - Malformed and dropped packets, Weight sets and the slot sequence,
+       rules 3 and 5
    * - ``slot_rules``
      - ``+test=slot_rules``
      - slot numbers that wrap, SRS packets that wait for a later slot or are
@@ -103,6 +106,13 @@ Runs
      - ``+test=truncated_srs``
      - an SRS packet cut short, then full packets for the same groups
      - Malformed and dropped packets, Weight sets and the slot sequence, rule 3
+   * - ``reset_inverse``
+     - ``+test=reset_inverse``
+     - twelve cases, each from a full reset: two groups formed, a reset of 16
+       cycles whose first cycle in the top logic falls on one of the ten
+       inverse beats of the first group or on the cycle before or after the
+       broadcast, then a new slot formed, swapped and precoded
+     - Reset, Forming, Launch and inverse selection
 
 The deep forming queue relies on SRS packets arriving slightly faster than
 the inversion engine's 277 cycles a group. Without layer traffic a packet
@@ -111,6 +121,50 @@ completes about every 267 cycles, so the queue grows by one group in about
 then takes a group out near the head of the queue, and the new packet for it
 goes to the tail. The queue depth is not visible at the ports, so the run
 proves only that every group is formed with its last data.
+
+The resets of ``reset_inverse`` are placed in cycles counted from the first
+cycle in which the SRS header of group 0 is offered (cycle 0 below). Without
+layer traffic every frame is idle or forming, and the cycles do not depend on
+the data.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - cycle
+     - event
+   * - 243
+     - GRAM item of row 3 of group 0 in the root (phase 0)
+   * - 246
+     - row 3 in the slices' input registers (slice cycle 0)
+   * - 260
+     - element (3,3) on ``gram_data`` (slice cycle 14)
+   * - 263
+     - element (3,3) at the engine's input, after three adder stages
+   * - 541
+     - the engine's ``out_valid`` rises, 277 edges after it took element 9
+   * - 542
+     - start of the broadcast
+   * - 543 + e
+     - inverse beat e on the root's lanes, e = 0 to 9
+   * - w
+     - ``rst_n`` first low, for a MIDRESET wait of w
+   * - w + 1
+     - the top logic and the root stage first in reset
+   * - w + 2
+     - the inversion engine first in reset
+
+A wait of w = 542 + e therefore puts the top logic's first reset cycle on
+beat e, and the run takes e = -1 to 10. Group 1's Gram sums are in the engine
+at that time. The count file notes which MIDRESET record meets which beat.
+
+The slice cycles, the engine's 277 cycles and the reset's path come from the
+specification and the inversion engine description. The cycle of the last
+GRAM item, the three adder stages and the two cycles from ``out_valid`` to
+beat 0 were read from the frozen RTL, by watching the root's lanes and reset
+in a copy of the bench. The specification keeps the timing at the root, but
+the run must be placed again if the SRS path or the forming schedule
+changes, because the bench cannot see the lanes.
 
 Random stalls are added only in runs whose name contains ``stalls``, and never
 inside a probe loop. Most beats go out at once, a quarter wait one to three

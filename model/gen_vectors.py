@@ -613,6 +613,42 @@ def reset_min(run):
     run.end()
 
 
+# Inverse beat 0 of group 0 is on the root's lanes 543 cycles after the first SRS header is
+# offered. rst_n goes low when the MIDRESET wait ends and the top logic is in reset one cycle
+# later, so a wait of 542 + e puts its first reset cycle on beat e. Beats -1 and 10 are the
+# cycles on either side of the broadcast.
+INVERSE_BEAT0 = 543
+INVERSE_BEATS = range(-1, 11)
+
+
+def reset_inverse(run):
+    places = []
+    for index, beat in enumerate(INVERSE_BEATS):
+        slot = 150 + 2 * index
+        run.reset()
+        run.layer(pm.config_packet(slot, run.groups([(0, 0), (1, 1)])))
+        run.sync()
+
+        # group 1 is in the engine while group 0's inverse goes out
+        run.srs(slot, 0)
+        run.srs(slot, 1)
+        places.append("%d: %d" % (beat, len(run.records)))
+        run.midreset(INVERSE_BEAT0 - 1 + beat)
+        run.resume()
+
+        # next slot formed and precoded from scratch
+        run.layer(pm.config_packet(slot + 1, run.groups([(0, 1), (1, 1)])))
+        run.srs(slot + 1, 0)
+        run.srs(slot + 1, 1)
+        run.sync()
+        run.probe_symbol(slot + 1, 2, 2)
+        run.symbol(slot + 1, 2)
+        run.sync(SETTLE_WAIT + 8)
+    run.end()
+    run.notes.append("// inverse beat met by the top logic's first reset cycle (stim.hex MIDRESET record): "
+                     + ", ".join(places))
+
+
 def symbol_gaps(rng, prbs, split_every=5):
     gaps = {1: 4}
     for sub in range(prbs * pm.PRB_SUBCARRIERS):
@@ -682,6 +718,12 @@ def errors(run):
     late = pm.srs_packet(41, 1, run.channel())
     run.coef([(data, False) for data, _ in late] + pm.with_last([trap(41), trap(41)]))
     run.srs(41, 0)
+
+    # Slot start between the too-long packet and its resend. Group 0 is formed by then, so
+    # queueing group 1 from beat 128 without its last flag would show here as a swap.
+    run.sync(SWAP_WAIT)
+    run.symbol(41, 1, start=True)
+    run.sync()
     run.srs(41, 1)
 
     # malformed SYMBOL headers with the slot start flag while the idle set is being formed;
@@ -941,6 +983,7 @@ RUNS = [
     ("idle_latency", 108, idle_latency),
     ("truncated_srs", 109, truncated_srs),
     ("header_phase", 110, header_phase),
+    ("reset_inverse", 111, reset_inverse),
 ]
 
 # Extra interleavings of the two streams that every run must agree with
