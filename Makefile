@@ -339,4 +339,5 @@ signoff-top: top
 
 signoff:
 	$(PYTHON) flow/run_steps.py signoff-slice signoff-top checks flat-timing
+include flow/eco.mk
 include flow/handoff.mk

@@ -1,0 +1,99 @@
+include = "signoff/prc_slice.limits.toml"
+# The patched copy's design description, which names the copy's RTL and bench
+design = "build/eco/designs/prc_slice.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/prc_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/prc_slice.shift.sdc"]
+
+# After a functional change the reference of the equivalence check is the
+# synthesized netlist of the patched RTL.
+[files]
+synth = "build/eco/slice/synth/prc_slice.v"
+def = "build/eco/slice/final/prc_slice.def"
+gds = "build/eco/slice/final/prc_slice.gds"
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["build/eco/tree/tb/fakeram7_256x32.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+# The closed slice is the start. The cells under except are the inverters and
+# hold buffers that drove the conversion output registers' D inputs, which
+# the ECO takes out with the truncation.
+[frozen]
+start = "build/slice/final/prc_slice.def"
+keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
+except = [
+  "_29550_", "_29551_", "_29552_", "_29553_", "_29554_", "_29555_", "_29556_", "_29557_",
+  "_29558_", "_29559_", "_29560_", "_29561_", "_29562_", "_29563_", "_29564_", "_29565_",
+  "_29566_", "_29567_", "_29568_", "_29569_", "_29570_", "_29571_", "_29572_", "_29573_",
+  "_29574_", "_29575_", "_29576_", "_29577_", "_29578_", "_29579_", "_29580_", "_29581_",
+  "hold4160", "hold4165", "hold4169", "hold4170", "hold4172",
+]
+reason = "the rounding ECO replaces the truncation cones of the 32 conversion output registers, places the new cells in free sites beside the output stage and moves no cell of the closed slice"
+
+# About four cells for each of the 32 rounded bits. More would point to a
+# patch that reaches beyond the conversion.
+[[goal]]
+figure = "cells_added"
+max = 160
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# Slice port budgets against the spine, derived in Port budgets.
+
+[[timing.port]]
+name = ["bc_*", "inv_*", "rst_n"]
+input_ns = [-0.025, 0.215]
+
+[[timing.port]]
+name = ["gram_*"]
+output_ns = [-0.055, 0.420]
+load_ff = 13.0
+
+[[timing.port]]
+name = ["ant_*"]
+output_ns = [-0.035, 0.575]
+
+[[timing.port]]
+name = ["scan_en", "scan_in*"]
+modes = ["func"]
+input_ns = [-0.035, 0.540]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [-0.035, 0.600]
+
+[[timing.port]]
+name = ["scan_en", "scan_in*"]
+modes = ["shift"]
+input_ns = [-0.035, 4.130]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [-0.035, 4.140]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[power]
+mode = "func"
+# Feed points where the top's M7 straps cross the slice's M6 straps (the specification, Power)
+sources.VDD = [["M6", 2.728, 5.040], ["M6", 14.728, 5.040], ["M6", 26.728, 5.040], ["M6", 38.728, 5.040], ["M6", 50.728, 5.040], ["M6", 62.728, 5.040], ["M6", 74.728, 5.040], ["M6", 86.728, 5.040], ["M6", 98.728, 5.040], ["M6", 110.728, 5.040], ["M6", 2.728, 11.040], ["M6", 14.728, 11.040], ["M6", 26.728, 11.040], ["M6", 38.728, 11.040], ["M6", 50.728, 11.040], ["M6", 62.728, 11.040], ["M6", 74.728, 11.040], ["M6", 86.728, 11.040], ["M6", 98.728, 11.040], ["M6", 110.728, 11.040], ["M6", 2.728, 17.040], ["M6", 14.728, 17.040], ["M6", 26.728, 17.040], ["M6", 38.728, 17.040], ["M6", 50.728, 17.040], ["M6", 62.728, 17.040], ["M6", 74.728, 17.040], ["M6", 86.728, 17.040], ["M6", 98.728, 17.040], ["M6", 110.728, 17.040], ["M6", 2.728, 23.040], ["M6", 14.728, 23.040], ["M6", 26.728, 23.040], ["M6", 38.728, 23.040], ["M6", 50.728, 23.040], ["M6", 62.728, 23.040], ["M6", 74.728, 23.040], ["M6", 86.728, 23.040], ["M6", 98.728, 23.040], ["M6", 110.728, 23.040], ["M6", 2.728, 29.040], ["M6", 14.728, 29.040], ["M6", 26.728, 29.040], ["M6", 38.728, 29.040], ["M6", 50.728, 29.040], ["M6", 62.728, 29.040], ["M6", 74.728, 29.040], ["M6", 86.728, 29.040], ["M6", 98.728, 29.040], ["M6", 110.728, 29.040], ["M6", 2.728, 35.040], ["M6", 14.728, 35.040], ["M6", 26.728, 35.040], ["M6", 38.728, 35.040], ["M6", 50.728, 35.040], ["M6", 62.728, 35.040], ["M6", 74.728, 35.040], ["M6", 86.728, 35.040], ["M6", 98.728, 35.040], ["M6", 110.728, 35.040], ["M6", 2.728, 41.040], ["M6", 14.728, 41.040], ["M6", 26.728, 41.040], ["M6", 38.728, 41.040], ["M6", 50.728, 41.040], ["M6", 62.728, 41.040], ["M6", 74.728, 41.040], ["M6", 86.728, 41.040], ["M6", 98.728, 41.040], ["M6", 110.728, 41.040], ["M6", 2.728, 47.040], ["M6", 14.728, 47.040], ["M6", 26.728, 47.040], ["M6", 38.728, 47.040], ["M6", 50.728, 47.040], ["M6", 62.728, 47.040], ["M6", 74.728, 47.040], ["M6", 86.728, 47.040], ["M6", 98.728, 47.040], ["M6", 110.728, 47.040], ["M6", 2.728, 53.040], ["M6", 14.728, 53.040], ["M6", 26.728, 53.040], ["M6", 38.728, 53.040], ["M6", 50.728, 53.040], ["M6", 62.728, 53.040], ["M6", 74.728, 53.040], ["M6", 86.728, 53.040], ["M6", 98.728, 53.040], ["M6", 110.728, 53.040], ["M6", 2.728, 59.040], ["M6", 14.728, 59.040], ["M6", 26.728, 59.040], ["M6", 38.728, 59.040], ["M6", 50.728, 59.040], ["M6", 62.728, 59.040], ["M6", 74.728, 59.040], ["M6", 86.728, 59.040], ["M6", 98.728, 59.040], ["M6", 110.728, 59.040], ["M6", 2.728, 65.040], ["M6", 14.728, 65.040], ["M6", 26.728, 65.040], ["M6", 38.728, 65.040], ["M6", 50.728, 65.040], ["M6", 62.728, 65.040], ["M6", 74.728, 65.040], ["M6", 86.728, 65.040], ["M6", 98.728, 65.040], ["M6", 110.728, 65.040], ["M6", 2.728, 71.040], ["M6", 14.728, 71.040], ["M6", 26.728, 71.040], ["M6", 38.728, 71.040], ["M6", 50.728, 71.040], ["M6", 62.728, 71.040], ["M6", 74.728, 71.040], ["M6", 86.728, 71.040], ["M6", 98.728, 71.040], ["M6", 110.728, 71.040], ["M6", 2.728, 77.040], ["M6", 14.728, 77.040], ["M6", 26.728, 77.040], ["M6", 38.728, 77.040], ["M6", 50.728, 77.040], ["M6", 62.728, 77.040], ["M6", 74.728, 77.040], ["M6", 86.728, 77.040], ["M6", 98.728, 77.040], ["M6", 110.728, 77.040], ["M6", 2.728, 83.040], ["M6", 14.728, 83.040], ["M6", 26.728, 83.040], ["M6", 38.728, 83.040], ["M6", 50.728, 83.040], ["M6", 62.728, 83.040], ["M6", 74.728, 83.040], ["M6", 86.728, 83.040], ["M6", 98.728, 83.040], ["M6", 110.728, 83.040], ["M6", 2.728, 89.040], ["M6", 14.728, 89.040], ["M6", 26.728, 89.040], ["M6", 38.728, 89.040], ["M6", 50.728, 89.040], ["M6", 62.728, 89.040], ["M6", 74.728, 89.040], ["M6", 86.728, 89.040], ["M6", 98.728, 89.040], ["M6", 110.728, 89.040], ["M6", 2.728, 95.040], ["M6", 14.728, 95.040], ["M6", 26.728, 95.040], ["M6", 38.728, 95.040], ["M6", 50.728, 95.040], ["M6", 62.728, 95.040], ["M6", 74.728, 95.040], ["M6", 86.728, 95.040], ["M6", 98.728, 95.040], ["M6", 110.728, 95.040], ["M6", 2.728, 101.040], ["M6", 14.728, 101.040], ["M6", 26.728, 101.040], ["M6", 38.728, 101.040], ["M6", 50.728, 101.040], ["M6", 62.728, 101.040], ["M6", 74.728, 101.040], ["M6", 86.728, 101.040], ["M6", 98.728, 101.040], ["M6", 110.728, 101.040], ["M6", 2.728, 107.040], ["M6", 14.728, 107.040], ["M6", 26.728, 107.040], ["M6", 38.728, 107.040], ["M6", 50.728, 107.040], ["M6", 62.728, 107.040], ["M6", 74.728, 107.040], ["M6", 86.728, 107.040], ["M6", 98.728, 107.040], ["M6", 110.728, 107.040]]
+sources.VSS = [["M6", 8.728, 2.040], ["M6", 20.728, 2.040], ["M6", 32.728, 2.040], ["M6", 44.728, 2.040], ["M6", 56.728, 2.040], ["M6", 68.728, 2.040], ["M6", 80.728, 2.040], ["M6", 92.728, 2.040], ["M6", 104.728, 2.040], ["M6", 8.728, 8.040], ["M6", 20.728, 8.040], ["M6", 32.728, 8.040], ["M6", 44.728, 8.040], ["M6", 56.728, 8.040], ["M6", 68.728, 8.040], ["M6", 80.728, 8.040], ["M6", 92.728, 8.040], ["M6", 104.728, 8.040], ["M6", 8.728, 14.040], ["M6", 20.728, 14.040], ["M6", 32.728, 14.040], ["M6", 44.728, 14.040], ["M6", 56.728, 14.040], ["M6", 68.728, 14.040], ["M6", 80.728, 14.040], ["M6", 92.728, 14.040], ["M6", 104.728, 14.040], ["M6", 8.728, 20.040], ["M6", 20.728, 20.040], ["M6", 32.728, 20.040], ["M6", 44.728, 20.040], ["M6", 56.728, 20.040], ["M6", 68.728, 20.040], ["M6", 80.728, 20.040], ["M6", 92.728, 20.040], ["M6", 104.728, 20.040], ["M6", 8.728, 26.040], ["M6", 20.728, 26.040], ["M6", 32.728, 26.040], ["M6", 44.728, 26.040], ["M6", 56.728, 26.040], ["M6", 68.728, 26.040], ["M6", 80.728, 26.040], ["M6", 92.728, 26.040], ["M6", 104.728, 26.040], ["M6", 8.728, 32.040], ["M6", 20.728, 32.040], ["M6", 32.728, 32.040], ["M6", 44.728, 32.040], ["M6", 56.728, 32.040], ["M6", 68.728, 32.040], ["M6", 80.728, 32.040], ["M6", 92.728, 32.040], ["M6", 104.728, 32.040], ["M6", 8.728, 38.040], ["M6", 20.728, 38.040], ["M6", 32.728, 38.040], ["M6", 44.728, 38.040], ["M6", 56.728, 38.040], ["M6", 68.728, 38.040], ["M6", 80.728, 38.040], ["M6", 92.728, 38.040], ["M6", 104.728, 38.040], ["M6", 8.728, 44.040], ["M6", 20.728, 44.040], ["M6", 32.728, 44.040], ["M6", 44.728, 44.040], ["M6", 56.728, 44.040], ["M6", 68.728, 44.040], ["M6", 80.728, 44.040], ["M6", 92.728, 44.040], ["M6", 104.728, 44.040], ["M6", 8.728, 50.040], ["M6", 20.728, 50.040], ["M6", 32.728, 50.040], ["M6", 44.728, 50.040], ["M6", 56.728, 50.040], ["M6", 68.728, 50.040], ["M6", 80.728, 50.040], ["M6", 92.728, 50.040], ["M6", 104.728, 50.040], ["M6", 8.728, 56.040], ["M6", 20.728, 56.040], ["M6", 32.728, 56.040], ["M6", 44.728, 56.040], ["M6", 56.728, 56.040], ["M6", 68.728, 56.040], ["M6", 80.728, 56.040], ["M6", 92.728, 56.040], ["M6", 104.728, 56.040], ["M6", 8.728, 62.040], ["M6", 20.728, 62.040], ["M6", 32.728, 62.040], ["M6", 44.728, 62.040], ["M6", 56.728, 62.040], ["M6", 68.728, 62.040], ["M6", 80.728, 62.040], ["M6", 92.728, 62.040], ["M6", 104.728, 62.040], ["M6", 8.728, 68.040], ["M6", 20.728, 68.040], ["M6", 32.728, 68.040], ["M6", 44.728, 68.040], ["M6", 56.728, 68.040], ["M6", 68.728, 68.040], ["M6", 80.728, 68.040], ["M6", 92.728, 68.040], ["M6", 104.728, 68.040], ["M6", 8.728, 74.040], ["M6", 20.728, 74.040], ["M6", 32.728, 74.040], ["M6", 44.728, 74.040], ["M6", 56.728, 74.040], ["M6", 68.728, 74.040], ["M6", 80.728, 74.040], ["M6", 92.728, 74.040], ["M6", 104.728, 74.040], ["M6", 8.728, 80.040], ["M6", 20.728, 80.040], ["M6", 32.728, 80.040], ["M6", 44.728, 80.040], ["M6", 56.728, 80.040], ["M6", 68.728, 80.040], ["M6", 80.728, 80.040], ["M6", 92.728, 80.040], ["M6", 104.728, 80.040], ["M6", 8.728, 86.040], ["M6", 20.728, 86.040], ["M6", 32.728, 86.040], ["M6", 44.728, 86.040], ["M6", 56.728, 86.040], ["M6", 68.728, 86.040], ["M6", 80.728, 86.040], ["M6", 92.728, 86.040], ["M6", 104.728, 86.040], ["M6", 8.728, 92.040], ["M6", 20.728, 92.040], ["M6", 32.728, 92.040], ["M6", 44.728, 92.040], ["M6", 56.728, 92.040], ["M6", 68.728, 92.040], ["M6", 80.728, 92.040], ["M6", 92.728, 92.040], ["M6", 104.728, 92.040], ["M6", 8.728, 98.040], ["M6", 20.728, 98.040], ["M6", 32.728, 98.040], ["M6", 44.728, 98.040], ["M6", 56.728, 98.040], ["M6", 68.728, 98.040], ["M6", 80.728, 98.040], ["M6", 92.728, 98.040], ["M6", 104.728, 98.040], ["M6", 8.728, 104.040], ["M6", 20.728, 104.040], ["M6", 32.728, 104.040], ["M6", 44.728, 104.040], ["M6", 56.728, 104.040], ["M6", 68.728, 104.040], ["M6", 80.728, 104.040], ["M6", 92.728, 104.040], ["M6", 104.728, 104.040], ["M6", 8.728, 110.040], ["M6", 20.728, 110.040], ["M6", 32.728, 110.040], ["M6", 44.728, 110.040], ["M6", 56.728, 110.040], ["M6", 68.728, 110.040], ["M6", 80.728, 110.040], ["M6", 92.728, 110.040], ["M6", 104.728, 110.040]]
