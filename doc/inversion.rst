@@ -176,7 +176,7 @@ Output
 
 The largest component magnitude of M then lies in [2^22, 2^23), and the diagonal
 imaginary parts are exactly 0. M approximates 2^k * A^-1 for an integer k
-that depends on the group. Element e sits at out_data[48*e+47:48*e] as
+that depends on the group. Element e is held in the output register as
 {im[23:0], re[23:0]}.
 
 Special cases
@@ -206,9 +206,11 @@ in_valid       1      in         one element of G per beat, in the order of e, g
 in_data        54     in         {im[26:0], re[26:0]}, two's complement
 in_lambda      16     in         lambda, sampled with element 0
 in_ready       1      out        register, element 0 of a new group may be sent while high
-out_valid      1      out        register, a result is held on out_data
-out_data       480    out        ten elements {im[23:0], re[23:0]}
-out_take       1      in         one-cycle pulse, the result has been taken
+out_valid      1      out        register, a result is held in the output register
+out_start      1      in         one-cycle command, the broadcast of the held result begins
+lane_valid     1      out        register, an element is on the lanes
+lane_first     1      out        register, element 0 is on the lanes
+lane_data      48     out        register, element {im[23:0], re[23:0]}, zero between broadcasts
 =============  =====  =========  =================================================================
 
 The engine has three stores. They are the input bank, the working
@@ -232,10 +234,12 @@ The cycle-level rules are as follows.
   element 9.
 - A beat of element 0 while in_ready is low is ignored. Elements 1 to 9
   are always taken.
-- out_data holds its value while out_valid is high. After out_take,
-  out_valid falls on the next cycle. A pulse of out_take while out_valid is
-  low has no effect.
-- A result that has not been taken holds the next one in the working
+- The output register holds its value while out_valid is high. In the cycle
+  after out_start, element 0 is on the lanes with lane_first, and elements 1
+  to 9 follow in the next nine cycles. out_valid falls with element 9 on the
+  lanes. out_start is given only while out_valid is high and no broadcast
+  runs.
+- A result that has not been broadcast holds the next one in the working
   registers. The bank can still take one more group, and in_ready stays low
   from then on until the working registers are free.
 - Reset drops every group in the bank, the working registers and the
@@ -260,7 +264,7 @@ total                        277
 ===========================  ==========
 
 The next group can be sent while one is computed, and it starts as soon as
-the working registers are free. With prompt out_take this gives one group
+the working registers are free. With a prompt broadcast this gives one group
 every 277 cycles.
 
 The multiplier and accumulator form a pipeline of five stages. These are

@@ -26,7 +26,8 @@ Levels and units
    * - top
      - ``prc_ingress``
      - parses both streams, keeps both group tables, finds each subcarrier's
-       group, drives the ready signals and the status pulses
+       group, registers each bus item's data, drives the ready signals and the
+       status pulses
    * - top
      - ``prc_scheduler``
      - frame commands, forming queue and jobs, set swap, coefficient slots
@@ -38,7 +39,8 @@ Levels and units
      - one adder stage of the Gram reduction tree
    * - top
      - ``prc_inverse``
-     - regularization and 4x4 Hermitian inversion (the inversion engine description)
+     - regularization and 4x4 Hermitian inversion (the inversion engine
+       description), and the inverse lanes into the root stage
    * - slice
      - ``prc_slice_ctrl``
      - command decode, buffer select, SRAM addresses

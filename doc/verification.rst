@@ -520,10 +520,14 @@ survivor is answered with a better test, never with a change to the RTL.
      - control logic (bar 14)
    * - ``prc_top``
      - 27 of 30
-     - 17 of 20
+     - 18 of 20
    * - ``prc_slice``
      - 27 of 30
      - 19 of 20
+
+The top figures are from ``make ci-signoff-top`` on the RTL whose launch and
+inverse selection sit next to their storage. The draw changed with the RTL, so
+the earlier survivor at the engine's write enable of element 9 was not drawn.
 
 The survivors below are left because no run at the ports can show them.
 Three change only timing that the specification leaves open. The others need
@@ -544,26 +548,21 @@ uses.
        weight frame starts its accumulation with a clear, and precoding
        reloads the sum register, so no output changes.
    * - top
-     - ``prc_scheduler.sv:225``, drain timer not loaded after Gram row 3
+     - ``prc_scheduler.sv:218``, drain timer not loaded after Gram row 3
      - The drain then lasts 1 to 32 cycles instead of 25. A new job still
        waits for ``in_ready`` of the engine, which is low from the first Gram
        element until the bank is copied, so only the forming time moves by a
        few cycles.
    * - top
-     - ``prc_inverse.sv:785``, ``index`` not cleared in HOLD
+     - ``prc_inverse.sv:788``, ``index`` not cleared in HOLD
      - The store sequence starts at index 10 and wraps, so all ten elements
        are still stored and the result is ready 6 cycles later.
    * - top, control
-     - ``prc_scheduler.sv:358``, enqueue timer bit 1 stuck at 1 while idle
+     - ``prc_scheduler.sv:351``, enqueue timer bit 1 stuck at 1 while idle
      - The idle timer cycles through 2, 1 and 0, so a group is queued at
        most two cycles later, in the same order.
    * - top, control
-     - ``prc_inverse.sv:947``, write enable of output element 9 stuck on
-     - Element 9 is written in every store cycle, and the last write, at
-       index 9, is the right one. It is read only after ``out_valid`` rises,
-       which follows that write.
-   * - top, control
-     - ``prc_scheduler.sv:407``, queue entry 25 written only by a removal
+     - ``prc_scheduler.sv:400``, queue entry 25 written only by a removal
      - It needs 26 groups queued at once. The deep forming queue of
        ``slot_rules`` reaches 24, and each further group costs about 25 more
        SRS packets (some 7,000 cycles).
@@ -599,13 +598,41 @@ rounded weight stays within 1449 of zero. The clamp acts only at 2048. The
 rounding errors of the computed inverse are a few units in 2^23 and do not
 close this margin.
 
+Boundary assertions
+-------------------
+
+These assertions in the RTL watch the boundary between the ingress, the
+scheduler and the inversion engine in every bench run. Each was seen to fail on
+a fault planted in a copy of the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - place
+     - rule
+   * - ``prc_top`` (simulation only)
+     - every PRECODE, LAYER and COEF item at the root equals what the launch
+       mux of the first layout would have selected, and every inverse beat
+       equals that layout's element mux
+   * - ``prc_scheduler``
+     - a queue push follows a launched COEF item with the completion flag
+       for the same group, at least 5 cycles before; such an item is queued
+       within 6 cycles; no second flagged item comes before the push
+   * - ``prc_scheduler``
+     - GRAM launch timing (R2) reads the group from the ingress's item
+       register
+   * - ``prc_inverse``
+     - a broadcast starts only with a held result, the result is not released
+       during its broadcast, and no store happens during it
+
 Not covered
 -----------
 
 - Scan shift and capture are not run. ``scan_en`` stays at 0 in every run.
-- Slice-internal rules (channel buffer never read and written in one cycle,
-  GRAM launch timing) are not visible at the top ports and belong to the
-  slice's own assertions.
+- Slice-internal rules (channel buffer never read and written in one cycle)
+  are not visible at the top ports and belong to the slice's own assertions.
+  GRAM launch timing is checked by a scheduler assertion.
 - ``sts_error`` is counted over the run, not matched to the packet that caused
   it, and its 16-cycle bound is not checked.
 

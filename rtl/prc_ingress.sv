@@ -23,19 +23,18 @@ module prc_ingress (
   output logic        symbol_open,
   output logic        subcarrier_ready,   // both beats held in the next cycle
 
-  output logic [63:0] beat0,
-  output logic [63:0] beat1,
   output logic [4:0]  sub_group,
   output logic        sub_zero,
   output logic        sub_first,
 
   output logic        coef_head_valid,
   output logic        coef_next_valid,
-  output logic [63:0] coef_head_data,
-  output logic [6:0]  coef_head_index,
-  output logic [4:0]  coef_head_group,
-  output logic        coef_head_complete,
-  input  logic        coef_pop,
+  input  logic        coef_pop,           // COEF item leaves for the root, the head is popped
+
+  output logic [63:0] item_data,          // next bus item, loaded in the cycle its launch is decided
+  output logic [4:0]  item_group,
+  output logic [6:0]  item_index,
+  output logic        item_complete,
 
   output logic        config_start,
   output logic        swap,
@@ -118,6 +117,8 @@ module prc_ingress (
 
   logic        held0;
   logic        held1;
+  logic [63:0] beat0;
+  logic [63:0] beat1;
   logic [8:0]  cur_prb;
   logic [3:0]  cur_sub;
   logic [8:0]  last_prb;
@@ -478,10 +479,6 @@ module prc_ingress (
 
   assign coef_head_valid = queue_count != 4'd0;
   assign coef_next_valid = queue_count > 4'd1;
-  assign coef_head_data = queue_data[read_pointer];
-  assign coef_head_index = queue_index[read_pointer];
-  assign coef_head_group = queue_group[read_pointer];
-  assign coef_head_complete = queue_complete[read_pointer];
 
   // Counts the beat in the holding stage and one more that may arrive now
   assign room = {1'b0, queue_count} + {4'd0, cin_beat} + {4'd0, coef_ready} < 5'(QUEUE_DEPTH);
@@ -545,6 +542,29 @@ module prc_ingress (
   end
 
   assign srs_group = stream_group;
+
+  // BUS ITEM
+  // Picked in the cycle in which the scheduler decides the launch, from the
+  // phase and the registered pop. No bypass is needed, because the picked
+  // source is not written in that cycle. Beat 0 is held, beat 1 has no
+  // window, and an entry that can launch was valid before, so a push goes
+  // to another one.
+  logic [2:0] pick_pointer;
+
+  assign pick_pointer = read_pointer + {2'd0, coef_pop};
+
+  always_ff @(posedge clk) begin
+    if (phase == 3'd6) begin
+      item_data <= beat0;
+    end else if (phase == 3'd7) begin
+      item_data <= beat1;
+    end else begin
+      item_data <= queue_data[pick_pointer];
+    end
+    item_group <= queue_group[pick_pointer];
+    item_index <= queue_index[pick_pointer];
+    item_complete <= queue_complete[pick_pointer];
+  end
 
   // READY AND STATUS OUTPUTS
   // The pin clears them directly, so that they are low from the first cycle

@@ -6,9 +6,11 @@ module prc_inverse (
   input  logic [53:0]  in_data,
   input  logic [15:0]  in_lambda,
   output logic         in_ready,
-  output logic         out_valid,
-  output logic [479:0] out_data,
-  input  logic         out_take
+  output logic         out_valid,     // a result is held for its broadcast
+  input  logic         out_start,     // one-cycle command, element 0 goes on the lanes in the next cycle
+  output logic         lane_valid,
+  output logic         lane_first,
+  output logic [47:0]  lane_data
 );
 
   typedef enum logic [2:0] {
@@ -196,6 +198,7 @@ module prc_inverse (
   logic [4:0]  load_left;
   logic [2:0]  load_right;
   logic [23:0] out_peak;     // OR of the result magnitudes
+  logic        lane_release;
 
   assign load_start = state == IDLE && bank_full;
 
@@ -705,7 +708,7 @@ module prc_inverse (
       pivot_ready <= 1'b0;
       singular <= 1'b0;
     end else begin
-      if (out_take) begin
+      if (lane_release) begin
         out_valid <= 1'b0;
       end
       if (recip_done) begin
@@ -942,10 +945,71 @@ module prc_inverse (
     end
   end
 
+  logic [47:0] result [10];
+
   for (genvar element = 0; element < 10; element++) begin : gen_store
     always_ff @(posedge clk) begin
       if (state == STORE && index == 4'(element)) begin
-        out_data[48 * element +: 48] <= {store_im, store_re};
+        result[element] <= {store_im, store_re};
+      end
+    end
+  end
+
+  // BROADCAST
+  // One element a cycle from the output register onto the root's inverse
+  // lanes, which are zero between broadcasts. The result is released with
+  // element 9.
+  logic [3:0]  lane_count;         // element on the lanes
+  logic [3:0]  lane_next;
+  logic        lane_send;
+  logic [47:0] lane_element;
+
+  assign lane_release = lane_valid && lane_count == 4'd9;
+  assign lane_send = rst_n && (out_start || (lane_valid && !lane_release));
+  assign lane_next = out_start ? 4'd0 : lane_count + 4'd1;
+
+  always_comb begin
+    lane_element = result[0];
+    for (int element = 1; element < 10; element++) begin
+      if (lane_next == 4'(element)) begin
+        lane_element = result[element];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lane_valid <= 1'b0;
+      lane_first <= 1'b0;
+      lane_count <= 4'd0;
+    end else begin
+      lane_valid <= lane_send;
+      lane_first <= out_start;
+      if (lane_send) begin
+        lane_count <= lane_next;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (lane_send) begin
+      lane_data <= lane_element;
+    end else begin
+      lane_data <= '0;
+    end
+  end
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      if (out_start) begin
+        assert (out_valid && !lane_valid) else $error("broadcast started without a held result");
+      end
+      if (lane_valid) begin
+        assert (out_valid) else $error("result released during its broadcast");
+      end
+      if (state == STORE) begin
+        assert (!lane_valid) else $error("result overwritten during its broadcast");
       end
     end
   end

@@ -9,19 +9,17 @@ module prc_scheduler (
   input  logic         symbol_open,
   input  logic         subcarrier_ready,
 
-  input  logic [63:0]  beat0,
-  input  logic [63:0]  beat1,
   input  logic [4:0]   sub_group,
   input  logic         sub_zero,
   input  logic         sub_first,
 
   input  logic         coef_head_valid,
   input  logic         coef_next_valid,
-  input  logic [63:0]  coef_head_data,
-  input  logic [6:0]   coef_head_index,
-  input  logic [4:0]   coef_head_group,
-  input  logic         coef_head_complete,
   output logic         coef_pop,
+
+  input  logic [4:0]   item_group,          // COEF item in the ingress's item register
+  input  logic [6:0]   item_index,
+  input  logic         item_complete,
 
   input  logic         config_start,
   input  logic         swap,
@@ -38,16 +36,11 @@ module prc_scheduler (
   output logic [4:0]   bus_group,
   output logic [6:0]   bus_index,
   output logic         bus_keep,
-  output logic [63:0]  bus_data,
 
   input  logic         inv_in_ready,
   input  logic         inv_out_valid,
-  input  logic [479:0] inv_out_data,
-  output logic         inv_out_take,
-  output logic [15:0]  inv_lambda,
-  output logic         inv_valid,
-  output logic         inv_first,
-  output logic [47:0]  inv_data
+  output logic         inv_start,           // element 0 on the inverse lanes in the next cycle
+  output logic [15:0]  inv_lambda
 );
 
   localparam logic [2:0] KIND_PRECODE = 3'd0;
@@ -343,7 +336,7 @@ module prc_scheduler (
       enqueue_valid <= 1'b0;
     end else if (config_start) begin
       enqueue_valid <= 1'b0;
-    end else if (coef_pop && coef_head_complete) begin
+    end else if (coef_pop && item_complete) begin
       enqueue_valid <= 1'b1;
     end else if (enqueue_push) begin
       enqueue_valid <= 1'b0;
@@ -351,8 +344,8 @@ module prc_scheduler (
   end
 
   always_ff @(posedge clk) begin
-    if (coef_pop && coef_head_complete) begin
-      enqueue_group <= coef_head_group;
+    if (coef_pop && item_complete) begin
+      enqueue_group <= item_group;
       enqueue_timer <= ENQUEUE_CYCLES;
     end else if (enqueue_timer != 3'd0) begin
       enqueue_timer <= enqueue_timer - 3'd1;
@@ -418,14 +411,13 @@ module prc_scheduler (
   end
 
   // FRAME DECISION AND LAUNCH SLOTS
-  // Every launch is chosen a cycle ahead, so the mux in front of the root
-  // stage is steered by registers alone.
+  // Every launch is chosen a cycle ahead, so that the ingress registers the
+  // item's data at the same edge as the kind here.
   logic        launch_valid;
   logic [2:0]  launch_kind;
   logic [4:0]  launch_group;
   logic [6:0]  launch_index;
   logic        select_beat0;
-  logic        select_beat1;
   logic        select_coef;
   logic        coef_slot;
   logic        coef_there;
@@ -437,7 +429,6 @@ module prc_scheduler (
     if (!rst_n) begin
       launch_valid <= 1'b0;
       select_beat0 <= 1'b0;
-      select_beat1 <= 1'b0;
       select_coef <= 1'b0;
       frame_kind <= FRAME_IDLE;
       precode_run <= 2'd0;
@@ -445,7 +436,6 @@ module prc_scheduler (
     end else begin
       launch_valid <= 1'b0;
       select_beat0 <= 1'b0;
-      select_beat1 <= 1'b0;
       select_coef <= 1'b0;
       quiet <= quiet == 5'd31 ? quiet : quiet + 5'd1;
       if (decide) begin
@@ -465,7 +455,6 @@ module prc_scheduler (
       end else if (phase == 3'd7) begin
         if (frame_kind == FRAME_PRECODE) begin
           launch_valid <= 1'b1;
-          select_beat1 <= 1'b1;
         end
         if (frame_kind == FRAME_WEIGHT) begin
           quiet <= 5'd0;
@@ -505,33 +494,30 @@ module prc_scheduler (
   assign precode_launch = select_beat0;
   assign coef_pop = select_coef;
 
-  // LAUNCH MUX
+  // BUS ITEM
+  // The ingress registers the data, and a COEF item's group and index.
   assign bus_valid = launch_valid;
   assign bus_kind = launch_kind;
   assign bus_keep = select_coef;
-  assign bus_group = select_coef ? coef_head_group : launch_group;
-  assign bus_index = select_coef ? coef_head_index : launch_index;
-  assign bus_data = ({64{select_beat0}} & beat0)
-                    | ({64{select_beat1}} & beat1)
-                    | ({64{select_coef}} & coef_head_data);
+  assign bus_group = select_coef ? item_group : launch_group;
+  assign bus_index = select_coef ? item_index : launch_index;
 
   // INVERSE BROADCAST
+  // The engine drives the lanes. The count here follows its beats for the
+  // job's steps.
+  assign inv_start = bcast_start;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       inv_active <= 1'b0;
       inv_count <= 4'd0;
-      inv_first <= 1'b0;
-      inv_out_take <= 1'b0;
     end else begin
-      inv_out_take <= inv_active && inv_count == 4'd8;
       if (bcast_start) begin
         inv_active <= 1'b1;
         inv_count <= 4'd0;
-        inv_first <= 1'b1;
       end else if (inv_active) begin
         inv_active <= !bcast_last;
         inv_count <= inv_count + 4'd1;
-        inv_first <= 1'b0;
       end
     end
   end
@@ -543,20 +529,12 @@ module prc_scheduler (
     end
   end
 
-  assign inv_valid = inv_active;
-
-  always_comb begin
-    inv_data = inv_out_data[47:0];
-    for (int e = 1; e < 10; e++) begin
-      if (inv_count == 4'(e)) begin
-        inv_data = inv_out_data[48 * e +: 48];
-      end
-    end
-  end
-
   // CHECKS
   logic [4:0] recent_group [5];
   logic [4:0] recent_valid;
+  logic       complete_wait;       // a COEF item with the completion flag has left, its group is not queued yet
+  logic [4:0] complete_group;
+  logic [3:0] complete_age;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -564,9 +542,25 @@ module prc_scheduler (
     end else begin
       recent_valid <= {recent_valid[3:0], select_coef};
     end
-    recent_group[0] <= coef_head_group;
+    recent_group[0] <= item_group;
     for (int i = 1; i < 5; i++) begin
       recent_group[i] <= recent_group[i - 1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || config_start) begin
+      complete_wait <= 1'b0;
+    end else if (select_coef && item_complete) begin
+      complete_wait <= 1'b1;
+    end else if (enqueue_push) begin
+      complete_wait <= 1'b0;
+    end
+    if (select_coef && item_complete) begin
+      complete_group <= item_group;
+      complete_age <= 4'd0;
+    end else if (complete_wait) begin
+      complete_age <= complete_age + 4'd1;
     end
   end
 
@@ -604,6 +598,15 @@ module prc_scheduler (
           assert (!(queue_valid[i] && queue_group[i] == enqueue_group)) else $error("group queued twice");
         end
         assert (!queue_valid[31]) else $error("forming queue overflow");
+        assert (complete_wait && complete_group == enqueue_group && complete_age >= 4'(ENQUEUE_CYCLES))
+          else $error("group queued before the last channel write of a completed packet");
+      end
+      // An accepted SRS header can hold the push back by one cycle
+      if (complete_wait) begin
+        assert (complete_age <= 4'(ENQUEUE_CYCLES) + 4'd1) else $error("completed packet not queued");
+      end
+      if (select_coef && item_complete) begin
+        assert (!complete_wait) else $error("two packets completed before the first was queued");
       end
     end
   end

@@ -66,18 +66,15 @@ module prc_top (
   logic        precode_launch;
   logic        symbol_open;
   logic        subcarrier_ready;
-  logic [63:0] beat0;
-  logic [63:0] beat1;
   logic [4:0]  sub_group;
   logic        sub_zero;
   logic        sub_first;
   logic        coef_head_valid;
   logic        coef_next_valid;
-  logic [63:0] coef_head_data;
-  logic [6:0]  coef_head_index;
-  logic [4:0]  coef_head_group;
-  logic        coef_head_complete;
   logic        coef_pop;
+  logic [4:0]  item_group;
+  logic [6:0]  item_index;
+  logic        item_complete;
   logic        config_start;
   logic        swap;
   logic        srs_accept;
@@ -87,6 +84,21 @@ module prc_top (
   logic [31:0] formed;
   logic [4:0]  lambda_group;
   logic [15:0] lambda;
+
+  // Bus item and inverse lanes into the root stage
+  logic        bus_valid;
+  logic [2:0]  bus_kind;
+  logic [4:0]  bus_group;
+  logic [6:0]  bus_index;
+  logic        bus_keep;
+  logic [63:0] bus_data;
+  logic        inv_in_ready;
+  logic        inv_out_valid;
+  logic        inv_start;
+  logic [15:0] inv_lambda;
+  logic        inv_valid;
+  logic        inv_first;
+  logic [47:0] inv_data;
 
   prc_ingress u_ingress (
     .clk                (clk),
@@ -107,18 +119,16 @@ module prc_top (
     .precode_launch     (precode_launch),
     .symbol_open        (symbol_open),
     .subcarrier_ready   (subcarrier_ready),
-    .beat0              (beat0),
-    .beat1              (beat1),
     .sub_group          (sub_group),
     .sub_zero           (sub_zero),
     .sub_first          (sub_first),
     .coef_head_valid    (coef_head_valid),
     .coef_next_valid    (coef_next_valid),
-    .coef_head_data     (coef_head_data),
-    .coef_head_index    (coef_head_index),
-    .coef_head_group    (coef_head_group),
-    .coef_head_complete (coef_head_complete),
     .coef_pop           (coef_pop),
+    .item_data          (bus_data),
+    .item_group         (item_group),
+    .item_index         (item_index),
+    .item_complete      (item_complete),
     .config_start       (config_start),
     .swap               (swap),
     .srs_accept         (srs_accept),
@@ -130,22 +140,6 @@ module prc_top (
     .lambda             (lambda)
   );
 
-  // Bus item and inverse lanes into the root stage
-  logic        bus_valid;
-  logic [2:0]  bus_kind;
-  logic [4:0]  bus_group;
-  logic [6:0]  bus_index;
-  logic        bus_keep;
-  logic [63:0] bus_data;
-  logic         inv_in_ready;
-  logic         inv_out_valid;
-  logic [479:0] inv_out_data;
-  logic         inv_out_take;
-  logic [15:0]  inv_lambda;
-  logic        inv_valid;
-  logic        inv_first;
-  logic [47:0] inv_data;
-
   prc_scheduler u_scheduler (
     .clk                (clk),
     .rst_n              (rst_q),
@@ -154,18 +148,15 @@ module prc_top (
     .precode_launch     (precode_launch),
     .symbol_open        (symbol_open),
     .subcarrier_ready   (subcarrier_ready),
-    .beat0              (beat0),
-    .beat1              (beat1),
     .sub_group          (sub_group),
     .sub_zero           (sub_zero),
     .sub_first          (sub_first),
     .coef_head_valid    (coef_head_valid),
     .coef_next_valid    (coef_next_valid),
-    .coef_head_data     (coef_head_data),
-    .coef_head_index    (coef_head_index),
-    .coef_head_group    (coef_head_group),
-    .coef_head_complete (coef_head_complete),
     .coef_pop           (coef_pop),
+    .item_group         (item_group),
+    .item_index         (item_index),
+    .item_complete      (item_complete),
     .config_start       (config_start),
     .swap               (swap),
     .srs_accept         (srs_accept),
@@ -180,15 +171,10 @@ module prc_top (
     .bus_group          (bus_group),
     .bus_index          (bus_index),
     .bus_keep           (bus_keep),
-    .bus_data           (bus_data),
     .inv_in_ready       (inv_in_ready),
     .inv_out_valid      (inv_out_valid),
-    .inv_out_data       (inv_out_data),
-    .inv_out_take       (inv_out_take),
-    .inv_lambda         (inv_lambda),
-    .inv_valid          (inv_valid),
-    .inv_first          (inv_first),
-    .inv_data           (inv_data)
+    .inv_start          (inv_start),
+    .inv_lambda         (inv_lambda)
   );
 
   // BROADCAST TREE
@@ -933,15 +919,70 @@ module prc_top (
   );
 
   // INVERSION ENGINE
+  // Its reset follows the top logic's a cycle later, so it can still drive
+  // two beats after a reset begins. The root stage is in reset then and
+  // drops them.
   prc_inverse u_inverse (
-    .clk       (clk),
-    .rst_n     (root_rst_n),
-    .in_valid  (sum3_valid),
-    .in_data   (sum3_data),
-    .in_lambda (inv_lambda),
-    .in_ready  (inv_in_ready),
-    .out_valid (inv_out_valid),
-    .out_data  (inv_out_data),
-    .out_take  (inv_out_take)
+    .clk        (clk),
+    .rst_n      (root_rst_n),
+    .in_valid   (sum3_valid),
+    .in_data    (sum3_data),
+    .in_lambda  (inv_lambda),
+    .in_ready   (inv_in_ready),
+    .out_valid  (inv_out_valid),
+    .out_start  (inv_start),
+    .lane_valid (inv_valid),
+    .lane_first (inv_first),
+    .lane_data  (inv_data)
   );
+
+`ifndef SYNTHESIS
+  // SHADOW OF THE OLD SELECTION
+  // The launch mux and the inverse element mux as they stood in the
+  // scheduler, rebuilt from the ingress's storage, the scheduler's count and
+  // the engine's result register.
+  localparam logic [2:0] KIND_PRECODE = 3'd0;
+  localparam logic [2:0] KIND_LAYER   = 3'd1;
+  localparam logic [2:0] KIND_COEF    = 3'd2;
+
+  logic [63:0] shadow_data;
+  logic [4:0]  shadow_group;
+  logic [6:0]  shadow_index;
+  logic        shadow_complete;
+  logic        shadow_inv_valid;
+  logic        shadow_inv_first;
+
+  always_comb begin
+    shadow_data = u_ingress.queue_data[u_ingress.read_pointer];
+    if (bus_kind == KIND_PRECODE) begin
+      shadow_data = u_ingress.beat0;
+    end else if (bus_kind == KIND_LAYER) begin
+      shadow_data = u_ingress.beat1;
+    end
+    shadow_group = u_ingress.queue_group[u_ingress.read_pointer];
+    shadow_index = u_ingress.queue_index[u_ingress.read_pointer];
+    shadow_complete = u_ingress.queue_complete[u_ingress.read_pointer];
+    shadow_inv_valid = u_scheduler.inv_active;
+    shadow_inv_first = u_scheduler.inv_active && u_scheduler.inv_count == 4'd0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_q && bus_valid) begin
+      if (bus_kind == KIND_PRECODE || bus_kind == KIND_LAYER || bus_kind == KIND_COEF) begin
+        assert (bus_data == shadow_data) else $error("bus item data differs from the launch mux");
+      end
+      if (bus_kind == KIND_COEF) begin
+        assert (bus_keep && bus_group == shadow_group && bus_index == shadow_index && item_complete == shadow_complete)
+          else $error("COEF item group, index or completion flag differs from the queue head");
+      end
+    end
+    if (rst_q && root_rst_n) begin
+      assert (inv_valid == shadow_inv_valid && inv_first == shadow_inv_first)
+        else $error("inverse beat out of step with the scheduler's count");
+      if (inv_valid) begin
+        assert (inv_data == u_inverse.result[u_scheduler.inv_count]) else $error("inverse beat differs from the element mux");
+      end
+    end
+  end
+`endif
 endmodule

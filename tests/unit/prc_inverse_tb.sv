@@ -16,19 +16,23 @@ module prc_inverse_tb;
   logic [15:0]  in_lambda;
   logic         in_ready;
   logic         out_valid;
-  logic [479:0] out_data;
-  logic         out_take;
+  logic         out_start;
+  logic         lane_valid;
+  logic         lane_first;
+  logic [47:0]  lane_data;
 
   prc_inverse dut (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .in_valid  (in_valid),
-    .in_data   (in_data),
-    .in_lambda (in_lambda),
-    .in_ready  (in_ready),
-    .out_valid (out_valid),
-    .out_data  (out_data),
-    .out_take  (out_take)
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .in_valid   (in_valid),
+    .in_data    (in_data),
+    .in_lambda  (in_lambda),
+    .in_ready   (in_ready),
+    .out_valid  (out_valid),
+    .out_start  (out_start),
+    .lane_valid (lane_valid),
+    .lane_first (lane_first),
+    .lane_data  (lane_data)
   );
 
   // CLOCK
@@ -169,15 +173,24 @@ module prc_inverse_tb;
   endtask
 
   // MONITOR
+  // Lanes are zero outside a broadcast, also after a reset has acted
+  task automatic check_idle_lanes();
+    if (rst_n && (lane_valid !== 1'b0 || lane_first !== 1'b0 || lane_data !== '0)) begin
+      $display("cycle %0d: lanes not idle outside a broadcast: valid %b first %b data %h", cycle, lane_valid,
+               lane_first, lane_data);
+      errors++;
+    end
+  endtask
+
   task automatic collect();
     int record;
     int sent;
     bit idle;
     int take;
     int latency;
-    logic [479:0] held;
     forever begin
       @(negedge clk);
+      check_idle_lanes();
       if (!rst_n || !out_valid) begin
         continue;
       end
@@ -208,31 +221,39 @@ module prc_inverse_tb;
         end
       end
       last_rise = cycle;
+
+      // The result is held for as long as the record asks, then broadcast
+      take = int'(control(record)[31:16]);
+      repeat (take) begin
+        @(negedge clk);
+        check_idle_lanes();
+        if (!in_ready) begin
+          held_stalls++;
+        end
+        if (!out_valid) begin
+          $display("record %0d: result released while held", record);
+          errors++;
+        end
+      end
+      out_start = 1'b1;
       for (int index = 0; index < 10; index++) begin
-        if (out_data[48 * index +: 48] !== expected(record, index)) begin
-          $display("record %0d kind %0d element %0d: got %h expected %h", record, control(record)[63:56], index,
-                   out_data[48 * index +: 48], expected(record, index));
+        @(negedge clk);
+        out_start = 1'b0;
+        if (lane_valid !== 1'b1 || lane_first !== (index == 0) || lane_data !== expected(record, index)) begin
+          $display("record %0d kind %0d element %0d: got valid %b first %b data %h, expected %h", record,
+                   control(record)[63:56], index, lane_valid, lane_first, lane_data, expected(record, index));
+          errors++;
+        end
+        if (!out_valid) begin
+          $display("record %0d: result released before element %0d", record, index);
           errors++;
         end
       end
       checked++;
-      held = out_data;
-      take = int'(control(record)[31:16]);
-      repeat (take) begin
-        @(negedge clk);
-        if (!in_ready) begin
-          held_stalls++;
-        end
-        if (!out_valid || out_data !== held) begin
-          $display("record %0d: result changed while held", record);
-          errors++;
-        end
-      end
-      out_take = 1'b1;
       @(negedge clk);
-      out_take = 1'b0;
+      check_idle_lanes();
       if (out_valid) begin
-        $display("record %0d: out_valid still high after out_take", record);
+        $display("record %0d: out_valid still high after the broadcast", record);
         errors++;
       end
     end
@@ -244,7 +265,7 @@ module prc_inverse_tb;
     in_valid = 1'b0;
     in_data = 'x;
     in_lambda = 'x;
-    out_take = 1'b0;
+    out_start = 1'b0;
     if (!$value$plusargs("vectors=%s", vector_path)) begin
       vector_path = "tests/cases/inverse/vectors.hex";
     end
