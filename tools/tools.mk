@@ -30,10 +30,12 @@ run_equivalence = SYNTH_DIR=$(abspath $(3)) CPUS=$(CPUS) tools/eqcheck.sh $(1) $
 
 # SIMULATION
 # Unit benches of the inversion engine and the slice, in the simulator's
-# four-state mode. Each must end with BENCH PASS.
+# four-state mode. Each must exit 0, with no failed assertion, and end with BENCH
+# PASS.
 UNIT_SIM_DIR := build/unit
 unit_sim = mkdir -p $(UNIT_SIM_DIR)/$(1) && poppy sim $(2) --top $(1) --seed 1 --threads 4 \
-	--cache $(UNIT_SIM_DIR)/$(1)/cache > $(UNIT_SIM_DIR)/$(1)/sim.log 2>&1; \
+	--cache $(UNIT_SIM_DIR)/$(1)/cache > $(UNIT_SIM_DIR)/$(1)/sim.log 2>&1 \
+	|| { tail -20 $(UNIT_SIM_DIR)/$(1)/sim.log; exit 1; }; \
 	tail -1 $(UNIT_SIM_DIR)/$(1)/sim.log | grep -qx 'BENCH PASS' || { tail -20 $(UNIT_SIM_DIR)/$(1)/sim.log; exit 1; }
 
 .PHONY: unit-benches
@@ -48,7 +50,8 @@ unit-benches:
 ECO_UNIT_TREE := build/eco/tree
 ECO_UNIT_SIM_DIR := build/eco/unit
 eco_unit_sim = mkdir -p $(ECO_UNIT_SIM_DIR)/$(1) && poppy sim $(2) --top $(1) --seed 1 --threads 4 \
-	--cache $(ECO_UNIT_SIM_DIR)/$(1)/cache > $(ECO_UNIT_SIM_DIR)/$(1)/sim.log 2>&1; \
+	--cache $(ECO_UNIT_SIM_DIR)/$(1)/cache > $(ECO_UNIT_SIM_DIR)/$(1)/sim.log 2>&1 \
+	|| { tail -20 $(ECO_UNIT_SIM_DIR)/$(1)/sim.log; exit 1; }; \
 	tail -1 $(ECO_UNIT_SIM_DIR)/$(1)/sim.log | grep -qx 'BENCH PASS' || { tail -20 $(ECO_UNIT_SIM_DIR)/$(1)/sim.log; exit 1; }
 
 .PHONY: eco-unit-benches
