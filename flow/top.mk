@@ -77,7 +77,7 @@ TOP_WORDS := -- $(TOOL_VERSIONS) $(TOP_LIBS) $(TOP_FAST_LIBS) $(TECH_LEF) $(TOP_
 top_stamp = @$(STAMP) $(T)/stamps/$(1) $(2) $(TOP_VIEWS) $(TOP_WORDS)
 
 .PHONY: top-abstract top-synth top-floorplan top-scan top-global-place top-stitch top-place top-picture \
-	top-cts top-shift-hold top-route top-final top-gds top-final-picture top-power-sources top
+	top-cts top-shift-hold top-route top-hold-eco top-final top-gds top-final-picture top-power-sources top
 
 $(T)/logs $(T)/stamps:
 	mkdir -p $@
@@ -198,9 +198,18 @@ $(T)/routed/prc_top.odb: $(T)/stamps/routed
 
 top-route: $(T)/routed/prc_top.odb
 
+# HOLD ECO ON THE ROUTED DESIGN
+$(T)/stamps/repaired: FORCE $(T)/routed/prc_top.odb | $(T)/stamps
+	$(call top_stamp,repaired,$(T)/routed/prc_top.odb $(TOP_SDC) flow/top_hold_eco.tcl $(TOP_FLOW_TCL))
+
+$(T)/repaired/prc_top.odb: $(T)/stamps/repaired
+	($(TOP_ENV) $(call run_pnr,flow/top_hold_eco.tcl,$(T)/logs/repaired.log)) || { rm -f $@; exit 1; }
+
+top-hold-eco: $(T)/repaired/prc_top.odb
+
 # FINAL DATABASE, NETLISTS AND GDS
-$(T)/stamps/final: FORCE $(T)/routed/prc_top.odb | $(T)/stamps
-	$(call top_stamp,final,$(T)/routed/prc_top.odb $(TOP_SDC) flow/top_final.tcl $(TOP_FLOW_TCL))
+$(T)/stamps/final: FORCE $(T)/repaired/prc_top.odb | $(T)/stamps
+	$(call top_stamp,final,$(T)/repaired/prc_top.odb $(TOP_SDC) flow/top_final.tcl $(TOP_FLOW_TCL))
 
 $(T)/final/prc_top.odb: $(T)/stamps/final
 	($(TOP_ENV) $(call run_pnr,flow/top_final.tcl,$(T)/logs/final.log)) || { rm -f $@; exit 1; }

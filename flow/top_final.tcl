@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] top_read.tcl]
-load_built_stage routed
+load_built_stage repaired
 
 # The north band's fence has kept other cells out through every legalization.
 # OpenROAD's placement check stops on a fence over rows that stand apart from

@@ -186,7 +186,12 @@ hold_in_box north_band EXCLUSIVE $antenna_buffers $spine_bottom $north_bottom \
   [expr {$die_width - $spine_bottom}] $north_top
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -routability_driven -density $density -pad_left 1 -pad_right 1
+# The placer's congestion estimate sees the same capacity as the global route.
+dict for {layers share} $route_adjustment {
+  set_global_routing_layer_adjustment $layers $share
+}
+global_placement -timing_driven -routability_driven -density $density -pad_left 1 -pad_right 1 \
+  -routability_target_rc_metric $routability_target
 
 # Buffers that repair puts behind a register join its group, and the legalizer
 # would then drag them into the register's box. The registers are placed by

@@ -3,7 +3,9 @@ load_built_stage shift_hold
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
 set_dont_use $::env(DONT_USE)
 set_wire_rc -clock -layer $clock_wire_layer
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
+dict for {layers share} $route_adjustment {
+  set_global_routing_layer_adjustment $layers $share
+}
 set reports $build/reports
 file mkdir $reports
 

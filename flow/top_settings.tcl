@@ -31,6 +31,9 @@ set vertical_pin_layer M5
 set min_routing_layer M2
 set max_routing_layer M7
 set density 0.55
+# Demand over capacity that the placer swells cells for. The edges beside the
+# M7 straps have the fewest tracks, and a target of 1 left them a track short.
+set routability_target 0.9
 set box_type INCLUSIVE        ;# other cells may share a box
 set box_density 0.5
 set box_least_width 6.0
@@ -51,7 +54,11 @@ set hold_margin 5
 
 # ROUTING
 set clock_layers M4-M7
-set route_adjustment 0.0
+set route_adjustment {M2-M7 0.10}   ;# what the detailed router fills (runs/top_closure.rst)
+# The detailed route took up to 28 ps of hold at SS from the stream input
+# registers, whose ports stand far from them. The routed design's hold ECO
+# pads every end below this slack.
+set eco_hold_margin 10
 set route_slew_margin 10      ;# percent, for the growth from global to detailed routes
 set route_setup_margin 5
 set route_end_iteration 64
