@@ -329,7 +329,7 @@ include flow/flat.mk
 # since the top's levels check reads the slice's run), then the project's own
 # checks and flat timing. It runs outside CI. Each whole run records its main
 # figures in runs/signoff.csv.
-.PHONY: signoff signoff-slice signoff-top
+.PHONY: signoff signoff-slice signoff-top signoff-slice-eco signoff-top-eco
 
 signoff-slice: slice-final slice-views
 	signoff run signoff/prc_slice.toml -j $(THREADS) --record
@@ -337,7 +337,16 @@ signoff-slice: slice-final slice-views
 signoff-top: top
 	signoff run signoff/prc_top.toml -j 4 --record
 
+# The rounding ECO on the closed slice, and the top with it merged in
+signoff-slice-eco: slice-final top
+	$(MAKE) eco-tree eco-slice eco-views eco-equiv eco-unit-benches
+	signoff run signoff/prc_slice_eco.toml -j $(THREADS) --record
+
+signoff-top-eco: top
+	$(MAKE) eco-top
+	signoff run signoff/prc_top_eco.toml -j 4 --record
+
 signoff:
-	$(PYTHON) flow/run_steps.py signoff-slice signoff-top checks flat-timing
+	$(PYTHON) flow/run_steps.py signoff-slice signoff-top signoff-slice-eco signoff-top-eco checks flat-timing
 include flow/eco.mk
 include flow/handoff.mk

@@ -15,3 +15,19 @@ prc_slice,setup_slack_ns,0.039605
 prc_slice,synth_cells,24520
 prc_slice,timed_endpoints,18182
 prc_slice,wire_length_um,160893
+prc_slice_eco,bench_forming_cycles,698
+prc_slice_eco,bench_latency_cycles,21
+prc_slice_eco,bench_loaded_msps,96.35
+prc_slice_eco,bench_subcarrier_cycles,8
+prc_slice_eco,cell_area_um2,4202.34
+prc_slice_eco,core_area_um2,12621.5
+prc_slice_eco,die_area_um2,12866
+prc_slice_eco,excepted_endpoints,0
+prc_slice_eco,exceptions,2
+prc_slice_eco,hold_slack_ns,0.003497
+prc_slice_eco,period_ns,1.01725
+prc_slice_eco,power_mw,64.6723
+prc_slice_eco,setup_slack_ns,0.039605
+prc_slice_eco,synth_cells,24597
+prc_slice_eco,timed_endpoints,18182
+prc_slice_eco,wire_length_um,161466
