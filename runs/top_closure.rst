@@ -1,0 +1,84 @@
+Top closure
+===========
+
+This record covers the changes that took ``prc_top`` from 160 router markers
+and 11 LVS shorts to a clean detailed route. Figures come from the stage logs
+of ``make top`` (``build/top/logs``) unless a sign-off run is named.
+
+Slice abstract
+--------------
+
+The router's abstract of the slice covered all 254 signal pins with
+obstructions on their own layer (M5). ``flow/slice_abstract.py`` now clears
+each pin, and the via pads onto it on M4 and M6, by the wide spacing of the
+table (0.072 um) out to the slice edge. SIZE and every PIN section stay
+byte-identical, which ``make check-slice-frame`` holds against the committed
+frame. The top blocks M1 to M6 over each slice as the outline less the same
+keep-clear rectangles. On the same netlist the route went from 88 markers, all
+at slice pins, to 0. Only M5 enters a slice, one piece per pin, ending on it.
+
+Crosstalk cures
+---------------
+
+Repair on global routes buffered 7,271 nets into or over the slices (RSZ-9972,
+7,094 buffers). These are the router's crosstalk cures, which no limit asks
+for. With them turned off by the tool set's repair settings, the same
+placement took 5 buffers, and the wire length fell from 662 mm to 561 mm.
+With the new netlist below, repair on global routes inserted 2 buffers in 2
+nets, both to meet a slew limit on the ingress's error flags, so there are no
+20 longest repaired nets to read.
+
+Spine boundary
+--------------
+
+Global routing put its tightest area beside the root at 113% of what the
+detailed router fills. The engine's 480-bit result went west to the
+scheduler and came back 48 bits at a time, and the ingress queue's read lines
+crossed to the scheduler's launch mux. The RTL now registers each selection
+next to its storage (specification, Launch and inverse selection). On the new
+netlist, at an adjustment of 0, the tightest area read 105%, setup before
+repair on global routes was +4.0 ps against -199.0 ps, and the route had no
+marker.
+
+Layer adjustment
+----------------
+
+Global routes of the new netlist at adjustments of 0.05, 0.10, 0.15 and 0.20
+put the tightest area at 104%, 101%, 98% and 96% of what the detailed router
+fills, with 20, 19, 40 and 53 gcell edges one track over. Every such edge lay
+beside an M7 strap, where the stacked vias from the M2 rails leave the fewest
+horizontal tracks. The placer swelled cells only until demand met capacity,
+which left these edges a track short. The adjustment is now 0.10 on M2 to M7,
+read by the placer too, and the placer aims at 0.9 of capacity. The global
+route then ends with no overflow and the tightest area at 99%. A lower
+density (0.45, 0.40) moved the edges but did not clear them.
+
+Hold after the detailed route
+-----------------------------
+
+Without the crosstalk buffers the detailed route took up to 28 ps of hold at
+SS, from the stream inputs to the ingress's input registers (``coef_data`` to
+``cin_data``, -0.5 ps). Raising the hold margin on global routes added hold
+buffers that overflowed one gcell edge again. A scripted hold ECO on the
+routed design (``flow/top_hold_eco.tcl``) now pads every end below 10 ps,
+moves only the new buffers and their neighbours, and routes the 1,786 touched
+nets again.
+
+Results
+-------
+
+==========================  ================  ===================
+Figure                      Before            After
+==========================  ================  ===================
+Router markers              160 (131 at pins)  0
+Tightest area, global       113%              99% at 0.10
+Setup before repair, GR     -199.0 ps         +24.0 ps
+Buffers of repair on GR     7,094             2
+Hold buffers                1,806             1,030 and 895 (ECO)
+Setup SS, routed            +14.7 ps          +48.9 ps
+Hold SS, FF, routed         +26.0, +9.9 ps    +32.8, +12.8 ps
+==========================  ================  ===================
+
+The whole sign-off run of this layout was started with ``--record``. Its
+result is in ``runs/signoff_top.txt`` when it has finished, and the pending
+list keeps the items that failed before until that run answers them.
