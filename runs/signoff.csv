@@ -31,3 +31,19 @@ prc_slice_eco,setup_slack_ns,0.039605
 prc_slice_eco,synth_cells,24597
 prc_slice_eco,timed_endpoints,18182
 prc_slice_eco,wire_length_um,161466
+prc_top,bench_forming_cycles,698
+prc_top,bench_latency_cycles,21
+prc_top,bench_loaded_msps,96.35
+prc_top,bench_subcarrier_cycles,8
+prc_top,cell_area_um2,5242.27
+prc_top,core_area_um2,139130
+prc_top,die_area_um2,141005
+prc_top,excepted_endpoints,0
+prc_top,exceptions,2
+prc_top,hold_slack_ns,0.012103
+prc_top,period_ns,1.01725
+prc_top,power_mw,7.37965
+prc_top,setup_slack_ns,0.058971
+prc_top,synth_cells,21030
+prc_top,timed_endpoints,35270
+prc_top,wire_length_um,476516
