@@ -47,3 +47,19 @@ prc_top,setup_slack_ns,0.058971
 prc_top,synth_cells,21030
 prc_top,timed_endpoints,35270
 prc_top,wire_length_um,476516
+prc_top_eco,bench_forming_cycles,698
+prc_top_eco,bench_latency_cycles,21
+prc_top_eco,bench_loaded_msps,96.35
+prc_top_eco,bench_subcarrier_cycles,8
+prc_top_eco,cell_area_um2,5242.27
+prc_top_eco,core_area_um2,139130
+prc_top_eco,die_area_um2,141005
+prc_top_eco,excepted_endpoints,0
+prc_top_eco,exceptions,2
+prc_top_eco,hold_slack_ns,0.012103
+prc_top_eco,period_ns,1.01725
+prc_top_eco,power_mw,524.758
+prc_top_eco,setup_slack_ns,0.058971
+prc_top_eco,synth_cells,21030
+prc_top_eco,timed_endpoints,35270
+prc_top_eco,wire_length_um,476516
