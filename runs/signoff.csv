@@ -10,7 +10,7 @@ prc_slice,excepted_endpoints,0
 prc_slice,exceptions,2
 prc_slice,hold_slack_ns,0.003487
 prc_slice,period_ns,1.01725
-prc_slice,power_mw,64.6477
+prc_slice,power_mw,64.6475
 prc_slice,setup_slack_ns,0.039605
 prc_slice,synth_cells,24520
 prc_slice,timed_endpoints,18182
