@@ -327,8 +327,8 @@ include flow/flat.mk
 # FULL SIGN-OFF
 # Every level from the RTL to GDS, the sign-off command on each (slice first,
 # since the top's levels check reads the slice's run), then the project's own
-# checks and flat timing. It runs outside CI. Each whole run records its main
-# figures in runs/signoff.csv.
+# checks and flat timing, before the ECO and after it. It runs outside CI.
+# Each whole run records its main figures in runs/signoff.csv.
 .PHONY: signoff signoff-slice signoff-top signoff-slice-eco signoff-top-eco
 
 signoff-slice: slice-final slice-views
@@ -347,6 +347,7 @@ signoff-top-eco: top
 	signoff run signoff/prc_top_eco.toml -j 4 --record
 
 signoff:
-	$(PYTHON) flow/run_steps.py signoff-slice signoff-top signoff-slice-eco signoff-top-eco checks flat-timing
+	$(PYTHON) flow/run_steps.py signoff-slice signoff-top signoff-slice-eco signoff-top-eco checks flat-timing \
+		checks-eco flat-timing-eco
 include flow/eco.mk
 include flow/handoff.mk

@@ -11,7 +11,10 @@ finish is a failure too.
 ``make checks`` runs them all, and ``make checks-negative`` feeds each one a
 bad input and passes only if the check fails on it for the expected reason.
 Every run writes into ``build/checks``. The simulations use two threads and
-take a few seconds.
+take a few seconds. ``make checks-eco`` runs the same checks on the slice after
+the rounding ECO (its routed database, DEF, abstract and sign-off reports) into
+``build/checks_eco``; the top's database is the same in both, since the ECO
+changes only the slice.
 
 Checks
 ------

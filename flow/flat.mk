@@ -72,6 +72,19 @@ FLAT_REPORT_INPUTS = $(FLAT_TOP_OUT)/layout/final.v $(FLAT_TOP_OUT)/parasitics/S
 	$(FLAT_SLICE_OUT)/layout/final.v $(FLAT_SLICE_OUT)/parasitics/SS.spef $(FLAT_SLICE_OUT)/parasitics/FF.spef
 flat_arrival = echo "port register clock arrival (ps), func $(1)" && sed -n '/^instance  *mean/,/^port registers:/p' $(F)/top/func_$(1).log
 
+# AFTER THE ECO
+# The same sessions on the runs of the ECO configurations, in a folder of
+# their own, and their excerpt beside the closed one's.
+FLAT_ECO_VARS := F=build/flat_eco FLAT_SLICE_OUT=build/signoff/prc_slice_eco FLAT_TOP_OUT=build/signoff/prc_top_eco \
+	FLAT_TIMING_REPORT=runs/flat_timing_eco.txt
+
+.PHONY: flat-timing-eco flat-timing-eco-report
+flat-timing-eco:
+	$(MAKE) --no-print-directory flat-timing $(FLAT_ECO_VARS)
+
+flat-timing-eco-report:
+	$(MAKE) --no-print-directory flat-timing flat-smoke flat-timing-negative flat-timing-report $(FLAT_ECO_VARS)
+
 .PHONY: flat-timing-report
 flat-timing-report:
 	@for file in $(F)/top/summary.txt $(F)/top/times.txt $(F)/top/func_SS.log $(F)/top/func_FF.log \

@@ -15,6 +15,19 @@ checks:
 checks-negative:
 	$(PYTHON) flow/run_steps.py $(CHECKS_NEGATIVE_LIST)
 
+# The same checks on the slice after the rounding ECO, in a folder of their
+# own. The ECO leaves the top's database as it is, so the top's inputs stay;
+# its scan run reads the ECO slice's netlist.
+CHECKS_ECO_VARS := CHECKS_DIR=build/checks_eco CHECK_SLICE_DB=build/eco/slice/final/prc_slice.odb \
+	CHECK_SLICE_DEFS="build/slice/placed/prc_slice.def build/eco/slice/final/prc_slice.def" \
+	CHECK_SLICE_OWN_DEF=build/eco/slice/final/prc_slice.def CHECK_SLICE_LEF=build/eco/slice/views/prc_slice.lef \
+	CHECK_FRAME_LEF=build/eco/slice/views/prc_slice.lef \
+	CHECK_REPORTS="build/signoff/prc_slice_eco/report.json build/signoff/prc_top_eco/report.json"
+
+.PHONY: checks-eco
+checks-eco:
+	$(MAKE) --no-print-directory checks $(CHECKS_ECO_VARS)
+
 # INPUTS
 CHECK_SLICE_DB = $(firstword $(wildcard build/slice/final/prc_slice.odb) build/slice/placed/prc_slice.odb)
 CHECK_SLICE_CHAINS := build/slice/stitched/scan_chains.json
@@ -126,8 +139,9 @@ check-antenna-pins:
 SLICE_FRAME := flow/prc_slice.frame.lef
 CHECK_FRAME = $(PYTHON) flow/check_slice_frame.py --reference $(SLICE_FRAME)
 
+CHECK_FRAME_LEF = build/slice/views/prc_slice.lef
 check-slice-frame:
-	$(CHECK_FRAME) build/slice/views/prc_slice.lef
+	$(CHECK_FRAME) $(CHECK_FRAME_LEF)
 
 # NEGATIVE TESTS
 # Each feeds a check one bad input, and passes only if the check fails on it
