@@ -644,3 +644,30 @@ together reach 98.2% of the RTL's lines and 97.4% of its branches at the top
 (sign-off coverage check, no exclusions), against bars of 90%, and coverage
 runs in CI from here on. After the freeze an RTL change needs a reason from a
 report, a review or a failing test, and its commit names that reason.
+
+After the rounding ECO
+----------------------
+
+The rounding ECO (specification, Output rounding after the ECO) leaves this
+bench, its vectors and the frozen RTL as they are. Its patches, described in
+``eco/README.rst``, go into a copy of the tree, where the model gains the
+rounding mode and the vectors of every run are written again in it. In that
+copy:
+
+- every run above expects rounded antenna samples, with the stimulus of each
+  run unchanged, so that the throughput and latency figures are compared with
+  those of the frozen design;
+- ``idle_latency`` gains a second part after a reset, in which each row of the
+  specification's case table within the chain's reach is the I or Q sum of one
+  antenna in one subcarrier: the whole rounding table, and the overflow rows
+  00000 to 00011 and 11100 to 11111. The rows between need a sum that formed
+  weights cannot give;
+- a unit bench of the output stage, ``prc_out_stage_tb``, drives every row of
+  the table in I and in Q, the same rows under the zero flag, and 4,000 random
+  sums against its own reference (``make eco-unit-benches``). It fails on the
+  truncating output stage.
+
+The sign-off configuration of the ECO slice runs the patched bench on the
+patched RTL and on the ECO's netlists. The ECO's bench was not run on the
+frozen RTL, where it must fail on every antenna sample that rounds away from
+the truncated value.
