@@ -256,4 +256,17 @@ $(T)/final/prc_top.png: $(T)/final/prc_top.odb flow/top_picture.tcl
 top-picture: $(T)/placed/prc_top.png
 top-final-picture: $(T)/final/prc_top.png
 
-top: $(T)/final/prc_top.gds $(T)/final/power_sources.toml $(T)/final/prc_top.png
+# The whole top is built only on the slice's own views. Which views the stages
+# read is settled when make reads this file, so the slice's views are made in
+# a run of their own first; in one run with them, a clean checkout would build
+# the top on the stand-in.
+.PHONY: top-layout
+top:
+	$(MAKE) --no-print-directory slice-final slice-views
+	$(MAKE) --no-print-directory top-layout
+
+top-layout: top-real-views $(T)/final/prc_top.gds $(T)/final/power_sources.toml $(T)/final/prc_top.png
+
+.PHONY: top-real-views
+top-real-views:
+	@test -z "$(TOP_STANDIN)" || { echo "the slice's views are missing from $(SLICE_VIEWS): make top, or slice-views first"; exit 1; }
