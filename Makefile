@@ -337,14 +337,15 @@ signoff-slice: slice-final slice-views
 signoff-top: top
 	signoff run signoff/prc_top.toml -j 4 --record
 
-# The rounding ECO on the closed slice, and the top with it merged in
+# The rounding ECO on the closed slice, and the top with it merged in. These
+# are the released configurations, judged against the release bars.
 signoff-slice-eco: slice-final top
 	$(MAKE) eco-tree eco-slice eco-views eco-equiv eco-unit-benches
-	signoff run signoff/prc_slice_eco.toml -j $(THREADS) --record
+	signoff run signoff/prc_slice_eco.toml -j $(THREADS) --record --release
 
 signoff-top-eco: top
 	$(MAKE) eco-top
-	signoff run signoff/prc_top_eco.toml -j 4 --record
+	signoff run signoff/prc_top_eco.toml -j 4 --record --release
 
 signoff:
 	$(PYTHON) flow/run_steps.py signoff-slice signoff-top signoff-slice-eco signoff-top-eco checks flat-timing \
