@@ -133,7 +133,11 @@ def main():
     if missing:
         sys.exit(f"no layout for {len(missing)} cells: {' '.join(missing[:10])}")
 
-    layout.write(args.out)
+    # No timestamps, so that the same layout always gives the same bytes and a
+    # rebuild leaves the file that sign-off judged as it was.
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(args.out, options)
     print(f"{args.out}: {len(wanted)} cells under {args.top}, dbu {layout.dbu} um")
 
 
