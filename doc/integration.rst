@@ -50,41 +50,36 @@ of its port, so the chip's clock tree should reach them at about that time.
      - TT (ps)
      - FF (ps)
      - run
-   * - mean arrival at the top's port registers, final layout
-     - 576.0
-     - 413.4
-     - 321.4
-     - layout checks, ``runs/signoff_top.txt``
-   * - the same, first routed layout
-     - 633.0
-     - 454.2
-     - 352.7
-     - whole top sign-off, ``runs/signoff_top.txt``
+   * - mean arrival at the top's port registers
+     - 529.9
+     - 380.4
+     - 295.8
+     - whole top sign-off, ``make signoff-top``
    * - clock insertion in the top's timing views, earliest and latest
-     - 468 to 590
-     - 343 to 421
-     - 272 to 328
+     - 430.08 to 537.9
+     - 315.78 to 385.89
+     - 250.97 to 303.21
      - ``make handoff``
-   * - mean arrival at the slices' port registers, first routed layout
-     - 625.0
+   * - mean arrival at the slices' port registers
+     - 511.9
      - not run
-     - 349.5
+     - 292.1
      - ``make flat-timing``, ``runs/flat_timing.txt``
 
-The view figures are for a sharp edge at ``clk`` and grow with its slew. At
-every corner the top's port registers lie within 31.9 ps of their mean on the
-first routed layout and within 21.8 ps on the final one, against a limit of
-50.9 ps.
+All rows are for the final closed layout. After the rounding ECO the top's
+sign-off and the flat run give the same means, and the views' earliest
+insertion is at most 0.13 ps later. The view figures are for a sharp edge at
+``clk`` and grow with its slew. At every corner the top's port registers lie
+within 20.5 ps of their mean, against a limit of 50.9 ps.
 
-The top's tree (``make top-cts``, ``runs/top_route.rst``) has 780 buffers in 19
-levels, with latencies from 389 to 630 ps. It balances the top's registers
+The top's tree (``make top-cts``) has 1151 buffers on paths of 9 to 17
+levels, with latencies from 352.0 to 590.0 ps. It balances the top's registers
 against each slice's own insertion delay, which the slice's timing views carry
 (137 to 213 ps at SS for a sharp edge), so the slice clock pins are reached
 early and the slices' registers land among the top's. Timed alone, the
 slice's port registers sit at a mean of 204.0 ps after its clock pin at SS and
-110.0 ps at FF (``signoff run signoff/prc_slice.toml --only slack,clocks``).
-In the flat run the eight slices' port-register means spread from 617.0 to
-629.3 ps at SS.
+110.0 ps at FF (the slice's sign-off, ``make signoff-slice``). In the flat run
+the eight slices' port-register means spread from 505.9 to 517.5 ps at SS.
 
 Not measured: the clock at the slice clock pins after routing, and any corner
 but SS and FF in the flat run.
@@ -158,11 +153,13 @@ each active SRAM, against the specification's 2.5% per rail.
      - 1.78%
 
 The slice's figures are those of its drop run with the feed points above
-(``runs/signoff_slice.txt``), and the top's those of both top sign-off runs
-(``runs/signoff_top.txt``). The top's worst point lies inside slice 6 at
-8.25 mV. ``make check-ir``, which adds the two levels' sign-off reports, read
-0.664% and 0.642% from another slice run and passed with 1.84% and 1.77%
-(``runs/own_checks.txt``). The drop with the chip's real bumps and M8 and M9
+(``runs/signoff_slice.txt``), and the top's those of the top's sign-off after
+the ECO (``make signoff-top-eco``), which counts each slice at the power of its
+own run. The top's worst point lies inside slice 6 at 8.25 mV. The latest
+whole run of the closed top counted no power in the slices (7.38 mW in all,
+with its levels check failed) and read 0.575% and 0.538%. ``make check-ir``,
+which adds the two levels' sign-off reports, read 0.664% and 0.642% from
+another slice run and passed with 1.84% and 1.77% (``runs/own_checks.txt``). The drop with the chip's real bumps and M8 and M9
 straps was not analysed.
 
 Scan chains
@@ -187,13 +184,13 @@ chains from ``scan_in[35:32]`` to ``scan_out[35:32]``. In mode ``shift``
      - 1045
      - inverted
    * - top chain 32
-     - 1854
+     - 1886
      - as shifted in
    * - top chains 33, 34, 35
-     - 1853
+     - 1885
      - inverted
 
-A full load takes 1854 shifts, 18.5 us at 10 ns. The lengths and the inverted
+A full load takes 1886 shifts, 18.86 us at 10 ns. The lengths and the inverted
 outputs come from the stitching stages (``make slice-stitch``, ``make
 top-stitch``), which order each chain by placement and write the cell order
 that test generation needs.
@@ -202,7 +199,7 @@ that test generation needs.
 netlist, and ``make check-scan-top`` through the top's four chains of the placed
 top, from X and from a random start (``runs/own_checks.txt``). Not simulated:
 the slices' chains through the top's ports, and the top's chains on the routed
-top. Sign-off times mode ``shift`` at both levels (+5.44 ns of setup on the
+top. Sign-off times mode ``shift`` at both levels (+5.46 ns of setup on the
 final top layout).
 
 Hand-off files

@@ -14,3 +14,8 @@ prc_top,cts,29711,21309,7413,8398,10.4,5079,17.5,-71.9,-785.0,22.3,7.6,18.4,,
 prc_top,global_route,,,,,,,,-199.0,-10401.5,24.0,3.8,,0,
 prc_top,routed,38209,21358,7413,16847,25.0,5879,20.2,14.7,0.0,26.0,9.9,33.4,0,100
 prc_top,signoff,40373,21599,7413,18770,26.9,5958,20.5,31.7,0.0,25.4,9.4,3256,,120
+prc_top,closure_global_route,,,,,,,,24.0,0.0,,,,0,
+prc_top,closure_routed,30871,24890,7541,5977,8.7,5314,18.0,48.9,0.0,32.8,12.8,28.4,0,0
+prc_top,closure_signoff,30871,24890,7541,5977,8.7,5242,18.0,59.0,0.0,31.4,12.1,2673,,0
+prc_slice_eco,eco_signoff,27691,24962,4183,2728,10.1,4202,58.6,39.6,0.0,20.5,3.5,604,,0
+prc_top_eco,eco_signoff,30871,24890,7541,5977,8.7,5242,18.0,59.0,0.0,31.4,12.1,1999,,0

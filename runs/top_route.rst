@@ -9,6 +9,9 @@ sign-off run of the top takes 54 minutes, 50 of them in the rule deck.
 .. image:: top_final.png
    :width: 100%
 
+The picture is the final layout after the changes of Top closure (``make
+top-final-picture``), which replaced the layout this record describes.
+
 Stages
 ------
 
