@@ -6,6 +6,15 @@ THREADS ?= 8
 CPUS ?= 0-7
 PIN := taskset -c $(CPUS)
 
+# The four commands that the build calls; `make tools-present` fails, naming
+# each one that is not on PATH.
+TOOL_COMMANDS := gatesyn laypnr poppy eqcheck
+.PHONY: tools-present
+tools-present:
+	@missing=""; for t in $(TOOL_COMMANDS); do command -v $$t > /dev/null || missing="$$missing $$t"; done; \
+	if [ -n "$$missing" ]; then echo "FAIL  not on PATH:$$missing"; exit 1; fi; \
+	echo "PASS  on PATH: $(TOOL_COMMANDS)"
+
 TOOL_VERSIONS := $(shell gatesyn --version 2>/dev/null | head -1; laypnr --version 2>/dev/null | head -1; eqcheck --version 2>/dev/null | head -1)
 
 # Wall time of each step, appended beside its log
