@@ -347,7 +347,17 @@ signoff-top-eco: top
 	$(MAKE) eco-top
 	signoff run signoff/prc_top_eco.toml -j 4 --record --release
 
-signoff:
+# What a whole sign-off needs before it starts, so that a missing piece stops it
+# at once and not an hour in: the build's tools, pytest for the ECO's model
+# tests, the sign-off command and the platform.
+.PHONY: signoff-prereq
+signoff-prereq: tools-present
+	@$(PYTHON) -c 'import pytest' 2> /dev/null || { echo "FAIL  $(PYTHON) cannot import pytest"; exit 1; }
+	@command -v signoff > /dev/null || { echo "FAIL  the signoff command is not on PATH"; exit 1; }
+	@test -d $(PLATFORM_DIR) || { echo "FAIL  no platform at $(PLATFORM_DIR)"; exit 1; }
+	@echo "PASS  pytest, the signoff command and the platform are present"
+
+signoff: signoff-prereq
 	$(PYTHON) flow/run_steps.py signoff-slice signoff-top signoff-slice-eco signoff-top-eco checks flat-timing \
 		checks-eco flat-timing-eco
 include flow/eco.mk
