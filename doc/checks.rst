@@ -31,7 +31,7 @@ Checks
      - every chain shifts in mode ``shift`` (specification, Clocking, clock
        gating and test)
      - ``scan_shift.py``
-     - the routed slice database, else the placed one, and the chain
+     - each level's routed database, else its placed one, and the chain
        description from stitching
      - a chain description one flop too long (31 of 64 bits of chain 1
        wrong), and a netlist with one scan input tied low (32 of 64 wrong)
@@ -50,12 +50,18 @@ Checks
      - the placed and the routed slice DEF, the floorplan plan and the flow
        settings
      - a small DEF with three SLVT cells of four (75%), and one filled to 32.5%
+   * - top SLVT share (``check-top-slvt``)
+     - SLVT cells are at most 28% of the top's own standard cells; the slices
+       and memories are not counted (specification, Floorplan)
+     - ``slice_area.py``
+     - the top's final DEF, else its placed one
+     - the small DEF with three SLVT cells of four (75%)
    * - slice row (``check-slice-row``)
      - the slices stand in one R0 row along the north edge with channels of at
        most 10 um, at a pitch that is a multiple of 12 um (specification,
        Floorplan and Power)
      - ``slice_row.py``
-     - the top's placed DEF and the slice LEF
+     - the top's final DEF, else its placed one, and the slice LEF
      - a small top DEF with slice 3 moved 12 um east (an 18 um channel and an
        overlap)
    * - static drop (``check-ir``)
@@ -69,7 +75,8 @@ Checks
        ``antN_*`` pins lie straight north of slice N's (specification,
        Floorplan)
      - ``antenna_pins.py``
-     - the top's placed DEF, the slice LEF and the slice's own DEF
+     - the top's final DEF, else its placed one, the slice LEF and the slice's
+       own DEF
      - a small top DEF with ``ant5_data[1]`` moved 0.288 um east
 
 The scripts are in ``flow/checks``, and the small bad inputs in

@@ -672,7 +672,8 @@ channel. The MAC units sit under the weight buffers, control and forming near th
 south pins, and the output stage under the middle of the macro row. The antenna
 bus leaves through the north edge in antenna order from the west, crossing the
 macro row on M5. Every other pin is on the south edge. Signals and supplies stay
-on M1 to M6.
+on M1 to M6. At each level SLVT cells are at most 28% of the standard cells;
+the slices and memories are not counted in the top's share.
 
 The die is 960.0 x 146.9 um. The slices stand in one row along its north edge,
 all in orientation R0, at a pitch of 120 um with channels of 6 um (at most

@@ -15,7 +15,8 @@ KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "endmodule",
 
 def kind_of(master):
     name = master.split("_ASAP7")[0]
-    if master.startswith("fakeram"):
+    if master.startswith("fakeram") or "_ASAP7_75t_" not in master:
+        # memories, and hardened blocks such as the slice in the top's layout
         return "macro"
     if name.startswith(("TAPCELL", "FILLER", "DECAP")):
         return "physical"

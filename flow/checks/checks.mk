@@ -3,9 +3,9 @@
 
 CHECKS_DIR := build/checks
 CHECKS_LIST := check-scan-slice check-scan-top check-reset-top check-reset-slice check-slice-area \
-	check-slice-row check-ir check-antenna-pins check-slice-frame
+	check-top-slvt check-slice-row check-ir check-antenna-pins check-slice-frame
 CHECKS_NEGATIVE_LIST := negative-scan-length negative-scan-link negative-reset-short negative-reset-broken \
-	negative-slice-area negative-slice-row negative-ir negative-antenna-pins negative-slice-frame
+	negative-slice-area negative-top-slvt negative-slice-row negative-ir negative-antenna-pins negative-slice-frame
 
 .PHONY: checks checks-negative $(CHECKS_LIST) $(CHECKS_NEGATIVE_LIST) check-models check-slice-netlist
 
@@ -33,9 +33,9 @@ CHECK_SLICE_DB = $(firstword $(wildcard build/slice/final/prc_slice.odb) build/s
 CHECK_SLICE_CHAINS := build/slice/stitched/scan_chains.json
 CHECK_SLICE_DEFS := build/slice/placed/prc_slice.def build/slice/final/prc_slice.def
 CHECK_SLICE_PLAN := build/slice/floorplan/plan.json
-CHECK_TOP_DB := build/top/placed/prc_top.odb
+CHECK_TOP_DB = $(firstword $(wildcard build/top/final/prc_top.odb) build/top/placed/prc_top.odb)
 CHECK_TOP_CHAINS := build/top/stitched/scan_chains.json
-CHECK_TOP_DEF := build/top/placed/prc_top.def
+CHECK_TOP_DEF = $(firstword $(wildcard build/top/final/prc_top.def) build/top/placed/prc_top.def)
 CHECK_SLICE_LEF = $(or $(firstword $(wildcard build/slice/views/prc_slice.lef build/top/abstract/prc_slice.lef)),build/slice/views/prc_slice.lef)
 CHECK_SLICE_OWN_DEF = $(firstword $(wildcard build/slice/final/prc_slice.def) build/slice/placed/prc_slice.def)
 CHECK_REPORTS := build/signoff/prc_slice/report.json build/signoff/prc_top/report.json
@@ -125,6 +125,9 @@ CHECK_AREA = $(PYTHON) flow/checks/slice_area.py --settings flow/prc_slice.cfg -
 check-slice-area:
 	$(CHECK_AREA) --plan $(CHECK_SLICE_PLAN) --def $(CHECK_SLICE_DEFS)
 
+check-top-slvt:
+	$(CHECK_AREA) --slvt-def $(CHECK_TOP_DEF)
+
 check-slice-row:
 	$(PYTHON) flow/checks/slice_row.py --def $(CHECK_TOP_DEF) --lef $(CHECK_SLICE_LEF)
 
@@ -197,6 +200,10 @@ negative-slice-area:
 	mkdir -p $(CHECK_NEGATIVE)
 	@$(call check_fails,$(call AREA_CASE,area_slvt),area_slvt,^FAIL .*SLVT share)
 	@$(call check_fails,$(call AREA_CASE,area_sparse),area_sparse,^FAIL .*utilization)
+
+negative-top-slvt:
+	mkdir -p $(CHECK_NEGATIVE)
+	@$(call check_fails,$(CHECK_AREA) --slvt-def $(CHECK_CASES)/area_slvt.def,top_slvt,^FAIL .*SLVT share)
 
 ROW_CASE = $(PYTHON) flow/checks/slice_row.py --def $(CHECK_CASES)/$(1).def --lef $(CHECK_CASES)/slice_pins.lef
 

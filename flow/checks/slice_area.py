@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Hold the slice's layouts to the utilization and SLVT targets."""
+"""Hold the slice's layouts to the utilization and SLVT targets, and the top's
+layout to the SLVT target."""
 
 import argparse
 import json
@@ -36,6 +37,10 @@ def judge(check, path, plan, sizes, settings):
         return
     check_utilization(check, design, plan, sizes, settings)
 
+    judge_slvt(check, path, settings)
+
+
+def judge_slvt(check, path, settings):
     counts = count(read_masters(path))
     limit = settings["synthesis"].getfloat("max_slvt_share")
     check.rule(counts["cells"] > 0 and counts["slvt_share"] <= limit,
@@ -44,17 +49,25 @@ def judge(check, path, plan, sizes, settings):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--def", dest="defs", nargs="+", required=True, help="placed or routed DEF files")
-    parser.add_argument("--plan", required=True)
+    parser.add_argument("--def", dest="defs", nargs="+", default=[], help="placed or routed slice DEF files")
+    parser.add_argument("--slvt-def", dest="slvt_defs", nargs="+", default=[],
+                        help="DEF files held to the SLVT share only, such as the top's")
+    parser.add_argument("--plan")
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     args = parser.parse_args()
 
+    if not args.defs and not args.slvt_defs:
+        sys.exit("FAIL  no DEF given")
+    if args.defs and not args.plan:
+        sys.exit("FAIL  the slice DEFs need --plan")
     faults = 0
     try:
         settings = read_settings(args.settings)
-        with open(args.plan) as handle:
-            plan = json.load(handle)
+        plan = None
+        if args.defs:
+            with open(args.plan) as handle:
+                plan = json.load(handle)
         sizes = lef_sizes(args.lef)
     except (OSError, ValueError) as error:
         sys.exit(f"FAIL  cannot read the plan, settings or LEF: {error}")
@@ -64,6 +77,13 @@ def main():
             check.rule(False, "no such layout yet")
         else:
             judge(check, path, plan, sizes, settings)
+        faults += check.faults
+    for path in args.slvt_defs:
+        check = Check(path)
+        if not pathlib.Path(path).is_file():
+            check.rule(False, "no such layout yet")
+        else:
+            judge_slvt(check, path, settings)
         faults += check.faults
     if faults:
         sys.exit(f"{faults} area rules broken")
