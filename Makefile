@@ -328,7 +328,7 @@ include flow/flat.mk
 # Every level from the RTL to GDS, the sign-off command on each (slice first,
 # since the top's levels check reads the slice's run), then the project's own
 # checks and flat timing, before the ECO and after it. It runs outside CI.
-# Each whole run records its main figures in runs/signoff.csv.
+# The closed levels record their main figures in runs/signoff.csv.
 .PHONY: signoff signoff-slice signoff-top signoff-slice-eco signoff-top-eco
 
 signoff-slice: slice-final slice-views
@@ -338,14 +338,16 @@ signoff-top: top
 	signoff run signoff/prc_top.toml -j 4 --record
 
 # The rounding ECO on the closed slice, and the top with it merged in. These
-# are the released configurations, judged against the release bars.
+# are the released configurations, judged against the release bars, which
+# compare their figures with runs/signoff.csv; the command does not record and
+# compare in one run, so their figures are recorded only by a run of their own.
 signoff-slice-eco: slice-final top
 	$(MAKE) eco-tree eco-slice eco-views eco-equiv eco-unit-benches
-	signoff run signoff/prc_slice_eco.toml -j $(THREADS) --record --release
+	signoff run signoff/prc_slice_eco.toml -j $(THREADS) --release
 
 signoff-top-eco: top
 	$(MAKE) eco-top
-	signoff run signoff/prc_top_eco.toml -j 4 --record --release
+	signoff run signoff/prc_top_eco.toml -j 4 --release
 
 # What a whole sign-off needs before it starts, so that a missing piece stops it
 # at once and not an hour in: the build's tools, pytest for the ECO's model
