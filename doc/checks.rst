@@ -104,13 +104,15 @@ Notes
 Results
 -------
 
-On the current builds the scan shift passes through all four chains of the
-routed slice (1,046, 1,046, 1,046 and 1,045 flops, chain 3 inverted), from X
-and from a random start. The control outputs are known in all 41 cycles after
-reset at the top (RTL) and in the routed slice netlist. The slice fills 57.0%
-of its core after placement and 58.7% after routing, with SLVT shares of 9.5%
-and 10.3%. The slice row and the antenna pins pass on the top's placed DEF.
-
-Two checks cannot run yet. The top has no chain description, because its own
-chains are not stitched, and neither level has a sign-off report with a static
-drop. Both fail with a message that names the missing file.
+In the release ``make signoff`` (runs/make_signoff_release.txt, excerpts in
+``runs/own_checks.txt``) every check passed, before the ECO (``make checks``)
+and after it (``make checks-eco``). The scan shift passes through the four
+chains of the routed slice (1,046, 1,046, 1,046 and 1,045 flops, chain 3
+inverted; the same after the ECO) and of the routed top (1,886 and three of
+1,885 flops, chains 1 to 3 inverted), from X and from a random start. The
+control outputs are known in all 41 cycles after reset at the top (RTL) and in
+the routed slice netlist, before and after the ECO. The slice fills 56.8% of
+its core after placement and 58.6% after routing (58.6% after the ECO), with
+SLVT shares of 9.9% and 10.1%; the top's SLVT share is 8.7% of its 30,871
+cells. The slice row, the antenna pins and the slice frame pass on the final
+layouts, and the static drop adds up to 1.78% on VDD and on VSS.

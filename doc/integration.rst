@@ -146,20 +146,19 @@ each active SRAM, against the specification's 2.5% per rail.
    * - VDD
      - 0.605%
      - 1.18%
-     - 1.79%
+     - 1.78%
    * - VSS
      - 0.651%
      - 1.13%
      - 1.78%
 
-The slice's figures are those of its drop run with the feed points above
-(``runs/signoff_slice.txt``), and the top's those of the top's sign-off after
-the ECO (``make signoff-top-eco``), which counts each slice at the power of its
-own run. The top's worst point lies inside slice 6 at 8.25 mV. The latest
-whole run of the closed top counted no power in the slices (7.38 mW in all,
-with its levels check failed) and read 0.575% and 0.538%. ``make check-ir``,
-which adds the two levels' sign-off reports, read 0.664% and 0.642% from
-another slice run and passed with 1.84% and 1.77% (``runs/own_checks.txt``). The drop with the chip's real bumps and M8 and M9
+The figures are those of the whole sign-off runs in the release ``make
+signoff`` (runs/make_signoff_release.txt): the slice's with the feed points
+above, and the top's with each slice counted at the 64.65 mW of its own run.
+The top's worst points lie inside slice 6 (VDD, 8.25 mV) and slice 2 (VSS,
+7.92 mV). ``make check-ir`` adds
+the two levels' reports and passed in the same run, before and after the ECO
+(``runs/own_checks.txt``). The drop with the chip's real bumps and M8 and M9
 straps was not analysed.
 
 Scan chains

@@ -19,3 +19,7 @@ prc_top,closure_routed,30871,24890,7541,5977,8.7,5314,18.0,48.9,0.0,32.8,12.8,28
 prc_top,closure_signoff,30871,24890,7541,5977,8.7,5242,18.0,59.0,0.0,31.4,12.1,2673,,0
 prc_slice_eco,eco_signoff,27691,24962,4183,2728,10.1,4202,58.6,39.6,0.0,20.5,3.5,604,,0
 prc_top_eco,eco_signoff,30871,24890,7541,5977,8.7,5242,18.0,59.0,0.0,31.4,12.1,1999,,0
+prc_slice,release_signoff,27604,24870,4183,2733,10.1,4193,58.6,39.6,0.0,20.5,3.5,835,,0
+prc_top,release_signoff,30871,24890,7541,5977,8.7,5242,18.0,59.0,0.0,31.4,12.1,3711,,0
+prc_slice_eco,release_signoff,27691,24962,4183,2728,10.1,4202,58.6,39.6,0.0,20.5,3.5,737,,0
+prc_top_eco,release_signoff,30871,24890,7541,5977,8.7,5242,18.0,59.0,0.0,31.4,12.1,3239,,0

@@ -42,7 +42,7 @@ prc_top,excepted_endpoints,0
 prc_top,exceptions,2
 prc_top,hold_slack_ns,0.012103
 prc_top,period_ns,1.01725
-prc_top,power_mw,7.37965
+prc_top,power_mw,524.56
 prc_top,setup_slack_ns,0.058971
 prc_top,synth_cells,21030
 prc_top,timed_endpoints,35270

@@ -79,6 +79,13 @@ Setup SS, routed            +14.7 ps          +48.9 ps
 Hold SS, FF, routed         +26.0, +9.9 ps    +32.8, +12.8 ps
 ==========================  ================  ===================
 
-The whole sign-off run of this layout was started with ``--record``. Its
-result is in ``runs/signoff_top.txt`` when it has finished, and the pending
-list keeps the items that failed before until that run answers them.
+The first whole run of this layout (``--record``, 2,673 s) passed every
+check but ``levels``: the slice's GDS had been merged again after a fresh
+checkout, with new timestamps in its header, so no slice run had judged those
+bytes. The GDS merges now write no timestamps, and the same layout always gives
+the same file. In ``make signoff`` from a fresh clone with an empty build
+folder the top then gave SIGNOFF PASS (29 checks, 3,163 s,
+``runs/signoff_top.txt`` and ``runs/make_signoff_release.txt``), with setup
++59.0 ps at SS, hold +31.4 ps at SS and +12.1 ps at FF, no router marker, no
+DRC marker on the deck's 288 windows, and a static drop of 1.18% on VDD with
+each slice counted at the 64.65 mW of its own run. The pending list is empty.
