@@ -205,10 +205,12 @@ The closed layouts time the slice edge in three ways:
 - the slice alone against its budgets, by sign-off (``make signoff-slice``,
   recorded in ``runs/signoff_slice.txt``)
 - the top with each slice as its timing view, by sign-off, in the whole run
-  on the first routed top layout and in the run of the layout checks on the
-  final one (both recorded in ``runs/signoff_top.txt``)
-- both levels flat on extracted wires (``make flat-timing``, recorded in
-  ``runs/flat_timing.txt``), on the first routed top layout
+  on the first routed top layout and in a run on the final one (the final
+  layout's whole run in the release ``make signoff`` is recorded in
+  ``runs/signoff_top.txt``)
+- both levels flat on extracted wires (``make flat-timing``), on the first
+  routed top layout; ``runs/flat_timing.txt`` now holds the run on the final
+  layouts
 
 The table gives the worst slack of the paths through each group of slice pins,
 as setup at SS and hold at FF, in ps. For the slice alone it is the slack

@@ -84,7 +84,7 @@ check but ``levels``: the slice's GDS had been merged again after a fresh
 checkout, with new timestamps in its header, so no slice run had judged those
 bytes. The GDS merges now write no timestamps, and the same layout always gives
 the same file. In ``make signoff`` from a fresh clone with an empty build
-folder the top then gave SIGNOFF PASS (29 checks, 3,163 s,
+folder (commit ac6ff1c) the top then gave SIGNOFF PASS (29 checks, 3,711 s,
 ``runs/signoff_top.txt`` and ``runs/make_signoff_release.txt``), with setup
 +59.0 ps at SS, hold +31.4 ps at SS and +12.1 ps at FF, no router marker, no
 DRC marker on the deck's 288 windows, and a static drop of 1.18% on VDD with
