@@ -12,9 +12,9 @@ finish is a failure too.
 bad input and passes only if the check fails on it for the expected reason.
 Every run writes into ``build/checks``. The simulations use two threads and
 take a few seconds. ``make checks-eco`` runs the same checks on the slice after
-the rounding ECO (its routed database, DEF, abstract and sign-off reports) into
-``build/checks_eco``; the top's database is the same in both, since the ECO
-changes only the slice.
+the rounding ECO (its routed database and the netlist written from it, DEF,
+abstract and sign-off reports) into ``build/checks_eco``; the top's database is the same in
+both, since the ECO changes only the slice.
 
 Checks
 ------
@@ -43,6 +43,17 @@ Checks
      - a reset of one cycle (every ``antN_valid`` and ``antN_first`` unknown
        for 4 cycles), and an ingress without the reset of its error counter
        (``sts_error`` unknown from cycle 2)
+   * - control outputs of the top netlist after reset
+       (``check-reset-top-netlist``)
+     - no control output of the top's netlist is unknown once the minimum
+       reset has ended (specification, Reset)
+     - ``reset_top_tb.sv``, ``sim_verdict.py``
+     - the top's final netlist, else its synthesized one, with the slice's
+       netlist (final, else placed) in all eight instances, from X and from a
+       random start
+     - a copy of the top netlist in which bit 0 of the ingress error counter
+       holds its own value instead of taking the reset (``sts_error`` unknown
+       from cycle 2)
    * - slice area (``check-slice-area``)
      - cells, taps and macros fill 56% +/- 4 of the core, and SLVT cells are at
        most 28% of the cells (specification, Floorplan)
@@ -96,6 +107,10 @@ Notes
 * The simulations run on the kit's cell models. The kit models only RVT
   cells, so the LVT and SLVT names are read from renamed copies made in the
   build folder at run time.
+* The top's netlist runs on the kit's models alone. The bench's clock gate
+  model, which the RTL run needs, would replace the kit's ``ICGx1`` model
+  there, and the slice netlist has larger clock gates for which only the kit
+  has models.
 * The area check leaves fill and decap cells out of the utilization, which
   counts only cells, taps and macros.
 * The pin checks take the positions within 0.02 um, which keeps both pins of a

@@ -4,6 +4,7 @@
 import argparse
 import json
 import pathlib
+import re
 import sys
 
 
@@ -53,6 +54,30 @@ def drop_line(args):
     print(f"line {found[0] + 1} of {args.source} removed")
 
 
+def hold_flop(args):
+    """Feed one flop its own value through a new inverter, away from the reset logic of its D input."""
+    lines = pathlib.Path(args.source).read_text().split("\n")
+    start = [i for i, line in enumerate(lines)
+             if len(line.split()) > 2 and args.flop in line.split()[1] and line.split()[2].startswith("(")]
+    if len(start) != 1:
+        sys.exit(f"'{args.flop}' names {len(start)} instances in {args.source}, not one")
+    name = lines[start[0]].split()[1]
+    end = next((i for i in range(start[0], len(lines)) if ");" in lines[i]), None)
+    if end is None:
+        sys.exit(f"the instance {args.flop} has no end in {args.source}")
+    block = "\n".join(lines[start[0]:end + 1])
+    output = re.search(r"\.QN\(\s*([^()]*?)\s*\)", block)
+    data = re.search(r"\.D\(\s*[^()]*?\s*\)", block)
+    if not output or not data:
+        sys.exit(f"the instance {args.flop} has no QN and D connections in {args.source}")
+    net = output.group(1) + (" " if output.group(1).startswith("\\") else "")
+    block = block[:data.start()] + ".D(reset_cut_hold)" + block[data.end():]
+    hold = ["  wire reset_cut_hold;", f"  {args.inverter} reset_cut_inverter (.A({net}), .Y(reset_cut_hold));"]
+    lines[start[0]:end + 1] = hold + block.split("\n")
+    write(args.out, "\n".join(lines))
+    print(f"{name} holds its own value, cut off from its reset")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -69,8 +94,14 @@ def main():
     drop.add_argument("source")
     drop.add_argument("out")
     drop.add_argument("--text", required=True)
+    hold = commands.add_parser("hold-flop", help="cut one flop of a netlist off from its reset")
+    hold.add_argument("source")
+    hold.add_argument("out")
+    hold.add_argument("--flop", required=True, help="text in the flop's instance name")
+    hold.add_argument("--inverter", default="INVx1_ASAP7_75t_R")
     args = parser.parse_args()
-    {"chain-length": chain_length, "chain-link": chain_link, "drop-line": drop_line}[args.command](args)
+    {"chain-length": chain_length, "chain-link": chain_link, "drop-line": drop_line,
+     "hold-flop": hold_flop}[args.command](args)
 
 
 if __name__ == "__main__":

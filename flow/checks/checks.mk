@@ -2,10 +2,11 @@
 # The simulator's command lines are in tools/tools.mk.
 
 CHECKS_DIR := build/checks
-CHECKS_LIST := check-scan-slice check-scan-top check-reset-top check-reset-slice check-slice-area \
-	check-top-slvt check-slice-row check-ir check-antenna-pins check-slice-frame
+CHECKS_LIST := check-scan-slice check-scan-top check-reset-top check-reset-slice check-reset-top-netlist \
+	check-slice-area check-top-slvt check-slice-row check-ir check-antenna-pins check-slice-frame
 CHECKS_NEGATIVE_LIST := negative-scan-length negative-scan-link negative-reset-short negative-reset-broken \
-	negative-slice-area negative-top-slvt negative-slice-row negative-ir negative-antenna-pins negative-slice-frame
+	negative-reset-netlist negative-slice-area negative-top-slvt negative-slice-row negative-ir negative-antenna-pins \
+	negative-slice-frame
 
 .PHONY: checks checks-negative $(CHECKS_LIST) $(CHECKS_NEGATIVE_LIST) check-models check-slice-netlist
 
@@ -17,7 +18,7 @@ checks-negative:
 
 # The same checks on the slice after the rounding ECO, in a folder of their
 # own. The ECO leaves the top's database as it is, so the top's inputs stay;
-# its scan run reads the ECO slice's netlist.
+# its scan and netlist reset runs read the ECO slice's netlist.
 CHECKS_ECO_VARS := CHECKS_DIR=build/checks_eco CHECK_SLICE_DB=build/eco/slice/final/prc_slice.odb \
 	CHECK_SLICE_DEFS="build/slice/placed/prc_slice.def build/eco/slice/final/prc_slice.def" \
 	CHECK_SLICE_OWN_DEF=build/eco/slice/final/prc_slice.def CHECK_SLICE_LEF=build/eco/slice/views/prc_slice.lef \
@@ -41,6 +42,8 @@ CHECK_SLICE_OWN_DEF = $(firstword $(wildcard build/slice/final/prc_slice.def) bu
 CHECK_REPORTS := build/signoff/prc_slice/report.json build/signoff/prc_top/report.json
 CHECK_TOP_RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/prc_top.json"))["files"]))')
 CHECK_RTL_MODELS := tb/fakeram7_256x32.sv tb/ICGx1_ASAP7_75t_R.sv
+CHECK_TOP_NETLIST = $(firstword $(wildcard build/top/final/prc_top.v) build/top/synth/prc_top.v)
+CHECK_SLICE_NETLIST = $(CHECKS_DIR)/slice/prc_slice.v
 CHECK_MODELS := $(CHECKS_DIR)/models/cells.f
 CHECK_AREA_LEFS = $(CELL_LEFS)
 CHECK_CASES := tests/cases/checks
@@ -119,6 +122,22 @@ check-reset-slice: check-models check-slice-netlist
 	$(RESET_VERDICT) $(CHECKS_DIR)/reset_slice/random/sim.log --expect 3 \
 		--label "control outputs of $(CHECK_SLICE_DB) after reset, from a random start"
 
+# The top's netlist as the flow wrote it, with the slice's netlist in all
+# eight instances. The kit's own model stands for every clock gate, so the
+# bench's gate model, which the RTL run reads, stays out.
+reset_netlist_sim = $(call check_sim,$(1),reset_top_tb,-f $(CHECK_MODELS) $(2) $(CHECK_SLICE_NETLIST) \
+	flow/checks/reset_top_tb.sv,$(CHECK_SIM_NETLIST) $(3))
+RESET_NETLIST_WORK = $(CHECKS_DIR)/reset_top_netlist
+RESET_NETLIST_LABEL = control outputs of $(CHECK_TOP_NETLIST) with $(CHECK_SLICE_NETLIST) after reset
+
+check-reset-top-netlist: check-models check-slice-netlist
+	$(call check_need,top netlist reset,$(CHECK_TOP_NETLIST) $(CHECK_SLICE_NETLIST))
+	$(call reset_netlist_sim,$(RESET_NETLIST_WORK)/from_x,$(CHECK_TOP_NETLIST))
+	$(RESET_VERDICT) $(RESET_NETLIST_WORK)/from_x/sim.log --expect 20 --label "$(RESET_NETLIST_LABEL), from X"
+	$(call reset_netlist_sim,$(RESET_NETLIST_WORK)/random,$(CHECK_TOP_NETLIST),$(CHECK_SIM_RANDOM))
+	$(RESET_VERDICT) $(RESET_NETLIST_WORK)/random/sim.log --expect 20 \
+		--label "$(RESET_NETLIST_LABEL), from a random start"
+
 # LAYOUT TARGETS
 CHECK_AREA = $(PYTHON) flow/checks/slice_area.py --settings flow/prc_slice.cfg --lef $(CHECK_AREA_LEFS)
 
@@ -193,6 +212,16 @@ negative-reset-broken:
 	$(PYTHON) flow/checks/break_inputs.py drop-line rtl/prc_ingress.sv $(CHECK_NEGATIVE)/reset_broken/prc_ingress.sv \
 		--text "error_pending <= 3'd0;"
 	@$(call check_fails,$(RESET_BROKEN),reset_broken,^FAIL  sts_error unknown)
+
+# The low bit of the same counter holds its own value in a copy of the top netlist.
+RESET_HELD = { $(call reset_netlist_sim,$(CHECK_NEGATIVE)/reset_held,$(CHECK_NEGATIVE)/reset_held/prc_top.v) \
+	&& $(RESET_VERDICT) $(CHECK_NEGATIVE)/reset_held/sim.log --expect 20 --label reset; }
+
+negative-reset-netlist: check-models check-slice-netlist
+	$(call check_need,top netlist reset,$(CHECK_TOP_NETLIST) $(CHECK_SLICE_NETLIST))
+	$(PYTHON) flow/checks/break_inputs.py hold-flop $(CHECK_TOP_NETLIST) $(CHECK_NEGATIVE)/reset_held/prc_top.v \
+		--flop "u_ingress.error_pending[0]"
+	@$(call check_fails,$(RESET_HELD),reset_held,^FAIL  sts_error unknown)
 
 AREA_CASE = $(CHECK_AREA) --plan $(CHECK_CASES)/area_plan.json --def $(CHECK_CASES)/$(1).def
 
