@@ -30,6 +30,7 @@
       "rtl/prc_ingress.sv",
       "rtl/prc_scheduler.sv",
       "rtl/prc_bcast_stage.sv",
+      "rtl/prc_gram_reg.sv",
       "rtl/prc_gram_add.sv",
       "rtl/prc_recip.sv",
       "rtl/prc_inverse.sv",

@@ -234,3 +234,147 @@ worked through without a fault.
        named.
      - table rows "upper rail, first saturated" and 00000 in ``idle_latency``
        and the out stage testbench
+
+Gram partial registers
+----------------------
+
+Layout showed that the path from a slice's Gram pins through the 24-bit adder
+into the first sum register needs about 612 ps against the slice's 420 ps
+output budget. The change registers each slice's partial and valid at the top,
+next to the slice's Gram pins and ahead of any logic, and raises the
+scheduler's drain from 24 to 25 cycles. We read it against the requirements,
+the specification and the inversion engine description, and worked the cases
+below through the scheduler, the new registers, the adders and the engine's
+input bank cycle by cycle. L is the cycle in which a GRAM item is launched
+(phase 7), so element (k, u) of its row is on the slice's pins in cycle
+L + 18 + u - k.
+
+The review's assertions sit in the simulation-only checks of ``prc_top`` and
+``prc_gram_reg``, because the sign-off's design check refuses a bind in the
+bench's files. They run in every bench run, and each was seen to fail on the
+fault named in its row, in a copy of the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - Element (k, u) now reaches the engine's input in cycle L + 22 + u - k,
+       one cycle later than before. For two jobs back to back, the ten sums of
+       a job still fill the input bank in element order, with element 0 while
+       ``in_ready`` is high, and the next job's first element comes at least
+       25 cycles after the drain ends. For row 3 the last element is at the
+       engine in L + 22, ``in_ready`` answers in L + 24, and a drain of 25
+       ends in L + 26, which keeps the two cycles of margin that the scheduler
+       states. A drain of 24 would leave one. No fault: the drain is margin
+       above the handshake, and every run also passes with no drain at all.
+     - none
+     - none needed
+     - assertions on every element at the engine (its cycle, its slot in the
+       bank, ``in_ready`` at element 0, one group in each fill) and on the
+       drain ending four cycles after the last element, in every run; fail
+       with a drain of 24 and with the Gram registers bypassed
+   * - G2
+     - Two jobs in flight. The younger job starts only after the older one's
+       drain has ended and ``in_ready`` was seen high, so its GRAM frames
+       follow the older job's row 3 and its sums cannot meet the older sums
+       in the bank. Job order, the inverse broadcast (oldest inverting job,
+       after ``out_valid``) and the weight frames (older job first) do not
+       depend on the Gram latency. No fault.
+     - none
+     - none needed
+     - the scheduler's assertions on job order and on the inverse bus, and
+       the assertion on one group in each fill of the bank, in runs
+       ``workload`` and ``slot_rules`` (deep queue); the latter fails when a
+       job's rows 2 and 3 carry another group
+   * - G3
+     - No run resets while a partial is on its way. In all twelve runs no
+       reset falls while an element is on a slice's Gram pins, in a Gram
+       register or in an adder, and a Gram register whose valid has no reset
+       passes every run. The RTL itself is safe: with ``rst_n`` first low in
+       cycle P, the registers and the first adders are in reset from P + 3
+       and the slices from P + 4, so partials that the slices still send are
+       dropped there, and the engine drops whatever reaches it during its own
+       reset. The registers leave reset a cycle before the slices. The
+       16-cycle minimum still clears the Gram path.
+     - moderate
+     - Run ``reset_inverse`` gains 15 cases whose 16-cycle reset begins 12
+       to 26 cycles after the GRAM item of group 0's row 0 is launched, so
+       that the reset meets that row at every stage between the slice pins
+       and the engine.
+     - run ``reset_inverse`` with those cases; assertions that a Gram
+       register's valid is low after a reset cycle (fails on a register
+       without reset) and that no element from before the last reset reaches
+       the bank (fails with a one-cycle reset)
+   * - G4
+     - Run ``reset_inverse`` is placed by the old timing. Inverse beat 0 of
+       group 0 is now on the root's lanes 544 cycles after the first SRS
+       header instead of 543, so the twelve resets meet beats -2 to 9 instead
+       of -1 to 10. The cycle after the broadcast is no longer tested, and the
+       run still passes.
+     - moderate
+     - The vector generator places beat 0 at 544 and the run's vectors are
+       written again. The verification plan's cycle table moves
+       by one from the engine's input on (264, 542, 543, 544 + e, and a wait
+       of 543 + e).
+     - run ``reset_inverse``, placed again; its resets then meet beats -1 to
+       10, as seen on the root's lanes in a copy of the bench
+   * - G5
+     - Clock gating and scan of the new registers. The data register is gated
+       by ``in_valid``, the valid that arrives with the data, as in the adders
+       and the broadcast stages, and the valid register is never gated and
+       takes the reset. The gate's test enable is ``scan_en``, so the gated
+       flops shift. The scan swap turns the 392 new flops into scan flops of
+       the top's four chains and leaves the eight gates as they are, since
+       their test enable is already ``scan_en``. No fault.
+     - none
+     - none needed
+     - assertions that each Gram register's valid follows its input by one
+       cycle and its data is the partial that came with it (fails when the
+       gate takes the registered valid); the top's scan shift check on the
+       next top netlist
+   * - G6
+     - The specification gives no latency for the Gram path, although the
+       scheduler's drain and the placement of run ``reset_inverse`` rest on
+       it. Its Reset section names only the engine and the adders as units
+       with a later reset, and its Floorplan places no Gram registers.
+     - minor
+     - Forming now states that each partial is registered next to its
+       slice's Gram pins and passes three adder stages, so element (k, u) of
+       a GRAM item launched in cycle L is at the engine's input in cycle
+       L + 22 + u - k. Reset states that the Gram registers and the first two
+       adder stages take the quarter points' reset, two cycles after the top
+       logic, and the last adder and the engine take the root's, one cycle
+       after it. Floorplan places the Gram registers under each slice's Gram
+       pins.
+     - assertion on the cycle of every element at the engine, which fails
+       on the RTL without the Gram registers
+   * - G7
+     - The slice's Gram output budgets were derived with the 24-bit adder
+       between the pins and the first register. With the register at the
+       pins, the outside part for hold is 0.95 x 0.7 - 8.7 - 40 - 10 =
+       -58.0 ps, so the slice's -55 ps leaves 3 ps to the top. The 420 ps
+       setup budget now has ample room.
+     - minor
+     - The port budgets derive the Gram outputs from a register at the
+       pins as well. The closed slice keeps its budgets, and the top's hold repair
+       supplies the 3 ps where the wire does not.
+     - top hold at FF in sign-off and flat timing on the rebuilt top (no
+       bench run can cover it)
+   * - G8
+     - Latency, throughput and forming time with the extra cycle. Run
+       ``workload`` gives 21 cycles of latency, 8.000 cycles a subcarrier,
+       96.35 M/s loaded and 698 forming cycles, the same as before the
+       change. The engine's ``out_valid`` rises a cycle later, which the
+       frame grid absorbed in that run, and it can move a job's weight frames
+       by one frame. The change adds 392 flops and eight clock gates to the
+       top, and the data flops are clocked only in the ten cycles of each job
+       that carry an element. No fault.
+     - none
+     - none needed
+     - ``FIGURE`` lines of run ``workload``

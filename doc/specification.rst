@@ -35,6 +35,9 @@ Levels and units
      - ``prc_bcast_stage``
      - one register stage of the broadcast tree (bus, inverse and reset)
    * - top
+     - ``prc_gram_reg``
+     - register of one slice's Gram partial, next to that slice's Gram pins
+   * - top
      - ``prc_gram_add``
      - one adder stage of the Gram reduction tree
    * - top
@@ -317,7 +320,10 @@ group at the head of the queue when the inversion engine can take a new Gram
 matrix, and at most two jobs are in flight. A job runs:
 
 1. four gram frames, rows 0 to 3;
-2. the inversion, when its ten Gram sums have reached the engine;
+2. the inversion, when its ten Gram sums have reached the engine. Each
+   slice's partial is registered at the top next to that slice's Gram pins
+   and then passes three adder stages, so element (k, u) of a GRAM item
+   launched in cycle L is at the engine's input in cycle L + 22 + u - k;
 3. the inverse broadcast on the inverse bus, ten beats in consecutive cycles,
    no earlier than 16 cycles after the previous job's last WEIGHT item left the
    root stage;
@@ -601,8 +607,11 @@ Reset
 
 ``rst_n`` is synchronous and active low. It is registered once at the west end,
 and the top logic is reset in every cycle in which that register is low. The
-inversion engine and the Gram adders take their reset from the tree stage next
-to them, one or two cycles later, to avoid a long reset wire. The
+inversion engine, the Gram registers and the Gram adders take their reset from
+the tree stage next to them, to avoid a long reset wire. The Gram registers
+and the first two adder stages take the quarter points' reset, two cycles after
+the top logic, and the last adder and the engine take the root's, one cycle
+after it. The
 broadcast tree carries the reset to every slice through the same three stages as
 the bus, so each slice is reset exactly four cycles after the pin and all slices
 together.
@@ -683,8 +692,10 @@ in the first layout, of the 480-bit inverse result: a trial route failed at 20 u
 29.7 um. A band of four rows above the slices holds only the buffers of the
 antenna ports. The ingress sits at the west end with both stream inputs, the
 inversion engine and the tree roots in the middle, and tree stages at the quarter
-points and under each slice. The top's antenna pins continue the slices' pins
-straight north.
+points and under each slice. Each leaf broadcast stage keeps its registers
+within 40 um to the side of the slice pins that they drive and 20 um below
+them, and each slice's Gram register sits under that slice's Gram pins. The
+top's antenna pins continue the slices' pins straight north.
 
 Power
 -----

@@ -75,14 +75,17 @@ Runs
      - slot numbers that wrap, SRS packets that wait for a later slot or are
        dropped as earlier, a CONFIG in the middle of an SRS packet, the same
        group sent twice, slot starts that find the idle set not ready, 32
-       groups, then a deep forming queue (621 SRS packets for 32 groups, the
-       last one a repeat of a group near the head of the queue)
+       groups, then a deep forming queue (801 SRS packets for 32 groups that
+       fill the queue to 30 groups, the last one a repeat of a group near the
+       head of the queue)
      - Weight sets and the slot sequence, rules 1 to 5
    * - ``timing_r2``
      - ``+test=timing_r2``
      - the last SRS beat at every frame phase, each followed by a swap as early
-       as the design allows, with a full reset between cases
-     - Frames and the scheduler, Slice timing
+       as the design allows, with a full reset between cases. A second part
+       of 34 cases puts the first slot start one cycle before the earliest
+       swap or at it (see Forming time).
+     - Frames and the scheduler, Slice timing, Forming
    * - ``header_phase``
      - ``+test=header_phase``
      - a SYMBOL header accepted in each of the eight frame phases, once with a
@@ -108,19 +111,24 @@ Runs
      - Malformed and dropped packets, Weight sets and the slot sequence, rule 3
    * - ``reset_inverse``
      - ``+test=reset_inverse``
-     - twelve cases, each from a full reset: two groups formed, a reset of 16
+     - 27 cases, each from a full reset: two groups formed, a reset of 16
        cycles whose first cycle in the top logic falls on one of the ten
        inverse beats of the first group or on the cycle before or after the
-       broadcast, then a new slot formed, swapped and precoded
+       broadcast, or meets group 0's row 0 on its way from the slices' Gram
+       pins to the engine, then a new slot formed, swapped and precoded
      - Reset, Forming, Launch and inverse selection
 
 The deep forming queue relies on SRS packets arriving slightly faster than
 the inversion engine's 277 cycles a group. Without layer traffic a packet
 completes about every 267 cycles, so the queue grows by one group in about
-25 packets and holds more than 20 groups at the end. The repeated packet
-then takes a group out near the head of the queue, and the new packet for it
-goes to the tail. The queue depth is not visible at the ports, so the run
-proves only that every group is formed with its last data.
+26 packets. It reaches 30 groups some 30 packets before the end and stays
+there, because the two groups in forming jobs cannot be queued and a header
+for a group in forming waits until its job ends. The queue never holds all
+32 groups, since a job takes the head as soon as the engine is free. The
+repeated packet then takes a group out near the head of the queue, and the
+new packet for it goes to the tail. The queue depth is not visible at the
+ports, so the run proves only that every group is formed with its last data.
+We read the depth of 30 from the RTL in a copy of the bench.
 
 The resets of ``reset_inverse`` are placed in cycles counted from the first
 cycle in which the SRS header of group 0 is offered (cycle 0 below). Without
@@ -139,13 +147,14 @@ the data.
      - row 3 in the slices' input registers (slice cycle 0)
    * - 260
      - element (3,3) on ``gram_data`` (slice cycle 14)
-   * - 263
-     - element (3,3) at the engine's input, after three adder stages
-   * - 541
-     - the engine's ``out_valid`` rises, 277 edges after it took element 9
+   * - 264
+     - element (3,3) at the engine's input, after the Gram register and three
+       adder stages
    * - 542
+     - the engine's ``out_valid`` rises, 277 edges after it took element 9
+   * - 543
      - start of the broadcast
-   * - 543 + e
+   * - 544 + e
      - inverse beat e on the root's lanes, e = 0 to 9
    * - w
      - ``rst_n`` first low, for a MIDRESET wait of w
@@ -154,17 +163,65 @@ the data.
    * - w + 2
      - the inversion engine first in reset
 
-A wait of w = 542 + e therefore puts the top logic's first reset cycle on
+A wait of w = 543 + e therefore puts the top logic's first reset cycle on
 beat e, and the run takes e = -1 to 10. Group 1's Gram sums are in the engine
-at that time. The count file notes which MIDRESET record meets which beat.
+at that time. Fifteen more cases take waits of 230 to 244, so that the reset
+meets row 0 of group 0 (launched in cycle 218) at every stage between the
+slices' Gram pins and the engine. The count file notes which MIDRESET record
+meets which beat or wait.
 
 The slice cycles, the engine's 277 cycles and the reset's path come from the
 specification and the inversion engine description. The cycle of the last
-GRAM item, the three adder stages and the two cycles from ``out_valid`` to
-beat 0 were read from the frozen RTL, by watching the root's lanes and reset
-in a copy of the bench. The specification keeps the timing at the root, but
+GRAM item, the Gram register, the three adder stages and the two cycles from
+``out_valid`` to beat 0 were read from the RTL, by watching the root's lanes
+and reset in a copy of the bench. The specification keeps the timing at the root, but
 the run must be placed again if the SRS path or the forming schedule
 changes, because the bench cannot see the lanes.
+
+Forming time
+~~~~~~~~~~~~
+
+The second part of ``timing_r2`` holds the time from the last SRS beat to the
+first slot start that swaps to the cycle. Each case starts from a full reset
+and runs twice. In the first pass its probe loop's first header is accepted
+one cycle before the earliest swap and must find the slot stale (flag 1 of
+PROBE_BEGIN). In the second pass the header is accepted in the cycle of the
+earliest swap and the loop has a limit of one repetition.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 28
+
+   * - case
+     - stimulus
+     - header after the streams end
+   * - one group
+     - one SRS packet, its last beat at each of the eight offsets of the
+       first part
+     - 406 to 413 cycles
+   * - two groups
+     - as above, then a second packet whose header is accepted in the cycle
+       in which the first group is due to be queued, so that it holds the
+       queueing back by a cycle
+     - 441 to 444 cycles
+   * - drain
+     - four groups under a 12-PRB symbol at full rate. Groups 1 and 2 have
+       zero channels and lambda 0, so the engine stops at their first pivot.
+       Group 2's gram frames wait behind group 1's weight frames, and group
+       3, already queued, starts when group 2 leaves the drain.
+     - 242 cycles after the symbol's last beat
+
+The case of one group covers the engine's 277 cycles and Forming, steps 3
+and 5, together with the slice timing around them. In the case of two groups
+the second group waits in the engine's input bank for the first, so its
+formed time follows the first group's queueing. The drain case is the only
+schedule in the bench in which the drain, and not ``in_ready`` or a free job,
+decides when a job starts.
+
+The cycles come from the RTL, by sweeping the wait before the probe in a copy
+of the bench, and the generator keeps them in its tables. They do not
+depend on the start state. The cases must be measured again whenever the SRS
+path, the reduction tree or the forming schedule changes.
 
 Random stalls are added only in runs whose name contains ``stalls``, and never
 inside a probe loop. Most beats go out at once, a quarter wait one to three
@@ -267,6 +324,10 @@ Checks
        header and lasts one cycle
      - Weight sets, rule 5
      - probe loops
+   * - a probe loop that asks for it does not swap at its first header, and one
+       with a limit of one swaps at its first header
+     - Forming, Weight sets, rule 5
+     - the forming cases of ``timing_r2``
    * - cycles with ``sts_error`` high, and with ``sts_stale`` high outside probe
        loops, equal the expected counts
      - model counts
@@ -387,7 +448,8 @@ Stimulus records (``stim.hex``) are 80 bits wide.
      - PROBE_BEGIN
      - the layer records up to PROBE_END form one SYMBOL packet with the slot
        start flag. It is sent again until a repetition swaps, at most
-       data[15:0] times. Flag 0 asks for ``forming_cycles``.
+       data[15:0] times. Flag 0 asks for ``forming_cycles``, and flag 1
+       fails the run if the first repetition swaps.
    * - B
      - PROBE_END
      - end of a probe loop.
@@ -519,20 +581,69 @@ survivor is answered with a better test, never with a change to the RTL.
      - all modules (bar 26)
      - control logic (bar 14)
    * - ``prc_top``
-     - 27 of 30
-     - 18 of 20
+     - 28 of 30
+     - 19 of 20
    * - ``prc_slice``
      - 27 of 30
      - 19 of 20
 
-The top figures are from ``make ci-signoff-top`` on the RTL whose launch and
-inverse selection sit next to their storage. The draw changed with the RTL, so
-the earlier survivor at the engine's write enable of element 9 was not drawn.
+The figures are from the sign-off's design, bench, coverage and mutants
+checks of each configuration, on the RTL with the Gram partial registers at
+the top. Before the forming cases and the longer deep queue were added, the
+same draw gave 27 of 30 and 17 of 20 at the top, and the slice's figures
+were the same as now.
 
-The survivors below are left because no run at the ports can show them.
-Three change only timing that the specification leaves open. The others need
-a state that the design does not reach, or change values that no output
-uses.
+Every check stands at the ports. The sign-off's design check counts a
+``bind`` in a bench file as reaching inside the design, so the bench has no
+bound checkers.
+
+The newer checks hold these rules and catch these mutants.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 40 34
+
+   * - check
+     - rule
+     - mutant caught
+   * - forming cases of ``timing_r2``, one group
+     - inversion engine description, section Latency and throughput
+       (``out_valid`` 277 edges after element 9), and the specification,
+       section Forming, steps 3 and 5
+     - ``prc_inverse.sv:788``, ``index`` not cleared in HOLD, so the result
+       is ready 6 cycles late and the group is formed 8 cycles late
+   * - forming cases of ``timing_r2``, two groups
+     - specification, section Weight sets and the slot sequence, rule 3, and
+       the queueing delay of the scheduler's boundary assertion (at most 6
+       cycles after the completed COEF item)
+     - ``prc_scheduler.sv:351``, enqueue timer bit 1 stuck at 1 while idle,
+       so a push that an SRS header holds back comes two cycles later. Both
+       groups are then formed 8 cycles late at offsets 5 and 6.
+   * - deep forming queue of ``slot_rules``, 30 groups queued
+     - specification, section Streams and packets (up to 32 groups), and
+       section Weight sets and the slot sequence, rules 3 and 4
+     - ``prc_scheduler.sv:400``, queue entry 25 written only by a removal.
+       A group is lost from the queue and the final probe never swaps.
+
+The repeat commands of mutants 22, 92 and 108 end with these lines.
+
+.. code-block:: text
+
+   22:  BENCH FAIL timing_r2: probe loop at stim.hex record 7479 did not swap
+        in 1 repetitions (last header 658 cycles after the last SRS beat)
+   92:  BENCH FAIL timing_r2: probe loop at stim.hex record 10701 did not swap
+        in 1 repetitions (last header 441 cycles after the last SRS beat)
+   108: BENCH FAIL slot_rules: probe loop at stim.hex record 109223 did not
+        swap in 576 repetitions (last header 57115 cycles after the last SRS beat)
+
+The early probes were seen to fail on a copy of the RTL whose jobs are formed
+one cycle early (``FINISH_CYCLES`` of 23), and the drain case on a copy whose
+drain is three cycles longer (``DRAIN_CYCLES`` of 28).
+
+The survivors below are left because no run at the ports can show them. One
+changes a drain that decides nothing in the bench's schedules, one acts only
+under a reset shorter than the specification allows, and the others need a
+state that the design does not reach or change values that no output uses.
 
 .. list-table::
    :header-rows: 1
@@ -548,24 +659,26 @@ uses.
        weight frame starts its accumulation with a clear, and precoding
        reloads the sum register, so no output changes.
    * - top
-     - ``prc_scheduler.sv:218``, drain timer not loaded after Gram row 3
-     - The drain then lasts 1 to 32 cycles instead of 25. A new job still
-       waits for ``in_ready`` of the engine, which is low from the first Gram
-       element until the bank is copied, so only the forming time moves by a
-       few cycles.
-   * - top
-     - ``prc_inverse.sv:788``, ``index`` not cleared in HOLD
-     - The store sequence starts at index 10 and wraps, so all ten elements
-       are still stored and the result is ready 6 cycles later.
+     - ``prc_scheduler.sv:218``, drain timer of job slot 1 not loaded after
+       Gram row 3
+     - The drain then lasts whatever the slot's timer last counted down to,
+       1 to 32 cycles instead of 26. A drain decides when the next job starts
+       only if a group waits and the engine and a job slot are free at its
+       end. The drain case of ``timing_r2`` builds that schedule, but its
+       draining job has moved up to slot 0 by then. Even there a drain moves
+       the next gram frame only if it lasts 29 cycles or more, because the
+       start falls in frame phase 2 and the gram frame is decided in phase 6.
+       A slot 1 drain that decides a start needs the older job to end within
+       the younger job's drain, after its last gram frame, and no run reaches
+       that.
    * - top, control
-     - ``prc_scheduler.sv:351``, enqueue timer bit 1 stuck at 1 while idle
-     - The idle timer cycles through 2, 1 and 0, so a group is queued at
-       most two cycles later, in the same order.
-   * - top, control
-     - ``prc_scheduler.sv:400``, queue entry 25 written only by a removal
-     - It needs 26 groups queued at once. The deep forming queue of
-       ``slot_rules`` reaches 24, and each further group costs about 25 more
-       SRS packets (some 7,000 cycles).
+     - ``prc_gram_out.sv:24``, reset of ``gram_valid`` lost (slice 1)
+     - Without its reset ``gram_valid`` follows the element count, which is
+       still reset, so it can stay high for one cycle after the slice's
+       reset starts. The slice's Gram register at the top is reset one cycle
+       before the slice and for as long, so it drops that element. Only a
+       reset shorter than three cycles, below the specification's 16, lets
+       it through.
    * - slice
      - ``prc_weight_form.sv:106``, positive clamp of the weight rounding
        never taken

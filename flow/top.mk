@@ -37,7 +37,7 @@ TOP_STANDIN := $(filter $(T)/%,$(TOP_VIEWS))
 # DESIGN
 # The top's own units; the slices are black boxes bound to their timing view.
 # TOP_RTL names a stand-in while the RTL is being written.
-TOP_UNITS := prc_clock_gate prc_ingress prc_scheduler prc_bcast_stage prc_gram_add prc_recip prc_inverse prc_top
+TOP_UNITS := prc_clock_gate prc_ingress prc_scheduler prc_bcast_stage prc_gram_reg prc_gram_add prc_recip prc_inverse prc_top
 TOP_RTL ?=
 TOP_RTL_FILES := $(or $(TOP_RTL),$(foreach unit,$(TOP_UNITS),rtl/$(unit).sv))
 TOP_SDC ?= constraints/prc_top.func.sdc

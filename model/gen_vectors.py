@@ -37,6 +37,9 @@ FLAG_LAST = 1
 FLAG_BEAT0 = 2
 FLAG_BEAT1 = 4
 
+# PROBE_BEGIN flag: the first repetition must not swap
+FLAG_FIRST_STALE = 2
+
 MARK_SUBCARRIER = 1
 MARK_LOADED = 2
 
@@ -294,6 +297,14 @@ class Run:
 
     def probe(self, packet, limit, measure=False):
         self.add(PROBE_BEGIN, limit, 1 if measure else 0)
+        self.layer(packet)
+        self.add(PROBE_END)
+
+    def probe_at(self, packet, wait, early):
+        # The first header is offered wait + 1 cycles after both streams are done. An early
+        # probe must not swap there and a late one must swap at once.
+        self.sync(wait)
+        self.add(PROBE_BEGIN, EARLY_PROBE_LIMIT if early else 1, FLAG_FIRST_STALE if early else 0)
         self.layer(packet)
         self.add(PROBE_END)
 
@@ -613,17 +624,22 @@ def reset_min(run):
     run.end()
 
 
-# Inverse beat 0 of group 0 is on the root's lanes 543 cycles after the first SRS header is
+# Inverse beat 0 of group 0 is on the root's lanes 544 cycles after the first SRS header is
 # offered. rst_n goes low when the MIDRESET wait ends and the top logic is in reset one cycle
-# later, so a wait of 542 + e puts its first reset cycle on beat e. Beats -1 and 10 are the
+# later, so a wait of 543 + e puts its first reset cycle on beat e. Beats -1 and 10 are the
 # cycles on either side of the broadcast.
-INVERSE_BEAT0 = 543
+INVERSE_BEAT0 = 544
 INVERSE_BEATS = range(-1, 11)
+
+# Waits that put the reset on group 0's row 0 while it is on its way from the slices' Gram
+# pins through the Gram registers and the adders, 12 to 26 cycles after its launch.
+GRAM_PATH_WAITS = range(230, 245)
 
 
 def reset_inverse(run):
     places = []
-    for index, beat in enumerate(INVERSE_BEATS):
+    waits = [INVERSE_BEAT0 - 1 + beat for beat in INVERSE_BEATS] + list(GRAM_PATH_WAITS)
+    for index, wait in enumerate(waits):
         slot = 150 + 2 * index
         run.reset()
         run.layer(pm.config_packet(slot, run.groups([(0, 0), (1, 1)])))
@@ -632,8 +648,11 @@ def reset_inverse(run):
         # group 1 is in the engine while group 0's inverse goes out
         run.srs(slot, 0)
         run.srs(slot, 1)
-        places.append("%d: %d" % (beat, len(run.records)))
-        run.midreset(INVERSE_BEAT0 - 1 + beat)
+        if wait in GRAM_PATH_WAITS:
+            places.append("wait %d: %d" % (wait, len(run.records)))
+        else:
+            places.append("beat %d: %d" % (wait - INVERSE_BEAT0 + 1, len(run.records)))
+        run.midreset(wait)
         run.resume()
 
         # next slot formed and precoded from scratch
@@ -645,7 +664,8 @@ def reset_inverse(run):
         run.symbol(slot + 1, 2)
         run.sync(SETTLE_WAIT + 8)
     run.end()
-    run.notes.append("// inverse beat met by the top logic's first reset cycle (stim.hex MIDRESET record): "
+    run.notes.append("// inverse beat met by the top logic's first reset cycle, or the Gram path wait"
+                     " (stim.hex MIDRESET record): "
                      + ", ".join(places))
 
 
@@ -809,8 +829,8 @@ def errors(run):
     run.end()
 
 
-DEEP_QUEUE_PACKETS = 620
-DEEP_QUEUE_REPEAT = 19
+DEEP_QUEUE_PACKETS = 800
+DEEP_QUEUE_REPEAT = 25
 
 
 def slot_rules(run):
@@ -874,8 +894,8 @@ def slot_rules(run):
     run.probe_symbol(3, 2, pm.GROUPS)
 
     # Deep forming queue. SRS packets complete a little faster than the engine inverts, so the queue
-    # grows by about one group in 25 packets and holds over 20 groups at the end. The last packet
-    # repeats a group queued long enough ago to sit near the head of the queue.
+    # grows by about one group in 26 packets until it holds 30 groups, all but the two in forming
+    # jobs. The last packet repeats a group queued long enough ago to sit near the head of the queue.
     run.layer(pm.config_packet(4, run.groups(tiling(run.rng, pm.GROUPS, 8, 9))))
     order = [packet % pm.GROUPS for packet in range(DEEP_QUEUE_PACKETS)]
     for g in order + [order[-DEEP_QUEUE_REPEAT]]:
@@ -883,6 +903,23 @@ def slot_rules(run):
     run.sync()
     run.probe_symbol(4, 1, pm.GROUPS)
     run.end()
+
+
+# Forming time to the cycle. Each wait is the SYNC after which a slot start header is accepted
+# in the first cycle in which it swaps, read from the RTL. The tuples are indexed by the offset
+# of the last SRS beat, as in the first part of timing_r2.
+EARLY_PROBE_LIMIT = 8
+SWAP_WAIT_ONE = (407, 406, 405, 412, 411, 410, 409, 408)
+SWAP_WAIT_TWO = (443, 443, 443, 442, 441, 440, 440, 443)
+SWAP_WAIT_DRAIN = 241
+# The second SRS header is accepted in the cycle in which the first group is due to be queued
+QUEUE_HOLD_GAP = (8, 7, 6, 6, 6, 6, 6, 9)
+# Layer traffic that gives forming one frame in four until the last group has started
+DRAIN_LOAD_PRBS = 12
+
+
+def zero_channel():
+    return [[(0, 0)] * pm.LAYERS for _ in range(pm.ANTENNAS)]
 
 
 def timing_r2(run):
@@ -896,6 +933,49 @@ def timing_r2(run):
         run.probe_symbol(slot, 1, 1)
         run.symbol(slot, 1)
         run.sync(SETTLE_WAIT + 8)
+
+    # Each case below runs twice, with the first slot start one cycle before the earliest swap
+    # and then at it.
+    for early in (True, False):
+        # Groups 1 and 2 have zero channels and lambda 0, so the engine stops at their first
+        # pivot. Under layer traffic group 2's gram frames wait behind group 1's weight frames,
+        # and group 3, already queued, starts when group 2 leaves the drain.
+        slot = 40 + early
+        run.reset()
+        groups = run.groups([(g, g) for g in range(4)])
+        for g in (1, 2):
+            groups[g] = groups[g][:2] + (0,)
+        run.layer(pm.config_packet(slot, groups))
+        run.sync()
+        run.symbol(slot, DRAIN_LOAD_PRBS)
+        for g in range(4):
+            if g in (1, 2):
+                run.coef(pm.srs_packet(slot, g, zero_channel()))
+            else:
+                run.srs(slot, g)
+        run.probe_at(pm.symbol_packet(slot, run.subcarriers(1), True), SWAP_WAIT_DRAIN - early, early)
+        run.symbol(slot, 4)
+        run.sync(SETTLE_WAIT + 8)
+
+        for offset in range(8):
+            # one group
+            slot = 50 + offset
+            run.reset()
+            run.layer(pm.config_packet(slot, run.groups([(0, 0)])))
+            run.srs(slot, 0, gaps={pm.SRS_BEATS - 1: 24 + offset})
+            run.probe_at(pm.symbol_packet(slot, run.subcarriers(1), True), SWAP_WAIT_ONE[offset] - early, early)
+            run.symbol(slot, 1)
+            run.sync(SETTLE_WAIT + 8)
+
+            # two groups, the second header holding back the queueing of the first
+            slot = 60 + offset
+            run.reset()
+            run.layer(pm.config_packet(slot, run.groups([(0, 0), (1, 1)])))
+            run.srs(slot, 0, gaps={pm.SRS_BEATS - 1: 24 + offset})
+            run.srs(slot, 1, gaps={0: QUEUE_HOLD_GAP[offset]})
+            run.probe_at(pm.symbol_packet(slot, run.subcarriers(1), True), SWAP_WAIT_TWO[offset] - early, early)
+            run.symbol(slot, 2)
+            run.sync(SETTLE_WAIT + 8)
     run.end()
 
 

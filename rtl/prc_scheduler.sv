@@ -51,10 +51,10 @@ module prc_scheduler (
 
   // A job steps in phase 7, the cycle in which its frame is launched. The
   // item is in the root in the next cycle and has left it one cycle later.
-  // The last Gram element of row 3 reaches the inversion engine 21 cycles
+  // The last Gram element of row 3 reaches the inversion engine 22 cycles
   // after the launch and in_ready answers two cycles later. Two more are
   // kept as margin.
-  localparam logic [4:0] DRAIN_CYCLES    = 5'd24;
+  localparam logic [4:0] DRAIN_CYCLES    = 5'd25;
   // Formed 24 cycles after the last WEIGHT item left the root
   localparam logic [4:0] FINISH_CYCLES   = 5'd24;
   // Inverse beat 0 in the root 16 cycles after that item left it

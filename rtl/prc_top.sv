@@ -804,6 +804,106 @@ module prc_top (
   // The top's own scan chains are stitched after placement
   assign scan_out[35:32] = 4'd0;
 
+  // GRAM PARTIAL REGISTERS
+  // Each slice's partial is registered next to its Gram pins before any logic,
+  // with the reset of the first adder that takes it.
+  logic        gram0_q_valid;
+  logic [47:0] gram0_q_data;
+  logic        gram1_q_valid;
+  logic [47:0] gram1_q_data;
+  logic        gram2_q_valid;
+  logic [47:0] gram2_q_data;
+  logic        gram3_q_valid;
+  logic [47:0] gram3_q_data;
+  logic        gram4_q_valid;
+  logic [47:0] gram4_q_data;
+  logic        gram5_q_valid;
+  logic [47:0] gram5_q_data;
+  logic        gram6_q_valid;
+  logic [47:0] gram6_q_data;
+  logic        gram7_q_valid;
+  logic [47:0] gram7_q_data;
+
+  prc_gram_reg u_gram_reg0 (
+    .clk       (clk),
+    .rst_n     (west_rst_n),
+    .scan_en   (scan_en),
+    .in_valid  (gram0_valid),
+    .in_data   (gram0_data),
+    .out_valid (gram0_q_valid),
+    .out_data  (gram0_q_data)
+  );
+
+  prc_gram_reg u_gram_reg1 (
+    .clk       (clk),
+    .rst_n     (west_rst_n),
+    .scan_en   (scan_en),
+    .in_valid  (gram1_valid),
+    .in_data   (gram1_data),
+    .out_valid (gram1_q_valid),
+    .out_data  (gram1_q_data)
+  );
+
+  prc_gram_reg u_gram_reg2 (
+    .clk       (clk),
+    .rst_n     (west_rst_n),
+    .scan_en   (scan_en),
+    .in_valid  (gram2_valid),
+    .in_data   (gram2_data),
+    .out_valid (gram2_q_valid),
+    .out_data  (gram2_q_data)
+  );
+
+  prc_gram_reg u_gram_reg3 (
+    .clk       (clk),
+    .rst_n     (west_rst_n),
+    .scan_en   (scan_en),
+    .in_valid  (gram3_valid),
+    .in_data   (gram3_data),
+    .out_valid (gram3_q_valid),
+    .out_data  (gram3_q_data)
+  );
+
+  prc_gram_reg u_gram_reg4 (
+    .clk       (clk),
+    .rst_n     (east_rst_n),
+    .scan_en   (scan_en),
+    .in_valid  (gram4_valid),
+    .in_data   (gram4_data),
+    .out_valid (gram4_q_valid),
+    .out_data  (gram4_q_data)
+  );
+
+  prc_gram_reg u_gram_reg5 (
+    .clk       (clk),
+    .rst_n     (east_rst_n),
+    .scan_en   (scan_en),
+    .in_valid  (gram5_valid),
+    .in_data   (gram5_data),
+    .out_valid (gram5_q_valid),
+    .out_data  (gram5_q_data)
+  );
+
+  prc_gram_reg u_gram_reg6 (
+    .clk       (clk),
+    .rst_n     (east_rst_n),
+    .scan_en   (scan_en),
+    .in_valid  (gram6_valid),
+    .in_data   (gram6_data),
+    .out_valid (gram6_q_valid),
+    .out_data  (gram6_q_data)
+  );
+
+  prc_gram_reg u_gram_reg7 (
+    .clk       (clk),
+    .rst_n     (east_rst_n),
+    .scan_en   (scan_en),
+    .in_valid  (gram7_valid),
+    .in_data   (gram7_data),
+    .out_valid (gram7_q_valid),
+    .out_data  (gram7_q_data)
+  );
+
   // GRAM REDUCTION TREE
   logic        sum1_0_valid;
   logic [49:0] sum1_0_data;
@@ -826,10 +926,10 @@ module prc_top (
     .clk       (clk),
     .rst_n     (west_rst_n),
     .scan_en   (scan_en),
-    .a_valid   (gram0_valid),
-    .a_data    (gram0_data),
-    .b_valid   (gram1_valid),
-    .b_data    (gram1_data),
+    .a_valid   (gram0_q_valid),
+    .a_data    (gram0_q_data),
+    .b_valid   (gram1_q_valid),
+    .b_data    (gram1_q_data),
     .sum_valid (sum1_0_valid),
     .sum_data  (sum1_0_data)
   );
@@ -840,10 +940,10 @@ module prc_top (
     .clk       (clk),
     .rst_n     (west_rst_n),
     .scan_en   (scan_en),
-    .a_valid   (gram2_valid),
-    .a_data    (gram2_data),
-    .b_valid   (gram3_valid),
-    .b_data    (gram3_data),
+    .a_valid   (gram2_q_valid),
+    .a_data    (gram2_q_data),
+    .b_valid   (gram3_q_valid),
+    .b_data    (gram3_q_data),
     .sum_valid (sum1_1_valid),
     .sum_data  (sum1_1_data)
   );
@@ -854,10 +954,10 @@ module prc_top (
     .clk       (clk),
     .rst_n     (east_rst_n),
     .scan_en   (scan_en),
-    .a_valid   (gram4_valid),
-    .a_data    (gram4_data),
-    .b_valid   (gram5_valid),
-    .b_data    (gram5_data),
+    .a_valid   (gram4_q_valid),
+    .a_data    (gram4_q_data),
+    .b_valid   (gram5_q_valid),
+    .b_data    (gram5_q_data),
     .sum_valid (sum1_2_valid),
     .sum_data  (sum1_2_data)
   );
@@ -868,10 +968,10 @@ module prc_top (
     .clk       (clk),
     .rst_n     (east_rst_n),
     .scan_en   (scan_en),
-    .a_valid   (gram6_valid),
-    .a_data    (gram6_data),
-    .b_valid   (gram7_valid),
-    .b_data    (gram7_data),
+    .a_valid   (gram6_q_valid),
+    .a_data    (gram6_q_data),
+    .b_valid   (gram7_q_valid),
+    .b_data    (gram7_q_data),
     .sum_valid (sum1_3_valid),
     .sum_data  (sum1_3_data)
   );
@@ -944,6 +1044,7 @@ module prc_top (
   localparam logic [2:0] KIND_PRECODE = 3'd0;
   localparam logic [2:0] KIND_LAYER   = 3'd1;
   localparam logic [2:0] KIND_COEF    = 3'd2;
+  localparam logic [2:0] KIND_GRAM    = 3'd3;
 
   logic [63:0] shadow_data;
   logic [4:0]  shadow_group;
@@ -982,6 +1083,123 @@ module prc_top (
       if (inv_valid) begin
         assert (inv_data == u_inverse.result[u_scheduler.inv_count]) else $error("inverse beat differs from the element mux");
       end
+    end
+  end
+
+  // GRAM PATH TO THE ENGINE
+  // Element (k,u) of a GRAM item launched in cycle L is at the engine's input
+  // in cycle L + 22 + u - k, in slot 3k - k(k-1)/2 + u - k of its bank. A cycle
+  // is judged one cycle late, when it is known whether the engine's own reset
+  // dropped what it took.
+  localparam int GRAM_LATENCY = 22;
+  localparam int ROW_START [4] = '{0, 4, 7, 9};
+
+  bit     expect_valid [64];
+  int     expect_index [64];
+  int     expect_group [64];
+  longint expect_cycle [64];
+  longint expect_launch [64];
+  longint check_cycle = 0;
+  longint top_reset_last = -1;
+  longint arrival_last = -1000;
+  longint drain_end_last = -1000;
+  int     gram_launches = 0;
+  int     gram_arrivals = 0;
+  int     drain_ends = 0;
+  int     fill_group = -1;
+  bit     launch_armed = 0;
+  bit     bank_armed = 0;
+  logic       last_root_rst_n = 1'b0;
+  logic       last_in_valid;
+  logic       last_in_ready;
+  logic [3:0] last_bank_count;
+
+  // The scheduler keeps two cycles for in_ready to answer the last element
+  // and two more as margin, so a drain ends four cycles after it at the
+  // earliest. Stage value 1 is the scheduler's JOB_DRAIN.
+  always @(posedge clk) begin
+    automatic longint at = check_cycle - 1;
+    automatic int     slot = int'((check_cycle - 1) % 64);
+    automatic bit     expected;
+    automatic bit     drain_end = 1'b0;
+
+    for (int j = 0; j < 2; j++) begin
+      if (u_scheduler.job_valid[j] && u_scheduler.job_stage[j] == 3'd1 && u_scheduler.job_timer[j] == 5'd0) begin
+        drain_end = 1'b1;
+      end
+    end
+
+    if (!rst_q) begin
+      launch_armed = 1;
+      top_reset_last = check_cycle;
+    end else if (launch_armed) begin
+      if (bus_valid && bus_kind == KIND_GRAM) begin
+        automatic int row = int'(bus_index[1:0]);
+        gram_launches++;
+        for (int u = row; u < 4; u++) begin
+          automatic longint when = check_cycle + GRAM_LATENCY + u - row;
+          automatic int     place = int'(when % 64);
+          expect_valid[place] = 1;
+          expect_cycle[place] = when;
+          expect_index[place] = ROW_START[row] + u - row;
+          expect_group[place] = int'(bus_group);
+          expect_launch[place] = check_cycle;
+        end
+      end
+      if (drain_end) begin
+        assert (check_cycle - arrival_last >= 4)
+          else $error("a forming job ended its drain %0d cycles after a Gram element reached the engine",
+                      check_cycle - arrival_last);
+        drain_end_last = check_cycle;
+        drain_ends++;
+      end
+    end
+
+    if (bank_armed && at >= 0) begin
+      expected = expect_valid[slot] && expect_cycle[slot] == at
+                 && !(expect_launch[slot] <= top_reset_last && top_reset_last <= at);
+      if (last_root_rst_n && root_rst_n) begin
+        if (last_in_valid) begin
+          assert (expected)
+            else $error("a Gram element reached the engine in cycle %0d that no GRAM item launched since the last reset puts there", at);
+          if (expected) begin
+            assert (last_bank_count == 4'(expect_index[slot]))
+              else $error("Gram element %0d went into slot %0d of the engine's input bank", expect_index[slot], last_bank_count);
+            if (expect_index[slot] == 0) begin
+              assert (last_in_ready) else $error("element 0 of a Gram matrix reached the engine while in_ready was low");
+              fill_group = expect_group[slot];
+            end else begin
+              assert (expect_group[slot] == fill_group)
+                else $error("Gram elements of groups %0d and %0d in one fill of the input bank", fill_group, expect_group[slot]);
+            end
+          end
+          assert (!(at - drain_end_last >= -3 && at - drain_end_last < 22))
+            else $error("a Gram element reached the engine %0d cycles after its job ended the drain", at - drain_end_last);
+          arrival_last = at;
+          gram_arrivals++;
+        end else begin
+          assert (!expected) else $error("the Gram element expected at the engine in cycle %0d did not arrive", at);
+        end
+      end
+      if (expect_cycle[slot] == at) begin
+        expect_valid[slot] = 0;
+      end
+    end
+
+    if (!root_rst_n) begin
+      bank_armed = 1;
+    end
+    last_root_rst_n = root_rst_n;
+    last_in_valid = sum3_valid;
+    last_in_ready = inv_in_ready;
+    last_bank_count = u_inverse.bank_count;
+    check_cycle++;
+  end
+
+  final begin
+    if (gram_launches > 0 && (gram_arrivals == 0 || drain_ends == 0)) begin
+      $error("%0d GRAM items launched, but %0d Gram elements and %0d drain ends were checked",
+             gram_launches, gram_arrivals, drain_ends);
     end
   end
 `endif

@@ -164,6 +164,7 @@ module prc_tb;
   int          probe_begin_index = 0;
   int          probe_limit = 0;
   bit          probe_measure = 0;
+  bit          probe_first_stale = 0;     // the first repetition must not swap
   int          probe_repetition = 0;
   bit          probe_header_pending = 0;
   bit          probe_window_open = 0;
@@ -692,6 +693,9 @@ module prc_tb;
       verdicts.push_back(probe_stale_seen == 0);
       assert (probe_stale_seen <= 1)
         else fail($sformatf("sts_stale high for %0d cycles after one probe header", probe_stale_seen));
+      if (probe_stale_seen == 0 && probe_first_stale && probe_repetition == 0)
+        fail($sformatf("probe loop at stim.hex record %0d swapped at its first header, %0d cycles after the last SRS beat",
+                       probe_begin_index, probe_header_cycle - last_coef_end_cycle));
       if (probe_stale_seen == 0 && probe_measure) begin
         if (last_coef_end_cycle < 0) fail("no SRS packet ended before the measured probe");
         else if (probe_header_cycle - last_coef_end_cycle > forming_cycles)
@@ -837,8 +841,8 @@ module prc_tb;
       layer_pointer++;
       layer_state = FETCH;
     end else if (probe_repetition + 1 >= probe_limit) begin
-      finish_fail($sformatf("probe loop at stim.hex record %0d did not swap in %0d repetitions",
-                            probe_begin_index, probe_limit));
+      finish_fail($sformatf("probe loop at stim.hex record %0d did not swap in %0d repetitions (last header %0d cycles after the last SRS beat)",
+                            probe_begin_index, probe_limit, probe_header_cycle - last_coef_end_cycle));
     end else begin
       probe_repetition++;
       probe_header_pending = 1;
@@ -885,6 +889,7 @@ module prc_tb;
           probe_begin_index = layer_pointer;
           probe_limit = int'(record[15:0]);
           probe_measure = record[72];
+          probe_first_stale = record[73];
           probe_repetition = 0;
           probe_header_pending = 1;
           probe_verdict_ready = 0;
