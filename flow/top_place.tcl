@@ -134,9 +134,6 @@ set bands [dict create \
   lower  [list $spine_bottom [expr {$spine_bottom + $spine_height / 3.0}]]]
 
 set stages {}
-for {set n 0} {$n < 8} {incr n} {
-  lappend stages u_bc_leaf$n [slice_center $n] upper
-}
 for {set j 0} {$j < 4} {incr j} {
   lappend stages u_gram_add_l1_$j [channel_center [expr {2 * $j}]] upper
 }
@@ -154,6 +151,102 @@ foreach {stage x band} $stages {
   set width [box_width $members [expr {$y1 - $y0}]]
   hold_in_box $stage $box_type $members [expr {$x - $width / 2.0}] $y0 [expr {$x + $width / 2.0}] $y1
   dict set boxes $stage $registers
+}
+
+# REGISTERS AT THE SLICE PINS
+# The slice's port budgets assume that each leaf broadcast register sits at
+# most 40 um to the side of the slice pin that it drives and 20 um below it,
+# and that each Gram partial register sits right under the Gram pins. Each
+# group gets the box that keeps all of its registers within that reach of
+# their pins, so the box is the overlap of the reaches.
+# The pin that a register drives or takes, through the inverter that the scan
+# flop's inverted output brings and any buffer.
+proc slice_pin_of {register {depth 0}} {
+  foreach iterm [$register getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [[$iterm getMTerm] getSigType] eq "CLOCK" || [llength [$net getITerms]] > 4} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set inst [$other getInst]
+      if {[[$inst getMaster] getName] eq $::slice_master} {
+        return $other
+      }
+      if {$depth < 2 && $inst ne $register && [$iterm getIoType] eq "OUTPUT"
+          && [regexp {^(INV|BUF)} [[$inst getMaster] getName]]} {
+        set found [slice_pin_of $inst [expr {$depth + 1}]]
+        if {$found ne ""} {
+          return $found
+        }
+      }
+    }
+  }
+  return ""
+}
+
+proc pin_x {iterm} {
+  return [microns [[$iterm getBBox] xCenter]]
+}
+
+# Either every register within reach of its own pin (the overlap of the
+# reaches), or the span of the pins with a margin on each side.
+proc box_at_pins {name registers pins mode side below} {
+  global slice_bottom spine_bottom spine_top
+  set xs [lmap pin $pins { pin_x $pin }]
+  set low [tcl::mathfunc::min {*}$xs]
+  set high [tcl::mathfunc::max {*}$xs]
+  if {$mode eq "reach"} {
+    lassign [list [expr {$high - $side}] [expr {$low + $side}]] x0 x1
+  } else {
+    lassign [list [expr {$low - $side}] [expr {$high + $side}]] x0 x1
+  }
+  set y0 [expr {max($spine_bottom, $slice_bottom - $below)}]
+  set y1 [expr {min($spine_top, $slice_bottom)}]
+  set members [with_fan_in $registers]
+  set width [box_width $members [expr {$y1 - $y0}]]
+  if {$x1 - $x0 < $width} {
+    error "$name: the pins leave [format %.1f [expr {$x1 - $x0}]] um, the cells need [format %.1f $width] um"
+  }
+  hold_in_box $name $::box_type $members $x0 $y0 $x1 $y1
+  dict set ::boxes $name $registers
+}
+
+# Clock gates join the box of the registers that they clock.
+proc flops_of {prefix} {
+  lmap inst [registers_of $prefix] {
+    expr {[string match ICG* [[$inst getMaster] getName]] ? [continue] : $inst}
+  }
+}
+
+for {set n 0} {$n < $slice_count} {incr n} {
+  set groups {bus {} inverse {}}
+  set pins {bus {} inverse {}}
+  foreach register [flops_of u_bc_leaf$n] {
+    set pin [slice_pin_of $register]
+    if {$pin eq "" || [[$pin getInst] getName] ne "u_slice$n"} {
+      error "u_bc_leaf$n: [$register getName] drives no pin of u_slice$n"
+    }
+    set group [expr {[string match inv_* [[$pin getMTerm] getName]] ? "inverse" : "bus"}]
+    dict lappend groups $group $register
+    dict lappend pins $group $pin
+  }
+  dict for {group registers} $groups {
+    box_at_pins u_bc_leaf${n}_$group $registers [dict get $pins $group] reach $leaf_reach_side $leaf_reach_below
+  }
+
+  # The valid register takes its pin through the reset gate.
+  set registers [flops_of u_gram_reg$n]
+  set pins {}
+  foreach register $registers {
+    set pin [slice_pin_of $register]
+    if {$pin ne "" && [[$pin getInst] getName] eq "u_slice$n"} {
+      lappend pins $pin
+    }
+  }
+  if {[llength $pins] < [llength $registers] - 1} {
+    error "u_gram_reg$n: [llength $pins] of [llength $registers] registers take a pin of u_slice$n"
+  }
+  box_at_pins u_gram_reg$n $registers $pins span $gram_margin $gram_reach_below
 }
 
 # PORT BUFFERS

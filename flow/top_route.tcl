@@ -10,7 +10,8 @@ set reports $build/reports
 file mkdir $reports
 
 # GLOBAL ROUTE
-# A route that ends with overflow stops here, before the detailed route.
+# A route that ends with more overflow than the settings allow stops here,
+# before the detailed route.
 proc route_globally {report} {
   tee -file $report [list global_route -verbose]
   set handle [open $report]
@@ -19,9 +20,10 @@ proc route_globally {report} {
   if {![regexp {\nTotal\s+\d+\s+\d+\s+[\d.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $text -> horizontal vertical overflow]} {
     error "no congestion table in $report"
   }
-  if {$overflow} {
-    error "global route ends with an overflow of $overflow tracks"
+  if {$overflow > $::route_overflow_limit} {
+    error "global route ends with an overflow of $overflow tracks, more than $::route_overflow_limit"
   }
+  puts "global route overflow: $overflow tracks (at most $::route_overflow_limit)"
 }
 
 route_globally $reports/congestion.rpt

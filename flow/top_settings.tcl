@@ -37,6 +37,11 @@ set routability_target 0.9
 set box_type INCLUSIVE        ;# other cells may share a box
 set box_density 0.5
 set box_least_width 6.0
+# Reach of the slice port budgets (Port budgets, Geometry)
+set leaf_reach_side 40.0
+set leaf_reach_below 20.0
+set gram_margin 2.0
+set gram_reach_below 10.0
 set port_buffer BUFx4_ASAP7_75t_R
 set setup_goal -51.0
 
@@ -55,6 +60,10 @@ set hold_margin 5
 # ROUTING
 set clock_layers M4-M7
 set route_adjustment {M2-M7 0.10}   ;# what the detailed router fills (runs/top_closure.rst)
+# Tracks over the adjusted capacity that the detailed route may take up. The
+# Gram registers left up to 6 edges beside M7 straps one track over the 10%
+# reserve, each with free tracks, and the detailed route had no marker.
+set route_overflow_limit 8
 # The detailed route took up to 28 ps of hold at SS from the stream input
 # registers, whose ports stand far from them. The routed design's hold ECO
 # pads every end below this slack.
