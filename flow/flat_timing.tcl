@@ -294,6 +294,51 @@ if {[catch {
   verdict [expr {$worst <= $allowed}] \
     "port skew $session: [ps $worst] ps from the port registers' mean (at most [ps $allowed]), $worst_name"
 
+  # SLICE PIN PATHS
+  # The worst path through every pin of every block instance, for the port
+  # budgets: setup paths at the slow corner and hold paths at the fast one.
+  # Each instance's reference is its registers' mean clock arrival, early and
+  # late, as its own sign-off counts its port delays.
+  if {[info exists ::env(FLAT_PIN_PATHS)] && $::env(FLAT_PIN_PATHS) ne "" && [llength $instances]} {
+    set delay [expr {$corner eq "FF" ? "min" : "max"}]
+    set handle [open $::env(FLAT_PIN_PATHS) w]
+    puts $handle "session $mode $corner $delay [get_property [lindex [all_clocks] 0] period]"
+    foreach instance $instances {
+      set early {}
+      set late {}
+      foreach pin [all_registers -edge_triggered -clock_pins] {
+        set cell [get_property $pin instance]
+        if {![string match $instance/* [get_full_name $cell]] || [get_property $cell is_clock_gate]} {
+          continue
+        }
+        set low [get_property $pin arrival_min_rise]
+        set high [get_property $pin arrival_max_rise]
+        if {[string is double -strict $low] && [string is double -strict $high] && abs($high) < 1e9} {
+          lappend early $low
+          lappend late $high
+        }
+      }
+      if {![llength $late]} {
+        error "no clocked registers in $instance"
+      }
+      puts $handle "reference $instance [llength $late] [expr {[tcl::mathop::+ {*}$early] / [llength $early]}]\
+        [expr {[tcl::mathop::+ {*}$late] / [llength $late]}]"
+      set count 0
+      foreach pin [get_pins $instance/*] {
+        set name [string range [get_full_name $pin] [string length $instance/] end]
+        if {$name in {clk VDD VSS}} {
+          continue
+        }
+        tee -quiet -variable text [list report_checks -through $pin -path_delay $delay -format json]
+        puts $handle "pin $instance $name [get_property $pin direction]"
+        puts $handle [string trim $text]
+        incr count
+      }
+      puts "pin paths $session: $count pins of $instance"
+    }
+    close $handle
+  }
+
 } message]} {
   verdict 0 "flat timing $session: $message"
 }

@@ -3,11 +3,11 @@ design = "designs/prc_slice.json"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/prc_slice.func.sdc"]
+sdc = ["constraints/prc_slice.func.sdc", "constraints/prc_slice.budgets.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/prc_slice.shift.sdc"]
+sdc = ["constraints/prc_slice.shift.sdc", "constraints/prc_slice.budgets.sdc"]
 
 [files]
 synth = "build/slice/synth/prc_slice.v"

@@ -4,11 +4,11 @@ design = "build/eco/designs/prc_slice.json"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/prc_slice.func.sdc"]
+sdc = ["constraints/prc_slice.func.sdc", "constraints/prc_slice.budgets.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/prc_slice.shift.sdc"]
+sdc = ["constraints/prc_slice.shift.sdc", "constraints/prc_slice.budgets.sdc"]
 
 # After a functional change the reference of the equivalence check is the
 # synthesized netlist of the patched RTL.
