@@ -10,8 +10,8 @@ prc_slice,excepted_endpoints,0
 prc_slice,exceptions,2
 prc_slice,hold_slack_ns,0.003487
 prc_slice,period_ns,1.01725
-prc_slice,power_mw,64.6475
-prc_slice,setup_slack_ns,0.039605
+prc_slice,power_mw,64.6474
+prc_slice,setup_slack_ns,0.030481
 prc_slice,synth_cells,24520
 prc_slice,timed_endpoints,18182
 prc_slice,wire_length_um,160893
@@ -35,31 +35,31 @@ prc_top,bench_forming_cycles,698
 prc_top,bench_latency_cycles,21
 prc_top,bench_loaded_msps,96.35
 prc_top,bench_subcarrier_cycles,8
-prc_top,cell_area_um2,5242.27
+prc_top,cell_area_um2,5488.03
 prc_top,core_area_um2,139130
 prc_top,die_area_um2,141005
 prc_top,excepted_endpoints,0
 prc_top,exceptions,2
-prc_top,hold_slack_ns,0.012103
+prc_top,hold_slack_ns,0.01446
 prc_top,period_ns,1.01725
-prc_top,power_mw,524.56
-prc_top,setup_slack_ns,0.058971
-prc_top,synth_cells,21030
-prc_top,timed_endpoints,35270
-prc_top,wire_length_um,476516
+prc_top,power_mw,524.961
+prc_top,setup_slack_ns,0.053166
+prc_top,synth_cells,21186
+prc_top,timed_endpoints,36856
+prc_top,wire_length_um,506940
 prc_top_eco,bench_forming_cycles,698
 prc_top_eco,bench_latency_cycles,21
 prc_top_eco,bench_loaded_msps,96.35
 prc_top_eco,bench_subcarrier_cycles,8
-prc_top_eco,cell_area_um2,5242.27
+prc_top_eco,cell_area_um2,5488.03
 prc_top_eco,core_area_um2,139130
 prc_top_eco,die_area_um2,141005
 prc_top_eco,excepted_endpoints,0
 prc_top_eco,exceptions,2
-prc_top_eco,hold_slack_ns,0.012103
+prc_top_eco,hold_slack_ns,0.01446
 prc_top_eco,period_ns,1.01725
-prc_top_eco,power_mw,524.758
-prc_top_eco,setup_slack_ns,0.058971
-prc_top_eco,synth_cells,21030
-prc_top_eco,timed_endpoints,35270
-prc_top_eco,wire_length_um,476516
+prc_top_eco,power_mw,525.16
+prc_top_eco,setup_slack_ns,0.053166
+prc_top_eco,synth_cells,21186
+prc_top_eco,timed_endpoints,36856
+prc_top_eco,wire_length_um,506940
