@@ -21,12 +21,14 @@ The figures follow the floorplan in the specification, Floorplan.
   from a register of the leaf broadcast stage in the spine under that slice.
   We take the register at most 40 um to the side of the pin and 20 um below
   it, so 60 um of wire with one driver. For hold, the register sits right
-  under the pin and drives its 15 um of wire itself.
-- ``gram_*`` goes to the first adder stage of the reduction tree. It sits in
-  the spine under the channel between slices 2j and 2j+1 and adds their two
-  partials with a 24-bit add for I and for Q. With the Gram pins in the middle
-  of the south edge, the wire is 60 um across and 10 um down. For hold, the
-  shortest wire is 10 um.
+  under the pin and drives its 15 um of wire itself. The top's placement
+  holds each leaf stage's bus and inverse registers in boxes that keep this
+  reach from every pin they drive.
+- ``gram_*`` goes to the Gram register of that slice (``prc_gram_reg``),
+  which the top's placement holds under the Gram pins at the east end of the
+  slice's south edge, 25 um wide. The first adder of the reduction tree takes
+  the registered partials in the next cycle. The wire is at most 25 um across
+  and a few um down. For hold, the shortest wire is under 1 um.
 - ``ant_*`` leaves the north edge and reaches the top's antenna pin about
   5 um further north, through the top's port buffer and no register.
 - ``scan_*`` come from and go to the top's scan ports on the south edge,
@@ -110,16 +112,38 @@ Broadcast, inverse and reset inputs:
 - max = 40 + 1.05 x (80 + 59 + 8.4) + 20 = 215 ps
 - min = -40 + 0.95 x (29 + 0.8) - 10 = -25 ps
 
-Gram partial outputs:
+Gram partial outputs, as first derived with the adder taking the pins:
 
 - max = 1.05 x (13.7 + 297) + 32 + 40 + 20 = 420 ps
 - min = 0.95 x (0.7 + 6.6) - 8.7 - 40 - 10 = -55 ps
+
+The slice was closed against these and keeps them. With the Gram register at
+the pins, 25 um of wire (4.9 ps, scaled from the 70 um above) replaces the
+wire and the adder:
+
+- max = 1.05 x 4.9 + 32 + 40 + 20 = 100 ps
+- min = 0.95 x 0.7 - 8.7 - 40 - 10 = -60 ps
+
+The setup budget now has 320 ps to spare. The hold budget is 5 ps tighter than
+the register needs, which the top's hold repair supplies where the wire does
+not.
 
 Antenna outputs, against the specification's 460 ps at the top's antenna
 pins and its minimum of 0:
 
 - max = 460 + 1.05 x 50.4 + 40 + 20 = 575 ps
 - min = 0 + 0.95 x 19.2 - 40 - 10 = -35 ps
+
+The maximum left out the hold buffers that the top needs behind its port
+buffers where a slice's antenna registers are clocked early. On the final top
+layout, slices 0 and 1 have up to three of them, 98.7 ps at SS on
+``u_slice1/ant_data[34]`` (flat run on the final layouts). With them:
+
+- max = 460 + 1.05 x (50.4 + 98.7) + 40 + 20 = 680 ps
+
+The slice was laid out against 575 ps and is signed off against 680 ps. The
+sign-off configurations read the new maximum from a constraint file of its
+own after each mode's file, so the slice's layout stays as it was closed.
 
 Scan inputs and the scan enable, against the top's 410 ps in mode ``func``
 and 4000 ps in mode ``shift``:
@@ -161,7 +185,7 @@ Slice budgets
      - ``ant_valid``, ``ant_first``, ``ant_data``
      - out
      - -35
-     - 575
+     - 680 (575 in the layout)
    * - scan in, mode ``func``
      - ``scan_en``, ``scan_in``
      - in
@@ -188,8 +212,9 @@ loaded with 13 fF, the wire to the adder and its input, and every other output
 with 5 fF.
 
 In mode ``func`` this leaves the slice 772 ps from an input pin to its input
-register, 567 ps from a register to a Gram pin and 412 ps from a register to
-an antenna pin, after the 30 ps of setup uncertainty.
+register, 567 ps from a register to a Gram pin and 307 ps from a register to
+an antenna pin (412 ps in the layout's own constraints), after the 30 ps of
+setup uncertainty.
 
 Negative minimum delays ask the slice for hold delay behind its inputs and
 ahead of its outputs. At the inputs this is 30 to 45 ps, or one or two hold
@@ -200,133 +225,60 @@ register.
 Budgets against the layouts
 ---------------------------
 
-The closed layouts time the slice edge in three ways:
+The flat run on the final layouts (``make flat-timing``, both levels'
+netlists with the parasitics of their sign-off runs) measures the outside part
+of every pin of every slice instance, by ``flow/flat_budgets.py``. For each pin
+it takes the worst setup path through it at SS and the worst hold path at FF,
+in both modes, and counts from the mean clock arrival at that instance's
+registers, early or late as the slice's sign-off counts a port delay. The net
+that crosses the edge is counted wholly on the side that makes the check
+harder, so each figure is a bound by the length of that net. The scan enable
+is held by case analysis in both modes and has no path. The run fails when an
+outside part exceeds its budget or a pin has no path.
 
-- the slice alone against its budgets, by sign-off (``make signoff-slice``,
-  recorded in ``runs/signoff_slice.txt``)
-- the top with each slice as its timing view, by sign-off, in the whole run
-  on the first routed top layout and in a run on the final one (the final
-  layout's whole run in the release ``make signoff`` is recorded in
-  ``runs/signoff_top.txt``)
-- both levels flat on extracted wires (``make flat-timing``), on the first
-  routed top layout; ``runs/flat_timing.txt`` now holds the run on the final
-  layouts
+The tables give the worst pin of each interface and instance. Every outside
+part lies within its budget. They come from the release run's flat timing on
+the closed layouts and are written again with the run record
+(``make flat-timing-report``).
 
-The table gives the worst slack of the paths through each group of slice pins,
-as setup at SS and hold at FF, in ps. For the slice alone it is the slack
-against the budget, and for the others the slack of the whole path across the
-edge. The sign-off figures are read from the timing tables that each run
-writes, which keep the worst path to every endpoint. The slice's tables are
-those of ``signoff run signoff/prc_slice.toml --only slack,clocks`` on the
-recorded layout, whose worst setup (+39.6 ps) and hold (+3.5 ps) equal those
-of the recorded run.
+.. include:: budgets_flat.rst
 
-.. list-table::
-   :header-rows: 1
+After the ECO the same measurement gives:
 
-   * - interface
-     - budget min, max
-     - slice alone
-     - top, first routed
-     - top, final
-     - flat
-   * - broadcast, inverse
-     - -25, 215
-     - +515.3, +3.5
-     - +477.1, +67.0
-     - +456.1, +77.5
-     - +478.5, +66.3
-   * - reset
-     - -25, 215
-     - +224.8, +18.4
-     - +242.2, +76.3
-     - +243.8, +97.3
-     - not timed
-   * - Gram partial
-     - -55, 420
-     - +230.9, +59.3
-     - +40.8, +59.3
-     - +14.7, +83.1
-     - +48.0, not separated
-   * - antenna bus
-     - -35, 575
-     - +135.5, +34.2
-     - +204.2, +78.9
-     - +170.3, +75.5
-     - not separated, +33.7
-   * - scan in, ``func``
-     - -35, 540
-     - +188.7, +5.1
-     - +169.1, +33.3
-     - +188.8, +37.5
-     - not timed
-   * - scan out, ``func``
-     - -35, 600
-     - +104.8, +63.2
-     - +180.6, +103.8
-     - +176.0, +106.3
-     - not timed
-   * - scan in, ``shift``
-     - -35, 4130
-     - +5581.5, +5.1
-     - +5561.9, +33.3
-     - +5581.5, +37.5
-     - not timed
-   * - scan out, ``shift``
-     - -35, 4140
-     - +5547.6, +63.2
-     - +5623.3, +103.8
-     - +5618.7, +106.3
-     - not timed
+.. include:: budgets_flat_eco.rst
 
-The flat run reports the Gram and antenna outputs as one group. Its worst
-output setup path ends in a Gram adder and its worst output hold path at an
-antenna pin, so the other figure of each bus is only known to be no worse. At
-TT, and in mode ``shift`` at every corner, each group has positive slack in
-the sign-off runs of both levels.
+Two budgets were exceeded on the first final layouts, and one more was found
+by the measurement.
 
-The Gram outputs are the tightest crossing. On the final top layout the path
-from ``u_slice1/gram_data[25]`` to ``u_gram_add_l1_0.sum_data[48]`` is the
-top's worst setup path at +14.7 ps.
-
-The slack hides that two budgets are exceeded on the real spine. Where the
-slice alone and the flat run time the same path, the difference of their
-slacks is what the real outside part takes beyond its budget:
-
-- From ``bc_valid`` to ``clockgate$_76`` of ``u_slice1``, setup is +515.3 ps
-  alone and +478.5 ps flat. The outside part takes 36.8 ps more than the
-  215 ps input budget. Repair put two buffers and an inverter on that wire,
-  where the derivation counted one buffer.
-- From ``gram_data[0]`` of ``u_slice7`` to ``u_gram_add_l1_3``, setup is
-  +240.0 ps alone and +48.0 ps flat. The outside part takes 192 ps more than
-  the 420 ps output budget, about 612 ps in all. From the slice pin the path
-  needs 568.8 ps through one buffer and the 24-bit adder, where the
-  derivation counted 13.7 ps of wire and a 297 ps adder.
-
-Hold agrees or favours the layout. ``ant_data[35]`` has +34.2 ps alone and
-+33.7 ps flat at FF, and ``inv_valid`` into ``clockgate$_168`` has +56.4 ps
-alone and +138.9 ps flat at SS.
-
-The 40 ps allowed between the levels' clocks held. At SS the slices'
-port-register means lie 3.7 to 16.0 ps below the top's port-register mean of
-633.0 ps (flat timing against the top's whole run, both on the first routed
-layout).
+- Gram outputs. The first adder took the pins. From ``gram_data[0]`` of
+  ``u_slice7`` the path needed 568.8 ps through one buffer, the 24-bit adder
+  and the sum gate's enable, about 612 ps of outside part against 420 ps.
+  Each slice's partial is now registered next to its Gram pins
+  (specification, Forming), and the outside part is about 130 ps at most.
+- Broadcast inputs. ``bc_valid`` into ``u_slice1`` took about 252 ps against
+  215 ps, through an inverter and two buffers where one buffer was counted.
+  The inverter comes with every leaf register, because the scan flop has only
+  an inverted output. The buffers came from the wire: the leaf stage's box
+  sat at the slice's centre, 56 um from ``bc_valid`` at the slice's west end
+  and beyond the 40 um that the budget allows, and repair buffered it. The
+  top's placement now holds each leaf's bus and inverse registers in boxes
+  within reach of every pin they drive, and the path keeps only the inverter.
+- Antenna outputs. The hold buffers behind the port buffers of slices 0 and 1
+  take the outside part to about 610 ps against 575 ps. The budget is
+  re-derived above with them, and the slice is signed off against 680 ps.
 
 What is not covered
 -------------------
 
 - The derivation rests on hand-placed cells and the placement estimate of
-  wire RC. Flat timing with extracted parasitics has since shown positive
-  slack across the edge, but the input and Gram budgets are exceeded on the
-  worst paths (above). Neither budget has been raised.
-- The excess of the outside part is known for the two paths above only. It
-  was not measured pin by pin.
-- The flat run covers ``bc_*``, ``inv_*``, ``ant_*`` and ``gram_*``, not
-  ``rst_n`` or the scan ports, and has not been run on the final top layout.
-- Any change of the slice, the ECO included, must keep its own setup slack
-  above the excess shown above (192 ps on the Gram outputs, 37 ps on the
-  broadcast inputs at SS), or flat timing will fail although the slice meets
-  its budgets.
+  wire RC. The measurement above replaces it for the final layouts only. It
+  was run at SS and FF, not at TT.
+- Each instance's reference is the mean over all of its registers, the SRAMs
+  included. The slice's sign-off counts from the register nearest that mean,
+  which can differ from it by a few ps.
+- The slice was laid out against an antenna budget of 575 ps and signed off
+  against 680 ps. A new layout of the slice would be closed against 680 ps
+  only if the mode files take it.
 - In mode ``shift`` the clock gates' test enable is held at 1, and OpenSTA
   then passes no clock edge through the ICG cells. A timing session of our own
   therefore reports the gated registers as unconstrained in that mode (1009 in
