@@ -120,14 +120,15 @@ Results
 -------
 
 In the release ``make signoff`` (runs/make_signoff_release.txt, excerpts in
-``runs/own_checks.txt``) every check passed, before the ECO (``make checks``)
+``runs/own_checks.txt``) all 11 checks passed, before the ECO (``make checks``)
 and after it (``make checks-eco``). The scan shift passes through the four
 chains of the routed slice (1,046, 1,046, 1,046 and 1,045 flops, chain 3
-inverted; the same after the ECO) and of the routed top (1,886 and three of
-1,885 flops, chains 1 to 3 inverted), from X and from a random start. The
-control outputs are known in all 41 cycles after reset at the top (RTL) and in
-the routed slice netlist, before and after the ECO. The slice fills 56.8% of
-its core after placement and 58.6% after routing (58.6% after the ECO), with
-SLVT shares of 9.9% and 10.1%; the top's SLVT share is 8.7% of its 30,871
-cells. The slice row, the antenna pins and the slice frame pass on the final
-layouts, and the static drop adds up to 1.78% on VDD and on VSS.
+inverted; the same after the ECO) and of the routed top (1,984 and three of
+1,983 flops, chains 1 to 3 inverted), from X and from a random start. The
+control outputs are known in all 41 cycles after reset at the top (RTL), in
+the routed slice netlist and in the top's final netlist with the slice's
+netlist in all eight instances, before and after the ECO. The slice fills
+56.8% of its core after placement and 58.6% after routing (58.6% after the
+ECO), with SLVT shares of 9.9% and 10.1%; the top's SLVT share is 8.4% of its
+33,314 cells. The slice row, the antenna pins and the slice frame pass on the
+final layouts, and the static drop adds up to 1.78% on VDD and on VSS.

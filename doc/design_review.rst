@@ -358,14 +358,16 @@ fault named in its row, in a copy of the RTL.
      - The slice's Gram output budgets were derived with the 24-bit adder
        between the pins and the first register. With the register at the
        pins, the outside part for hold is 0.95 x 0.7 - 8.7 - 40 - 10 =
-       -58.0 ps, so the slice's -55 ps leaves 3 ps to the top. The 420 ps
-       setup budget now has ample room.
+       -58.0 ps (-60 ps once rounded down), so the slice's -55 ps leaves
+       up to 5 ps to the top. The 420 ps setup budget now has ample room.
      - minor
      - The port budgets derive the Gram outputs from a register at the
-       pins as well. The closed slice keeps its budgets, and the top's hold repair
-       supplies the 3 ps where the wire does not.
-     - top hold at FF in sign-off and flat timing on the rebuilt top (no
-       bench run can cover it)
+       pins as well. The closed slice keeps its budgets, and the top's hold
+       repair supplies the difference where the wire does not.
+     - top hold at FF in sign-off (+14.5 ps, worst on
+       ``u_gram_reg7.out_data[0]``) and the outside part of every Gram pin
+       in the flat run on the final layouts (port budgets), in the release
+       run; no bench run can cover it
    * - G8
      - Latency, throughput and forming time with the extra cycle. Run
        ``workload`` gives 21 cycles of latency, 8.000 cycles a subcarrier,

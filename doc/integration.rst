@@ -107,11 +107,12 @@ The bench's ``reset_min`` test cuts an SRS packet and a SYMBOL with a reset of
 16 cycles, and ``reset_mid`` resets while antenna beats are leaving. Both pass
 in the top's sign-off (``runs/signoff_top.txt``). The four-state checks find
 every control output known in the 41 cycles after a 16-cycle reset, on the
-top's RTL (``make check-reset-top``) and on the slice's final netlist from X
-and from a random start (``make check-reset-slice``, both in
-``runs/own_checks.txt``). A reset of one cycle leaves ``ant0_valid`` unknown
-(``make negative-reset-short``). Lengths between 2 and 15 cycles were not
-tried, and the top's netlist has no four-state reset run of its own.
+top's RTL (``make check-reset-top``), on the slice's final netlist
+(``make check-reset-slice``) and on the top's final netlist with the slice's
+netlist in all eight instances (``make check-reset-top-netlist``), the
+netlists from X and from a random start (all in ``runs/own_checks.txt``). A
+reset of one cycle leaves ``ant0_valid`` unknown (``make
+negative-reset-short``). Lengths between 2 and 15 cycles were not tried.
 
 Power feed points
 -----------------

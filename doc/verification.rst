@@ -738,6 +738,15 @@ a fault planted in a copy of the RTL.
    * - ``prc_inverse``
      - a broadcast starts only with a held result, the result is not released
        during its broadcast, and no store happens during it
+   * - ``prc_top`` (simulation only)
+     - every Gram element reaches the engine's input in cycle L + 22 + u - k
+       of its GRAM item's launch L, in its slot of the input bank, with
+       ``in_ready`` high at element 0 and one group in each fill, unless a
+       reset came between; a job's drain ends at least four cycles after the
+       last element (design review, Gram partial registers)
+   * - ``prc_gram_reg`` (simulation only)
+     - the valid follows the slice's valid a cycle later and is low after a
+       reset cycle, and the data is the partial that came with it
 
 Not covered
 -----------
@@ -757,6 +766,14 @@ together reach 98.2% of the RTL's lines and 97.4% of its branches at the top
 (sign-off coverage check, no exclusions), against bars of 90%, and coverage
 runs in CI from here on. After the freeze an RTL change needs a reason from a
 report, a review or a failing test, and its commit names that reason.
+
+One such change followed. The Gram partial registers at the top (design
+review, Gram partial registers) were added because the first adder missed the
+slice's Gram output budget on the final layout (port budgets, Budgets against
+the layouts). Its review assertions are simulation-only checks in the RTL,
+and the bench, mutants, coverage and both equivalence checks were run again
+in the release run. Coverage there is 98.5% of lines and 97.6% of branches
+at the top (98.7% and 98.1% after the ECO), and 100% in the slice.
 
 After the rounding ECO
 ----------------------
