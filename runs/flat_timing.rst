@@ -34,8 +34,10 @@ Target                      What it runs
 ==========================  ==================================================
 
 Unless a table says otherwise, the figures below come from ``make flat-timing
-flat-smoke flat-timing-negative flat-timing-report`` on the final closed
-layouts of both levels (the tree at commit a97cc38).
+flat-smoke flat-timing-negative flat-budgets-negative flat-timing-report`` on
+the sign-off runs of the release ``make signoff`` (release 1.1, commit
+2e2a50e), on the final closed layouts of both levels. Earlier figures of
+release 1.0 are named as such.
 
 Checks
 ------
@@ -69,94 +71,79 @@ at one level. Flat, the port registers' mean (511.9 ps) and the mean of all
 Results
 -------
 
-All 40 checks passed in the four sessions on the final layout. The table
-compares the flat figures with each level's sign-off, where the slice is timed
-alone and the top sees the slices through their timing views. The slice column
-is the slice's whole sign-off run (``make signoff-slice``) and the top column
-the whole run of the final closed top (``make signoff-top``). That run failed
-only its levels check, which concerns the identity of the slice's GDS and not
-timing.
+All 40 checks passed in the four sessions on the final layouts, and every
+slice pin's outside part lies within its port budget (4,160 pin paths; the
+tables are in the port budgets document). The table compares the flat figures
+with each level's sign-off in the same run, where the slice is timed alone
+and the top sees the slices through their timing views.
 
 ====================  ============  ============  ============
 Worst slack (ps)      Slice alone   Top, views    Flat
 ====================  ============  ============  ============
-Setup, func, SS       +39.6         +59.0         +39.6
-Hold, func, SS        +20.5         +31.4         +20.0
-Setup, func, FF       +256.4        +237.1        +239.6
-Hold, func, FF        +3.5          +12.1         +8.6
-Setup, shift, SS      +5547.6       +5463.8       +5478.8
-Hold, shift, FF       +3.5          +12.1         +8.6
+Setup, func, SS       +30.5         +53.2         +39.6
+Hold, func, SS        +20.5         +34.3         +20.5
+Setup, func, FF       +171.0        +250.6        +250.7
+Hold, func, FF        +3.5          +14.5         +8.6
+Setup, shift, SS      +5547.6       +5451.1       +5459.0
+Hold, shift, FF       +3.5          +14.5         +8.6
 ====================  ============  ============  ============
 
-TNS is 0 in every session. At SS the worst setup path lies inside the slices,
-into ``gen_cmac[3].u_cmac.real_ir[35]`` (+39.6 ps, as on the slice alone).
-With the views, the top's worst setup path is its own, at +59.0 ps. At FF the
-worst setup endpoint is ``u_ingress.coef_ready``, where sign-off's worst path
-from ``coef_valid`` ends too (+237.1 ps).
+TNS is 0 in every session. The slice's worst setup alone (+30.5 ps) is on its
+antenna outputs against their re-derived budget; between its registers it is
++39.6 ps, the flat figure, into ``gen_cmac[3].u_cmac.real_ir[35]``. At SS the
+worst hold, flat and alone, is the slices' own scan path into
+``gen_cmac[0].u_cmac.sum_im[14]`` (+20.5 ps).
 
-The worst hold at FF lies inside each slice, on a scan path into
-``u_weight_form.store[412]`` (+8.6 ps). The slice's worst hold alone, +3.5 ps
-from ``bc_index[2]``, was set by its input budget. On the real wires, hold
-into the slices is no worse than +76.5 ps.
-
-The worst hold at SS (+20.0 ps) is the top's input path from ``coef_data[24]``
-into ``u_ingress.cin_data[24]``, which sign-off of the top gives +34.3 ps. The
-required time is the same in both (577.9 ps flat, 578.0 ps at sign-off), but
-flat the data arrives at 597.9 ps against 612.4 ps. The input delay counts from
-the mean clock arrival at the registers, and flat that mean takes in the
-slices' registers too (515.0 ps, against 529.9 ps at the top's sign-off). That
-would account for most of the 14.5 ps; it was not traced further.
+Release 1.0 read +20.0 ps there. The worst hold at SS was then the top's
+input path from ``coef_data[24]`` into ``u_ingress.cin_data[24]``, which
+sign-off of the top gave +34.3 ps. The required time was the same in both
+(577.9 ps flat, 578.0 ps at sign-off), but flat the data arrived at 597.9 ps
+against 612.4 ps. The top's input delays count from the register nearest the
+mean clock arrival of all registers in the session. We traced the path again
+on the release 1.0 layouts, rebuilt from commit 227e321 at the same thread
+count, where the flat session gives the same +20.0 ps. Flat, that register
+was ``u_slice7/u_weight_form.store[367]``, whose early clock arrival at SS is
+472.2 ps, and the input's external delay starts there. The top's own sign-off
+counts from a register of the top. The path after the port has the same cells
+and wires in both, so the 14.5 ps is the difference of the two reference
+arrivals (472.2 ps flat, 486.7 ps at the top's sign-off). The path was the
+top's own, seen with another reference, and not a slice path seen worse flat.
+On the release 1.1 layouts the flat reference is a Gram register of the top
+(``u_gram_reg5.out_data[33]``, 538.9 ps), and the same input path has
++135.7 ps of hold.
 
 Paths across the slice edge:
 
 ================  =========  =====================================================
 Path              Slack      From, to
 ================  =========  =====================================================
-setup into, SS    +448.0 ps  ``u_bc_leaf5.out_group[3]`` to
-                             ``u_slice5/u_ctrl.item_group[3]``
-hold into, SS     +173.0 ps  ``u_bc_leaf1.out_inv_valid`` to ``u_slice1/clockgate$_168``
-hold into, FF     +76.5 ps   ``u_bc_leaf3.out_inv_valid`` to ``u_slice3/clockgate$_168``
-setup out of, SS  +70.6 ps   ``u_slice5/u_gram_out.gram_data[24]`` to
-                             ``u_gram_add_l1_2.sum_data[49]``
-hold out of, SS   +88.4 ps   ``u_slice2/u_out_stage.ant_data[35]`` to ``ant2_data[35]``
-hold out of, FF   +37.8 ps   the same pair
+setup into, SS    +469.9 ps  ``u_bc_leaf5.out_inv_valid`` to
+                             ``u_slice5/u_weight_form.element_first``
+hold into, SS     +154.2 ps  ``u_bc_leaf5.out_inv_data[10]`` to
+                             ``u_slice5/u_weight_form.element_data[10]``
+hold into, FF     +66.3 ps   the same pair
+setup out of, SS  +134.9 ps  ``u_slice4/u_out_stage.ant_valid`` to ``ant4_valid``
+hold out of, SS   +93.9 ps   ``u_slice0/u_out_stage.ant_data[35]`` to ``ant0_data[35]``
+hold out of, FF   +40.8 ps   the same pair
 ================  =========  =====================================================
 
-The Gram output into the first adder stage has the least margin. Inside the
-slice that path runs through four buffers of the slice's hold repair, which
-take it from 658.1 ps to 812.6 ps and which the minimum output budget of
--55 ps asked for::
-
-                   23.5    0.2  541.1 ^ u_slice5/u_gram_out.gram_data[24]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_R)
-        2    2.0   46.9   94.1  635.2 ^ u_slice5/u_gram_out.gram_data[24]$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_R)
-        1    1.0   22.1   22.9  658.1 v u_slice5/_29106_/Y (INVx1_ASAP7_75t_R)
-        1    0.5   14.9   43.4  701.5 v u_slice5/hold2331/Y (BUFx4_ASAP7_75t_R)
-        1    0.6   15.0   40.6  742.1 v u_slice5/hold2332/Y (BUFx4_ASAP7_75t_R)
-        1    0.6   15.0   40.7  782.7 v u_slice5/hold3758/Y (BUFx4_ASAP7_75t_R)
-        1    0.6   10.7   29.9  812.6 v u_slice5/hold3853/Y (BUFx2_ASAP7_75t_R)
-        1    5.0   34.3   41.2  853.8 v u_slice5/output1944/Y (BUFx2_ASAP7_75t_R)
-   ...
-                               1424.1   data arrival time
-   ...
-                                 70.6   slack (MET)
-
-If the Gram tree needs setup margin later, that budget is where to find it.
+With the Gram registers at the top, the Gram outputs no longer have the least
+margin across the edge (+70.6 ps into the first adder in release 1.0); the
+antenna outputs have it now.
 
 Port-register skew at func, in ps:
 
 ==========  ==========  ==========  ==================
 Corner      Mean        Worst off   Spread of means
 ==========  ==========  ==========  ==================
-SS          511.9       26.2        11.6 (505.9 to 517.5)
-FF          292.1       16.1        8.0 (287.3 to 295.3)
+SS          581.5       29.4        18.6 (571.7 to 590.3)
+FF          327.1       17.0        7.6
 ==========  ==========  ==========  ==================
 
 Within each slice the port registers span 32.1 ps at SS and 20.4 ps at FF,
-the same in every slice. The limit is 50.9 ps. ``u_slice7`` is the earliest
-slice at SS and ``u_slice4`` the latest, and the worst register is
-``u_slice4/u_out_stage.ant_data[5]``. At FF ``u_slice5`` is the earliest,
-``u_slice0`` the latest, and the worst register is
-``u_slice0/u_out_stage.ant_data[5]``. The shift mode gives the same arrivals
+the same in every slice. The limit is 50.9 ps. ``u_slice1`` is the earliest
+slice at SS and ``u_slice7`` the latest, and the worst register is
+``u_slice7/u_out_stage.ant_data[5]``. The shift mode gives the same arrivals
 against a limit of 500 ps.
 
 Negative test
@@ -166,58 +153,47 @@ With the parasitics of ``u_slice3`` left out, the session fails on the files
 read, on annotation and on hold, as it should::
 
    FAIL  spef func SS: 7 of 8 block files read, none for u_slice3
-   FAIL  annotation func SS: 32087 loaded drivers without parasitics (at most 0), 174 unloaded, 0 partly annotated
+   FAIL  annotation func SS: 32087 loaded drivers without parasitics (at most 0), 295 unloaded, 0 partly annotated
    PASS  setup func SS: WNS 39.6 ps, TNS 0.0 ps
-   FAIL  hold func SS: WNS -29.8 ps
-   FAIL  hold out of prc_slice func SS: -29.8 ps, u_slice3/u_out_stage.ant_data[6]$_DFFE_PP_ to ant3_data[6]
+   FAIL  hold func SS: WNS -41.3 ps
+   FAIL  hold out of prc_slice func SS: -41.3 ps, u_slice3/u_out_stage.ant_data[6]$_DFFE_PP_ to ant3_data[6]
 
 Setup still passes there, so without the annotation check the unread slice
 would have gone unseen in that figure.
 
+The port budgets fail as they should (``make flat-budgets-negative``) with a
+Gram budget of 100 ps in place of 420 ps (4 of the 4,160 pin paths over it)
+and with the FF session's file missing.
+
 After the rounding ECO
 ----------------------
 
-The same targets were run on the sign-off runs of the ECO configurations
-(``make flat-timing-eco-report``, ``runs/flat_timing_eco.txt``). The slice
-column is the slice's ECO run (``make signoff-slice-eco``) and the top column
-the top's ECO run (``make signoff-top-eco``), and both runs passed. All 40
-checks of the flat sessions and all 40 of the slice alone passed, and the
-negative test failed as before.
+The same targets were run on the sign-off runs of the ECO configurations in
+the release run (``make flat-timing-eco-report``,
+``runs/flat_timing_eco.txt``). The slice column is the slice's ECO run and the
+top column the top's closed run, since the ECO keeps the top's netlist and
+wires. All 40 checks of the flat sessions and all 40 of the slice alone
+passed, every slice pin's outside part lies within its budget (the second
+table set in the port budgets document), and the negative tests failed as
+before.
 
 ====================  ============  ============  ============
 Worst slack (ps)      Slice alone   Top, views    Flat
 ====================  ============  ============  ============
-Setup, func, SS       +39.6         +59.0         +39.6
-Hold, func, SS        +20.5         +31.4         +20.5
-Setup, func, FF       +256.4        +237.1        +240.5
-Hold, func, FF        +3.5          +12.1         +8.6
-Setup, shift, SS      +5546.8       +5463.8       +5479.4
-Hold, shift, FF       +3.5          +12.1         +8.6
+Setup, func, SS       +29.6         +53.2         +39.6
+Hold, func, SS        +20.5         +34.3         +20.5
+Setup, func, FF       +171.0        +250.6        +251.2
+Hold, func, FF        +3.5          +14.5         +8.6
+Setup, shift, SS      +5546.8       +5451.1       +5456.6
+Hold, shift, FF       +3.5          +14.5         +8.6
 ====================  ============  ============  ============
 
-The ECO keeps the top's netlist and wires, and the top's slacks with the views
-are those of the closed top. At SS the worst hold is now the slices' own, on a
-scan path into ``gen_cmac[0].u_cmac.sum_im[14]`` (+20.5 ps). The paths across
-the slice edge move by at most 4.5 ps, and only the hold out of the slices at
-FF has a new pair:
-
-================  =========  =====================================================
-Path              Slack      From, to
-================  =========  =====================================================
-setup into, SS    +448.0 ps  ``u_bc_leaf5.out_group[3]`` to
-                             ``u_slice5/u_ctrl.item_group[3]``
-hold into, SS     +173.0 ps  ``u_bc_leaf1.out_inv_valid`` to ``u_slice1/clockgate$_168``
-hold into, FF     +76.5 ps   ``u_bc_leaf3.out_inv_valid`` to ``u_slice3/clockgate$_168``
-setup out of, SS  +70.7 ps   ``u_slice5/u_gram_out.gram_data[24]`` to
-                             ``u_gram_add_l1_2.sum_data[49]``
-hold out of, SS   +89.2 ps   ``u_slice2/u_out_stage.ant_data[35]`` to ``ant2_data[35]``
-hold out of, FF   +42.3 ps   ``u_slice4/u_out_stage.ant_data[35]`` to ``ant4_data[35]``
-================  =========  =====================================================
-
-The port registers keep their means (511.9 ps at SS, 292.1 ps at FF), their
-spread of means (11.6 ps and 8.0 ps) and their worst offsets (26.2 ps and
-16.1 ps). The negative test reports 32174 loaded drivers without parasitics
-and a worst hold of -29.9 ps.
+The paths across the slice edge move by at most 5 ps: setup out of the slices
+at SS is +131.3 ps (``u_slice7/u_out_stage.ant_valid`` to ``ant7_valid``) and
+hold out of them at FF +41.4 ps. The port registers keep their means
+(581.5 ps at SS, 327.1 ps at FF), their spread of means (18.6 ps and 7.6 ps)
+and their worst offsets (29.4 ps and 17.0 ps). The negative test reports
+32174 loaded drivers without parasitics and a worst hold of -10.1 ps.
 
 Open timer
 ----------
@@ -244,9 +220,9 @@ Not run or not checked
 - On port paths the router's timing engine was more pessimistic than
   sign-off's timer on the slice alone: 15 ps at func FF and 30 ps at shift SS,
   on the path to ``scan_out[2]``. It takes the reference register's early
-  clock arrival for the required time. Flat slack at the top's ports may carry
-  a similar difference, as the input path into ``u_ingress.cin_data[24]``
-  does at SS.
+  clock arrival for the required time. Flat, the top's port delays also
+  count from another reference register than at the top's sign-off (Results),
+  so flat slack at the top's ports is not sign-off's.
 - A new sign-off run of either level empties its folder first. A flat run
   started meanwhile fails on the missing netlist or parasitics, and must be
   run again once they are written.
