@@ -89,3 +89,53 @@ folder (commit ac6ff1c) the top then gave SIGNOFF PASS (29 checks, 3,711 s,
 +59.0 ps at SS, hold +31.4 ps at SS and +12.1 ps at FF, no router marker, no
 DRC marker on the deck's 288 windows, and a static drop of 1.18% on VDD with
 each slice counted at the 64.65 mW of its own run. The pending list is empty.
+
+Gram registers and pin boxes
+----------------------------
+
+Release 1.1 registers each slice's Gram partial in the top next to its Gram
+pins (``prc_gram_reg``), and the top's placement holds those registers and
+each leaf broadcast stage's bus and inverse registers in boxes found from the
+slice pins they meet (``flow/top_place.tcl``). The boxes keep every leaf
+register within 40 um to the side of its pin and 20 um below it, and the Gram
+registers under the 25 um of Gram pins. After global placement the registers
+lay in the upper third of the spine.
+
+.. image:: top_placed_release_1_1.png
+   :width: 100%
+
+The placed top of release 1.1 (release run, commit 2e2a50e, ``make
+top-picture``). The odd slices' Gram registers went to
+the west end of their box and the even slices' to the east end, each toward
+its first adder.
+
+The first global route of this netlist ended 6 tracks over the adjusted
+capacity, on 6 gcell edges beside M7 straps in the inversion engine's cells
+(tightest area 101% at x = 616 um), and reported free tracks on each. The old
+placement script on the new netlist gave 4 such edges, and a placer target of
+0.85 or 0.8 moved them (3 and 4 edges) without clearing them, so the
+placement target stays at 0.9. The route stage now lets the detailed route
+take up to 8 tracks over the adjusted capacity (``route_overflow_limit``);
+the detailed route had no marker.
+
+In the release ``make signoff`` (commit 2e2a50e, fresh clone, empty build
+folder) the closed top gave SIGNOFF PASS (29 checks, 3,593 s,
+``runs/signoff_top.txt``). Its worst hold at FF is now on a Gram register,
+``u_gram_reg7.out_data[0]``, a short wire from the slice's output register.
+
+==========================  ====================  ====================
+Figure                      Release 1.0           Release 1.1
+==========================  ====================  ====================
+Global route overflow       0                     6 tracks, free tracks
+Router markers              0                     0
+Placed cells                30,871                33,314
+Setup SS (sign-off)         +59.0 ps              +53.2 ps
+Hold SS, FF (sign-off)      +31.4, +12.1 ps       +34.3, +14.5 ps
+Static drop VDD, VSS        1.18%, 1.13%          1.18%, 1.13%
+Power (TT, workload)        524.56 mW             524.96 mW
+==========================  ====================  ====================
+
+Of the 2,443 more cells, 392 are the Gram register flops and 1,873 are
+buffers (counts of the final DEF by ``flow/cell_counts.py``, against the
+release 1.0 row of runs/runs.csv). Which repair step placed the extra buffers
+was not traced.
