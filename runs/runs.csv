@@ -23,3 +23,7 @@ prc_slice,release_signoff,27604,24870,4183,2733,10.1,4193,58.6,39.6,0.0,20.5,3.5
 prc_top,release_signoff,30871,24890,7541,5977,8.7,5242,18.0,59.0,0.0,31.4,12.1,3711,,0
 prc_slice_eco,release_signoff,27691,24962,4183,2728,10.1,4202,58.6,39.6,0.0,20.5,3.5,737,,0
 prc_top_eco,release_signoff,30871,24890,7541,5977,8.7,5242,18.0,59.0,0.0,31.4,12.1,3239,,0
+prc_slice,release_1_1_signoff,27604,24870,4183,2733,10.1,4193,58.6,30.5,0.0,20.5,3.5,813,,0
+prc_top,release_1_1_signoff,33314,25460,7933,7850,8.4,5488,17.5,53.2,0.0,34.3,14.5,3593,6,0
+prc_slice_eco,release_1_1_signoff,27691,24962,4183,2728,10.1,4202,58.6,29.6,0.0,20.5,3.5,831,,0
+prc_top_eco,release_1_1_signoff,33314,25460,7933,7850,8.4,5488,17.5,53.2,0.0,34.3,14.5,3169,6,0
