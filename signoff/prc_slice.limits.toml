@@ -26,4 +26,4 @@ uncertainty_ns = [0.008, 0.030]
 
 [[goal]]
 figure = "die_area_um2"
-max = 12870
+max = 11400

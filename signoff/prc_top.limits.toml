@@ -78,4 +78,4 @@ max = 40000
 
 [[goal]]
 figure = "die_area_um2"
-max = 141010
+max = 128600
