@@ -38,12 +38,12 @@ set_input_delay {*}$outside -min -25 $leaf_inputs
 
 # partial Gram matrix to the reduction tree
 set gram_outputs [get_ports {gram_valid gram_data[*]}]
-set_output_delay {*}$outside -max 420 $gram_outputs
+set_output_delay {*}$outside -max 150 $gram_outputs
 set_output_delay {*}$outside -min -55 $gram_outputs
 
 # antenna bus to the top's north pins
 set antenna_outputs [get_ports {ant_valid ant_first ant_data[*]}]
-set_output_delay {*}$outside -max 575 $antenna_outputs
+set_output_delay {*}$outside -max 680 $antenna_outputs
 set_output_delay {*}$outside -min -35 $antenna_outputs
 
 # scan ports

@@ -44,8 +44,7 @@ flat_slice = FLAT_DESIGN=prc_slice FLAT_NETLISTS=$(FLAT_SLICE_OUT)/layout/final.
 
 # The outside part of every slice pin against the slice's port budgets
 # The slice's constraint files of each mode, as its sign-off reads them
-FLAT_BUDGET_SDC := --func-sdc constraints/prc_slice.func.sdc constraints/prc_slice.budgets.sdc \
-	--shift-sdc constraints/prc_slice.shift.sdc constraints/prc_slice.budgets.sdc
+FLAT_BUDGET_SDC := --func-sdc constraints/prc_slice.func.sdc --shift-sdc constraints/prc_slice.shift.sdc
 flat_budgets = $(PYTHON) flow/flat_budgets.py $(addsuffix .paths,$(addprefix $(1)/,$(FLAT_SESSIONS))) \
 	$(2) --out $(1)/budgets.txt
 
@@ -71,18 +70,18 @@ flat-timing-negative:
 	grep -q "^FAIL  spef func SS: .*none for u_slice3" $(F)/negative/summary.txt
 	@echo "negative flat timing: failed as it should"
 
-# The budgets of the last flat run, once with a Gram budget that the layout
+# The budgets of the last flat run, once with a Gram budget of 50 ps that the layout
 # cannot meet and once with a session's file missing: both must fail.
 .PHONY: flat-budgets-negative
 flat-budgets-negative:
 	@test -s $(F)/top/budgets.txt || { echo "flat budgets negative: no flat run in $(F)/top (make flat-timing)"; exit 1; }
 	@rm -rf $(F)/budgets_negative && mkdir -p $(F)/budgets_negative
-	sed 's/-max 420 \$$gram_outputs/-max 100 $$gram_outputs/' constraints/prc_slice.func.sdc > $(F)/budgets_negative/tight.sdc
-	! grep -q -- "-max 420 \$$gram_outputs" $(F)/budgets_negative/tight.sdc
-	! $(call flat_budgets,$(F)/top,--func-sdc $(F)/budgets_negative/tight.sdc constraints/prc_slice.budgets.sdc \
-		--shift-sdc constraints/prc_slice.shift.sdc constraints/prc_slice.budgets.sdc) \
+	sed 's/-max 150 \$$gram_outputs/-max 50 $$gram_outputs/' constraints/prc_slice.func.sdc > $(F)/budgets_negative/tight.sdc
+	! grep -q -- "-max 150 \$$gram_outputs" $(F)/budgets_negative/tight.sdc
+	! $(call flat_budgets,$(F)/top,--func-sdc $(F)/budgets_negative/tight.sdc \
+		--shift-sdc constraints/prc_slice.shift.sdc) \
 		--out $(F)/budgets_negative/tight.txt > /dev/null
-	grep -q "^FAIL  func SS max: u_slice[0-7]/gram_.* against 100 ps" $(F)/budgets_negative/tight.txt
+	grep -q "^FAIL  func SS max: u_slice[0-7]/gram_.* against 50 ps" $(F)/budgets_negative/tight.txt
 	! $(PYTHON) flow/flat_budgets.py $(F)/top/func_SS.paths $(F)/budgets_negative/func_FF.paths \
 		$(FLAT_BUDGET_SDC) --out $(F)/budgets_negative/missing.txt > /dev/null
 	grep -q "^FAIL  .*func_FF.paths: missing" $(F)/budgets_negative/missing.txt

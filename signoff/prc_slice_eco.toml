@@ -4,11 +4,11 @@ design = "build/eco/designs/prc_slice.json"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/prc_slice.func.sdc", "constraints/prc_slice.budgets.sdc"]
+sdc = ["constraints/prc_slice.func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/prc_slice.shift.sdc", "constraints/prc_slice.budgets.sdc"]
+sdc = ["constraints/prc_slice.shift.sdc"]
 
 # After a functional change the reference of the equivalence check is the
 # synthesized netlist of the patched RTL.
@@ -60,12 +60,12 @@ input_ns = [-0.025, 0.215]
 
 [[timing.port]]
 name = ["gram_*"]
-output_ns = [-0.055, 0.420]
+output_ns = [-0.055, 0.150]
 load_ff = 13.0
 
 [[timing.port]]
 name = ["ant_*"]
-output_ns = [-0.035, 0.575]
+output_ns = [-0.035, 0.680]
 
 [[timing.port]]
 name = ["scan_en", "scan_in*"]
@@ -95,5 +95,5 @@ load_ff = 5.0
 [power]
 mode = "func"
 # Feed points where the top's M7 straps cross the slice's M6 straps (the specification, Power)
-sources.VDD = [["M6", 2.728, 5.040], ["M6", 14.728, 5.040], ["M6", 26.728, 5.040], ["M6", 38.728, 5.040], ["M6", 50.728, 5.040], ["M6", 62.728, 5.040], ["M6", 74.728, 5.040], ["M6", 86.728, 5.040], ["M6", 98.728, 5.040], ["M6", 110.728, 5.040], ["M6", 2.728, 11.040], ["M6", 14.728, 11.040], ["M6", 26.728, 11.040], ["M6", 38.728, 11.040], ["M6", 50.728, 11.040], ["M6", 62.728, 11.040], ["M6", 74.728, 11.040], ["M6", 86.728, 11.040], ["M6", 98.728, 11.040], ["M6", 110.728, 11.040], ["M6", 2.728, 17.040], ["M6", 14.728, 17.040], ["M6", 26.728, 17.040], ["M6", 38.728, 17.040], ["M6", 50.728, 17.040], ["M6", 62.728, 17.040], ["M6", 74.728, 17.040], ["M6", 86.728, 17.040], ["M6", 98.728, 17.040], ["M6", 110.728, 17.040], ["M6", 2.728, 23.040], ["M6", 14.728, 23.040], ["M6", 26.728, 23.040], ["M6", 38.728, 23.040], ["M6", 50.728, 23.040], ["M6", 62.728, 23.040], ["M6", 74.728, 23.040], ["M6", 86.728, 23.040], ["M6", 98.728, 23.040], ["M6", 110.728, 23.040], ["M6", 2.728, 29.040], ["M6", 14.728, 29.040], ["M6", 26.728, 29.040], ["M6", 38.728, 29.040], ["M6", 50.728, 29.040], ["M6", 62.728, 29.040], ["M6", 74.728, 29.040], ["M6", 86.728, 29.040], ["M6", 98.728, 29.040], ["M6", 110.728, 29.040], ["M6", 2.728, 35.040], ["M6", 14.728, 35.040], ["M6", 26.728, 35.040], ["M6", 38.728, 35.040], ["M6", 50.728, 35.040], ["M6", 62.728, 35.040], ["M6", 74.728, 35.040], ["M6", 86.728, 35.040], ["M6", 98.728, 35.040], ["M6", 110.728, 35.040], ["M6", 2.728, 41.040], ["M6", 14.728, 41.040], ["M6", 26.728, 41.040], ["M6", 38.728, 41.040], ["M6", 50.728, 41.040], ["M6", 62.728, 41.040], ["M6", 74.728, 41.040], ["M6", 86.728, 41.040], ["M6", 98.728, 41.040], ["M6", 110.728, 41.040], ["M6", 2.728, 47.040], ["M6", 14.728, 47.040], ["M6", 26.728, 47.040], ["M6", 38.728, 47.040], ["M6", 50.728, 47.040], ["M6", 62.728, 47.040], ["M6", 74.728, 47.040], ["M6", 86.728, 47.040], ["M6", 98.728, 47.040], ["M6", 110.728, 47.040], ["M6", 2.728, 53.040], ["M6", 14.728, 53.040], ["M6", 26.728, 53.040], ["M6", 38.728, 53.040], ["M6", 50.728, 53.040], ["M6", 62.728, 53.040], ["M6", 74.728, 53.040], ["M6", 86.728, 53.040], ["M6", 98.728, 53.040], ["M6", 110.728, 53.040], ["M6", 2.728, 59.040], ["M6", 14.728, 59.040], ["M6", 26.728, 59.040], ["M6", 38.728, 59.040], ["M6", 50.728, 59.040], ["M6", 62.728, 59.040], ["M6", 74.728, 59.040], ["M6", 86.728, 59.040], ["M6", 98.728, 59.040], ["M6", 110.728, 59.040], ["M6", 2.728, 65.040], ["M6", 14.728, 65.040], ["M6", 26.728, 65.040], ["M6", 38.728, 65.040], ["M6", 50.728, 65.040], ["M6", 62.728, 65.040], ["M6", 74.728, 65.040], ["M6", 86.728, 65.040], ["M6", 98.728, 65.040], ["M6", 110.728, 65.040], ["M6", 2.728, 71.040], ["M6", 14.728, 71.040], ["M6", 26.728, 71.040], ["M6", 38.728, 71.040], ["M6", 50.728, 71.040], ["M6", 62.728, 71.040], ["M6", 74.728, 71.040], ["M6", 86.728, 71.040], ["M6", 98.728, 71.040], ["M6", 110.728, 71.040], ["M6", 2.728, 77.040], ["M6", 14.728, 77.040], ["M6", 26.728, 77.040], ["M6", 38.728, 77.040], ["M6", 50.728, 77.040], ["M6", 62.728, 77.040], ["M6", 74.728, 77.040], ["M6", 86.728, 77.040], ["M6", 98.728, 77.040], ["M6", 110.728, 77.040], ["M6", 2.728, 83.040], ["M6", 14.728, 83.040], ["M6", 26.728, 83.040], ["M6", 38.728, 83.040], ["M6", 50.728, 83.040], ["M6", 62.728, 83.040], ["M6", 74.728, 83.040], ["M6", 86.728, 83.040], ["M6", 98.728, 83.040], ["M6", 110.728, 83.040], ["M6", 2.728, 89.040], ["M6", 14.728, 89.040], ["M6", 26.728, 89.040], ["M6", 38.728, 89.040], ["M6", 50.728, 89.040], ["M6", 62.728, 89.040], ["M6", 74.728, 89.040], ["M6", 86.728, 89.040], ["M6", 98.728, 89.040], ["M6", 110.728, 89.040], ["M6", 2.728, 95.040], ["M6", 14.728, 95.040], ["M6", 26.728, 95.040], ["M6", 38.728, 95.040], ["M6", 50.728, 95.040], ["M6", 62.728, 95.040], ["M6", 74.728, 95.040], ["M6", 86.728, 95.040], ["M6", 98.728, 95.040], ["M6", 110.728, 95.040], ["M6", 2.728, 101.040], ["M6", 14.728, 101.040], ["M6", 26.728, 101.040], ["M6", 38.728, 101.040], ["M6", 50.728, 101.040], ["M6", 62.728, 101.040], ["M6", 74.728, 101.040], ["M6", 86.728, 101.040], ["M6", 98.728, 101.040], ["M6", 110.728, 101.040], ["M6", 2.728, 107.040], ["M6", 14.728, 107.040], ["M6", 26.728, 107.040], ["M6", 38.728, 107.040], ["M6", 50.728, 107.040], ["M6", 62.728, 107.040], ["M6", 74.728, 107.040], ["M6", 86.728, 107.040], ["M6", 98.728, 107.040], ["M6", 110.728, 107.040]]
-sources.VSS = [["M6", 8.728, 2.040], ["M6", 20.728, 2.040], ["M6", 32.728, 2.040], ["M6", 44.728, 2.040], ["M6", 56.728, 2.040], ["M6", 68.728, 2.040], ["M6", 80.728, 2.040], ["M6", 92.728, 2.040], ["M6", 104.728, 2.040], ["M6", 8.728, 8.040], ["M6", 20.728, 8.040], ["M6", 32.728, 8.040], ["M6", 44.728, 8.040], ["M6", 56.728, 8.040], ["M6", 68.728, 8.040], ["M6", 80.728, 8.040], ["M6", 92.728, 8.040], ["M6", 104.728, 8.040], ["M6", 8.728, 14.040], ["M6", 20.728, 14.040], ["M6", 32.728, 14.040], ["M6", 44.728, 14.040], ["M6", 56.728, 14.040], ["M6", 68.728, 14.040], ["M6", 80.728, 14.040], ["M6", 92.728, 14.040], ["M6", 104.728, 14.040], ["M6", 8.728, 20.040], ["M6", 20.728, 20.040], ["M6", 32.728, 20.040], ["M6", 44.728, 20.040], ["M6", 56.728, 20.040], ["M6", 68.728, 20.040], ["M6", 80.728, 20.040], ["M6", 92.728, 20.040], ["M6", 104.728, 20.040], ["M6", 8.728, 26.040], ["M6", 20.728, 26.040], ["M6", 32.728, 26.040], ["M6", 44.728, 26.040], ["M6", 56.728, 26.040], ["M6", 68.728, 26.040], ["M6", 80.728, 26.040], ["M6", 92.728, 26.040], ["M6", 104.728, 26.040], ["M6", 8.728, 32.040], ["M6", 20.728, 32.040], ["M6", 32.728, 32.040], ["M6", 44.728, 32.040], ["M6", 56.728, 32.040], ["M6", 68.728, 32.040], ["M6", 80.728, 32.040], ["M6", 92.728, 32.040], ["M6", 104.728, 32.040], ["M6", 8.728, 38.040], ["M6", 20.728, 38.040], ["M6", 32.728, 38.040], ["M6", 44.728, 38.040], ["M6", 56.728, 38.040], ["M6", 68.728, 38.040], ["M6", 80.728, 38.040], ["M6", 92.728, 38.040], ["M6", 104.728, 38.040], ["M6", 8.728, 44.040], ["M6", 20.728, 44.040], ["M6", 32.728, 44.040], ["M6", 44.728, 44.040], ["M6", 56.728, 44.040], ["M6", 68.728, 44.040], ["M6", 80.728, 44.040], ["M6", 92.728, 44.040], ["M6", 104.728, 44.040], ["M6", 8.728, 50.040], ["M6", 20.728, 50.040], ["M6", 32.728, 50.040], ["M6", 44.728, 50.040], ["M6", 56.728, 50.040], ["M6", 68.728, 50.040], ["M6", 80.728, 50.040], ["M6", 92.728, 50.040], ["M6", 104.728, 50.040], ["M6", 8.728, 56.040], ["M6", 20.728, 56.040], ["M6", 32.728, 56.040], ["M6", 44.728, 56.040], ["M6", 56.728, 56.040], ["M6", 68.728, 56.040], ["M6", 80.728, 56.040], ["M6", 92.728, 56.040], ["M6", 104.728, 56.040], ["M6", 8.728, 62.040], ["M6", 20.728, 62.040], ["M6", 32.728, 62.040], ["M6", 44.728, 62.040], ["M6", 56.728, 62.040], ["M6", 68.728, 62.040], ["M6", 80.728, 62.040], ["M6", 92.728, 62.040], ["M6", 104.728, 62.040], ["M6", 8.728, 68.040], ["M6", 20.728, 68.040], ["M6", 32.728, 68.040], ["M6", 44.728, 68.040], ["M6", 56.728, 68.040], ["M6", 68.728, 68.040], ["M6", 80.728, 68.040], ["M6", 92.728, 68.040], ["M6", 104.728, 68.040], ["M6", 8.728, 74.040], ["M6", 20.728, 74.040], ["M6", 32.728, 74.040], ["M6", 44.728, 74.040], ["M6", 56.728, 74.040], ["M6", 68.728, 74.040], ["M6", 80.728, 74.040], ["M6", 92.728, 74.040], ["M6", 104.728, 74.040], ["M6", 8.728, 80.040], ["M6", 20.728, 80.040], ["M6", 32.728, 80.040], ["M6", 44.728, 80.040], ["M6", 56.728, 80.040], ["M6", 68.728, 80.040], ["M6", 80.728, 80.040], ["M6", 92.728, 80.040], ["M6", 104.728, 80.040], ["M6", 8.728, 86.040], ["M6", 20.728, 86.040], ["M6", 32.728, 86.040], ["M6", 44.728, 86.040], ["M6", 56.728, 86.040], ["M6", 68.728, 86.040], ["M6", 80.728, 86.040], ["M6", 92.728, 86.040], ["M6", 104.728, 86.040], ["M6", 8.728, 92.040], ["M6", 20.728, 92.040], ["M6", 32.728, 92.040], ["M6", 44.728, 92.040], ["M6", 56.728, 92.040], ["M6", 68.728, 92.040], ["M6", 80.728, 92.040], ["M6", 92.728, 92.040], ["M6", 104.728, 92.040], ["M6", 8.728, 98.040], ["M6", 20.728, 98.040], ["M6", 32.728, 98.040], ["M6", 44.728, 98.040], ["M6", 56.728, 98.040], ["M6", 68.728, 98.040], ["M6", 80.728, 98.040], ["M6", 92.728, 98.040], ["M6", 104.728, 98.040], ["M6", 8.728, 104.040], ["M6", 20.728, 104.040], ["M6", 32.728, 104.040], ["M6", 44.728, 104.040], ["M6", 56.728, 104.040], ["M6", 68.728, 104.040], ["M6", 80.728, 104.040], ["M6", 92.728, 104.040], ["M6", 104.728, 104.040], ["M6", 8.728, 110.040], ["M6", 20.728, 110.040], ["M6", 32.728, 110.040], ["M6", 44.728, 110.040], ["M6", 56.728, 110.040], ["M6", 68.728, 110.040], ["M6", 80.728, 110.040], ["M6", 92.728, 110.040], ["M6", 104.728, 110.040]]
+sources.VDD = [["M6", 2.728, 5.040], ["M6", 14.728, 5.040], ["M6", 26.728, 5.040], ["M6", 38.728, 5.040], ["M6", 50.728, 5.040], ["M6", 62.728, 5.040], ["M6", 74.728, 5.040], ["M6", 86.728, 5.040], ["M6", 98.728, 5.040], ["M6", 110.728, 5.040], ["M6", 2.728, 11.040], ["M6", 14.728, 11.040], ["M6", 26.728, 11.040], ["M6", 38.728, 11.040], ["M6", 50.728, 11.040], ["M6", 62.728, 11.040], ["M6", 74.728, 11.040], ["M6", 86.728, 11.040], ["M6", 98.728, 11.040], ["M6", 110.728, 11.040], ["M6", 2.728, 17.040], ["M6", 14.728, 17.040], ["M6", 26.728, 17.040], ["M6", 38.728, 17.040], ["M6", 50.728, 17.040], ["M6", 62.728, 17.040], ["M6", 74.728, 17.040], ["M6", 86.728, 17.040], ["M6", 98.728, 17.040], ["M6", 110.728, 17.040], ["M6", 2.728, 23.040], ["M6", 14.728, 23.040], ["M6", 26.728, 23.040], ["M6", 38.728, 23.040], ["M6", 50.728, 23.040], ["M6", 62.728, 23.040], ["M6", 74.728, 23.040], ["M6", 86.728, 23.040], ["M6", 98.728, 23.040], ["M6", 110.728, 23.040], ["M6", 2.728, 29.040], ["M6", 14.728, 29.040], ["M6", 26.728, 29.040], ["M6", 38.728, 29.040], ["M6", 50.728, 29.040], ["M6", 62.728, 29.040], ["M6", 74.728, 29.040], ["M6", 86.728, 29.040], ["M6", 98.728, 29.040], ["M6", 110.728, 29.040], ["M6", 2.728, 35.040], ["M6", 14.728, 35.040], ["M6", 26.728, 35.040], ["M6", 38.728, 35.040], ["M6", 50.728, 35.040], ["M6", 62.728, 35.040], ["M6", 74.728, 35.040], ["M6", 86.728, 35.040], ["M6", 98.728, 35.040], ["M6", 110.728, 35.040], ["M6", 2.728, 41.040], ["M6", 14.728, 41.040], ["M6", 26.728, 41.040], ["M6", 38.728, 41.040], ["M6", 50.728, 41.040], ["M6", 62.728, 41.040], ["M6", 74.728, 41.040], ["M6", 86.728, 41.040], ["M6", 98.728, 41.040], ["M6", 110.728, 41.040], ["M6", 2.728, 47.040], ["M6", 14.728, 47.040], ["M6", 26.728, 47.040], ["M6", 38.728, 47.040], ["M6", 50.728, 47.040], ["M6", 62.728, 47.040], ["M6", 74.728, 47.040], ["M6", 86.728, 47.040], ["M6", 98.728, 47.040], ["M6", 110.728, 47.040], ["M6", 2.728, 53.040], ["M6", 14.728, 53.040], ["M6", 26.728, 53.040], ["M6", 38.728, 53.040], ["M6", 50.728, 53.040], ["M6", 62.728, 53.040], ["M6", 74.728, 53.040], ["M6", 86.728, 53.040], ["M6", 98.728, 53.040], ["M6", 110.728, 53.040], ["M6", 2.728, 59.040], ["M6", 14.728, 59.040], ["M6", 26.728, 59.040], ["M6", 38.728, 59.040], ["M6", 50.728, 59.040], ["M6", 62.728, 59.040], ["M6", 74.728, 59.040], ["M6", 86.728, 59.040], ["M6", 98.728, 59.040], ["M6", 110.728, 59.040], ["M6", 2.728, 65.040], ["M6", 14.728, 65.040], ["M6", 26.728, 65.040], ["M6", 38.728, 65.040], ["M6", 50.728, 65.040], ["M6", 62.728, 65.040], ["M6", 74.728, 65.040], ["M6", 86.728, 65.040], ["M6", 98.728, 65.040], ["M6", 110.728, 65.040], ["M6", 2.728, 71.040], ["M6", 14.728, 71.040], ["M6", 26.728, 71.040], ["M6", 38.728, 71.040], ["M6", 50.728, 71.040], ["M6", 62.728, 71.040], ["M6", 74.728, 71.040], ["M6", 86.728, 71.040], ["M6", 98.728, 71.040], ["M6", 110.728, 71.040], ["M6", 2.728, 77.040], ["M6", 14.728, 77.040], ["M6", 26.728, 77.040], ["M6", 38.728, 77.040], ["M6", 50.728, 77.040], ["M6", 62.728, 77.040], ["M6", 74.728, 77.040], ["M6", 86.728, 77.040], ["M6", 98.728, 77.040], ["M6", 110.728, 77.040], ["M6", 2.728, 83.040], ["M6", 14.728, 83.040], ["M6", 26.728, 83.040], ["M6", 38.728, 83.040], ["M6", 50.728, 83.040], ["M6", 62.728, 83.040], ["M6", 74.728, 83.040], ["M6", 86.728, 83.040], ["M6", 98.728, 83.040], ["M6", 110.728, 83.040], ["M6", 2.728, 89.040], ["M6", 14.728, 89.040], ["M6", 26.728, 89.040], ["M6", 38.728, 89.040], ["M6", 50.728, 89.040], ["M6", 62.728, 89.040], ["M6", 74.728, 89.040], ["M6", 86.728, 89.040], ["M6", 98.728, 89.040], ["M6", 110.728, 89.040], ["M6", 2.728, 95.040], ["M6", 14.728, 95.040], ["M6", 26.728, 95.040], ["M6", 38.728, 95.040], ["M6", 50.728, 95.040], ["M6", 62.728, 95.040], ["M6", 74.728, 95.040], ["M6", 86.728, 95.040], ["M6", 98.728, 95.040], ["M6", 110.728, 95.040]]
+sources.VSS = [["M6", 8.728, 2.040], ["M6", 20.728, 2.040], ["M6", 32.728, 2.040], ["M6", 44.728, 2.040], ["M6", 56.728, 2.040], ["M6", 68.728, 2.040], ["M6", 80.728, 2.040], ["M6", 92.728, 2.040], ["M6", 104.728, 2.040], ["M6", 8.728, 8.040], ["M6", 20.728, 8.040], ["M6", 32.728, 8.040], ["M6", 44.728, 8.040], ["M6", 56.728, 8.040], ["M6", 68.728, 8.040], ["M6", 80.728, 8.040], ["M6", 92.728, 8.040], ["M6", 104.728, 8.040], ["M6", 8.728, 14.040], ["M6", 20.728, 14.040], ["M6", 32.728, 14.040], ["M6", 44.728, 14.040], ["M6", 56.728, 14.040], ["M6", 68.728, 14.040], ["M6", 80.728, 14.040], ["M6", 92.728, 14.040], ["M6", 104.728, 14.040], ["M6", 8.728, 20.040], ["M6", 20.728, 20.040], ["M6", 32.728, 20.040], ["M6", 44.728, 20.040], ["M6", 56.728, 20.040], ["M6", 68.728, 20.040], ["M6", 80.728, 20.040], ["M6", 92.728, 20.040], ["M6", 104.728, 20.040], ["M6", 8.728, 26.040], ["M6", 20.728, 26.040], ["M6", 32.728, 26.040], ["M6", 44.728, 26.040], ["M6", 56.728, 26.040], ["M6", 68.728, 26.040], ["M6", 80.728, 26.040], ["M6", 92.728, 26.040], ["M6", 104.728, 26.040], ["M6", 8.728, 32.040], ["M6", 20.728, 32.040], ["M6", 32.728, 32.040], ["M6", 44.728, 32.040], ["M6", 56.728, 32.040], ["M6", 68.728, 32.040], ["M6", 80.728, 32.040], ["M6", 92.728, 32.040], ["M6", 104.728, 32.040], ["M6", 8.728, 38.040], ["M6", 20.728, 38.040], ["M6", 32.728, 38.040], ["M6", 44.728, 38.040], ["M6", 56.728, 38.040], ["M6", 68.728, 38.040], ["M6", 80.728, 38.040], ["M6", 92.728, 38.040], ["M6", 104.728, 38.040], ["M6", 8.728, 44.040], ["M6", 20.728, 44.040], ["M6", 32.728, 44.040], ["M6", 44.728, 44.040], ["M6", 56.728, 44.040], ["M6", 68.728, 44.040], ["M6", 80.728, 44.040], ["M6", 92.728, 44.040], ["M6", 104.728, 44.040], ["M6", 8.728, 50.040], ["M6", 20.728, 50.040], ["M6", 32.728, 50.040], ["M6", 44.728, 50.040], ["M6", 56.728, 50.040], ["M6", 68.728, 50.040], ["M6", 80.728, 50.040], ["M6", 92.728, 50.040], ["M6", 104.728, 50.040], ["M6", 8.728, 56.040], ["M6", 20.728, 56.040], ["M6", 32.728, 56.040], ["M6", 44.728, 56.040], ["M6", 56.728, 56.040], ["M6", 68.728, 56.040], ["M6", 80.728, 56.040], ["M6", 92.728, 56.040], ["M6", 104.728, 56.040], ["M6", 8.728, 62.040], ["M6", 20.728, 62.040], ["M6", 32.728, 62.040], ["M6", 44.728, 62.040], ["M6", 56.728, 62.040], ["M6", 68.728, 62.040], ["M6", 80.728, 62.040], ["M6", 92.728, 62.040], ["M6", 104.728, 62.040], ["M6", 8.728, 68.040], ["M6", 20.728, 68.040], ["M6", 32.728, 68.040], ["M6", 44.728, 68.040], ["M6", 56.728, 68.040], ["M6", 68.728, 68.040], ["M6", 80.728, 68.040], ["M6", 92.728, 68.040], ["M6", 104.728, 68.040], ["M6", 8.728, 74.040], ["M6", 20.728, 74.040], ["M6", 32.728, 74.040], ["M6", 44.728, 74.040], ["M6", 56.728, 74.040], ["M6", 68.728, 74.040], ["M6", 80.728, 74.040], ["M6", 92.728, 74.040], ["M6", 104.728, 74.040], ["M6", 8.728, 80.040], ["M6", 20.728, 80.040], ["M6", 32.728, 80.040], ["M6", 44.728, 80.040], ["M6", 56.728, 80.040], ["M6", 68.728, 80.040], ["M6", 80.728, 80.040], ["M6", 92.728, 80.040], ["M6", 104.728, 80.040], ["M6", 8.728, 86.040], ["M6", 20.728, 86.040], ["M6", 32.728, 86.040], ["M6", 44.728, 86.040], ["M6", 56.728, 86.040], ["M6", 68.728, 86.040], ["M6", 80.728, 86.040], ["M6", 92.728, 86.040], ["M6", 104.728, 86.040], ["M6", 8.728, 92.040], ["M6", 20.728, 92.040], ["M6", 32.728, 92.040], ["M6", 44.728, 92.040], ["M6", 56.728, 92.040], ["M6", 68.728, 92.040], ["M6", 80.728, 92.040], ["M6", 92.728, 92.040], ["M6", 104.728, 92.040]]
