@@ -15,11 +15,12 @@ def read_cells(path):
             words = line.split()
             if not words:
                 continue
-            if len(words) != 4 or words[0] not in ("cell", "port"):
+            # A cell line may end with the net that clocks the cell.
+            if len(words) not in (4, 5) or words[0] not in ("cell", "port") or (words[0] == "port" and len(words) == 5):
                 sys.exit(f"{path}: cannot read '{line.strip()}'")
             kind, name, x, y = words[0], words[1], int(words[2]), int(words[3])
             if kind == "cell":
-                cells.append((name, x, y))
+                cells.append((name, x, y) + tuple(words[4:]))
             else:
                 ports[name] = (x, y)
     return cells, ports

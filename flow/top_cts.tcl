@@ -25,7 +25,10 @@ report_clock_latency -clock $clock_port
 repair_design
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $cts_setup_margin
-repair_timing -hold -hold_margin $hold_margin
+# Only the ends that miss the margin are padded (-hold_missed_only). The
+# repair otherwise keeps slack in hand at ends that meet it as well, which
+# added 702 buffers for 204 ends and crowded the spine at global route.
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 
 detailed_placement
 check_placement -verbose

@@ -23,7 +23,9 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 global_route -start_incremental
-repair_timing -hold -hold_margin $eco_hold_margin
+# Only the ends below the margin are padded: keeping slack in hand at the
+# others took 1,413 buffers for 124 ends.
+repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only
 detailed_placement
 check_placement -verbose
 

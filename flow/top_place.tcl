@@ -200,14 +200,18 @@ proc box_at_pins {name registers pins mode side below} {
   } else {
     lassign [list [expr {$low - $side}] [expr {$high + $side}]] x0 x1
   }
-  set y0 [expr {max($spine_bottom, $slice_bottom - $below)}]
   set y1 [expr {min($spine_top, $slice_bottom)}]
+  set y0 [expr {max($spine_bottom, $y1 - min($below, $::pin_box_height))}]
   set members [with_fan_in $registers]
   set width [box_width $members [expr {$y1 - $y0}]]
   if {$x1 - $x0 < $width} {
     error "$name: the pins leave [format %.1f [expr {$x1 - $x0}]] um, the cells need [format %.1f $width] um"
   }
-  hold_in_box $name $::box_type $members $x0 $y0 $x1 $y1
+  # The placer keeps every other cell out of a box, so the box takes no more
+  # than its cells need, under the middle of its pins and inside the reach.
+  set middle [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
+  set left [expr {min(max($x0, $middle - $width / 2.0), $x1 - $width)}]
+  hold_in_box $name $::box_type $members $left $y0 [expr {$left + $width}] $y1
   dict set ::boxes $name $registers
 }
 
@@ -312,13 +316,15 @@ foreach name [dict keys $boxes] {
 close $summary
 
 # SCAN CELLS
-# The chains are ordered by where their flops have landed.
+# The chains are ordered by where their flops have landed and by the net
+# that clocks them.
 file mkdir $build/global_place
 set handle [open $build/global_place/scan_cells.txt w]
 foreach inst [$block getInsts] {
   if {[regexp {^SDF} [[$inst getMaster] getName]]} {
     set box [$inst getBBox]
-    puts $handle "cell [$inst getName] [$box xCenter] [$box yCenter]"
+    set clock [[$inst findITerm CLK] getNet]
+    puts $handle "cell [$inst getName] [$box xCenter] [$box yCenter] [$clock getName]"
   }
 }
 foreach bterm [$block getBTerms] {

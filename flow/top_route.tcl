@@ -10,8 +10,7 @@ set reports $build/reports
 file mkdir $reports
 
 # GLOBAL ROUTE
-# A route that ends with more overflow than the settings allow stops here,
-# before the detailed route.
+# A route that ends with any overflow stops here, before the detailed route.
 proc route_globally {report} {
   tee -file $report [list global_route -verbose]
   set handle [open $report]
@@ -20,10 +19,10 @@ proc route_globally {report} {
   if {![regexp {\nTotal\s+\d+\s+\d+\s+[\d.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $text -> horizontal vertical overflow]} {
     error "no congestion table in $report"
   }
-  if {$overflow > $::route_overflow_limit} {
-    error "global route ends with an overflow of $overflow tracks, more than $::route_overflow_limit"
+  if {$overflow} {
+    error "global route ends with an overflow of $overflow tracks"
   }
-  puts "global route overflow: $overflow tracks (at most $::route_overflow_limit)"
+  puts "global route overflow: none"
 }
 
 route_globally $reports/congestion.rpt
@@ -39,7 +38,12 @@ repair_design -slew_margin $route_slew_margin
 set_case_analysis 0 $enable
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $route_setup_margin
-repair_timing -hold -hold_margin $hold_margin
+# Only the ends that miss the margin are padded. Without -hold_missed_only
+# the repair keeps slack in hand at the ends that meet it too, under the
+# pessimistic wires of the global route: 1,986 buffers for 2 ends that missed,
+# which crowded the spine. The routed design's hold ECO judges hold on the
+# extracted wires.
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 detailed_placement
 check_placement -verbose
 route_globally $reports/congestion_repaired.rpt

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Order the top's own scan flops into chains by location, on the top's chain numbers."""
+"""Order the top's own scan flops into chains by location and clock net, on the top's chain numbers."""
 
 import argparse
 import json
@@ -30,6 +30,22 @@ def snake(strip):
     return order
 
 
+def by_clock(strip):
+    """The cells of each clock net together, groups from west to east by their
+    centre and each group in a snake. Neighbours in a chain then share their
+    clock path down to the clock gate, where the derates of the shift path's
+    hold check cancel; across two gates' branches they do not."""
+    groups = {}
+    for cell in strip:
+        groups.setdefault(cell[3], []).append(cell)
+    def centre(group):
+        return (sum(c[1] for c in group) / len(group), sum(c[2] for c in group) / len(group))
+    order = []
+    for key in sorted(groups, key=lambda k: (centre(groups[k]), k)):
+        order += snake(groups[key])
+    return order
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--cells", required=True)
@@ -55,7 +71,9 @@ def main():
     # so a crowded part of the spine makes a strip narrower than the quarter
     # under its pins.
     strips = split(cells, count, key=lambda c: (c[1], c[2], c[0]))
-    chains = [[c[0] for c in snake(strip)] for strip in strips]
+    if any(len(c) != 4 for c in cells):
+        sys.exit(f"{args.cells}: every cell line needs the net that clocks it")
+    chains = [[c[0] for c in by_clock(strip)] for strip in strips]
 
     with open(args.tcl, "w") as tcl:
         for index, chain in zip(indices, chains):

@@ -30,11 +30,15 @@ set vertical_pin_layer M5
 # PLACEMENT
 set min_routing_layer M2
 set max_routing_layer M7
-set density 0.55
+# The spine is about 18% full. The placer fills each bin up to the target
+# where the wires pull, and at 0.55 (release 1.1) the logic sat in a cluster
+# whose long horizontal buses overflowed beside the M7 straps, with half of
+# the spine's length empty; at 0.30 it spreads over the spine (runs/top_closure.rst).
+set density 0.30
 # Demand over capacity that the placer swells cells for. The edges beside the
 # M7 straps have the fewest tracks, and a target of 1 left them a track short.
 set routability_target 0.9
-set box_type INCLUSIVE        ;# other cells may share a box
+set box_type INCLUSIVE        ;# the placer still keeps other cells out of a box
 set box_density 0.5
 set box_least_width 6.0
 # Reach of the slice port budgets (Port budgets, Geometry)
@@ -42,6 +46,8 @@ set leaf_reach_side 40.0
 set leaf_reach_below 20.0
 set gram_margin 2.0
 set gram_reach_below 10.0
+# Height of the boxes at the slice pins, right under the slices
+set pin_box_height 5.4
 set port_buffer BUFx4_ASAP7_75t_R
 set setup_goal -51.0
 
@@ -60,10 +66,6 @@ set hold_margin 5
 # ROUTING
 set clock_layers M4-M7
 set route_adjustment {M2-M7 0.10}   ;# what the detailed router fills (runs/top_closure.rst)
-# Tracks over the adjusted capacity that the detailed route may take up. The
-# Gram registers left up to 6 edges beside M7 straps one track over the 10%
-# reserve, each with free tracks, and the detailed route had no marker.
-set route_overflow_limit 8
 # The detailed route took up to 28 ps of hold at SS from the stream input
 # registers, whose ports stand far from them. The routed design's hold ECO
 # pads every end below this slack.

@@ -51,4 +51,4 @@ mode = "func"
 # and sign-off derives under Power feed points. VDD M8 straps lie at
 # y = 6 + 24 k um and VSS at y = 18 + 24 k um.
 sources.VDD = [["M7", 5.704, 6.000], ["M7", 17.704, 6.000], ["M7", 29.704, 6.000], ["M7", 41.704, 6.000], ["M7", 53.704, 6.000], ["M7", 65.704, 6.000], ["M7", 77.704, 6.000], ["M7", 89.704, 6.000], ["M7", 101.704, 6.000], ["M7", 113.704, 6.000], ["M7", 125.704, 6.000], ["M7", 137.704, 6.000], ["M7", 149.704, 6.000], ["M7", 161.704, 6.000], ["M7", 173.704, 6.000], ["M7", 185.704, 6.000], ["M7", 197.704, 6.000], ["M7", 209.704, 6.000], ["M7", 221.704, 6.000], ["M7", 233.704, 6.000], ["M7", 245.704, 6.000], ["M7", 257.704, 6.000], ["M7", 269.704, 6.000], ["M7", 281.704, 6.000], ["M7", 293.704, 6.000], ["M7", 305.704, 6.000], ["M7", 317.704, 6.000], ["M7", 329.704, 6.000], ["M7", 341.704, 6.000], ["M7", 353.704, 6.000], ["M7", 365.704, 6.000], ["M7", 377.704, 6.000], ["M7", 389.704, 6.000], ["M7", 401.704, 6.000], ["M7", 413.704, 6.000], ["M7", 425.704, 6.000], ["M7", 437.704, 6.000], ["M7", 449.704, 6.000], ["M7", 461.704, 6.000], ["M7", 473.704, 6.000], ["M7", 485.704, 6.000], ["M7", 497.704, 6.000], ["M7", 509.704, 6.000], ["M7", 521.704, 6.000], ["M7", 533.704, 6.000], ["M7", 545.704, 6.000], ["M7", 557.704, 6.000], ["M7", 569.704, 6.000], ["M7", 581.704, 6.000], ["M7", 593.704, 6.000], ["M7", 605.704, 6.000], ["M7", 617.704, 6.000], ["M7", 629.704, 6.000], ["M7", 641.704, 6.000], ["M7", 653.704, 6.000], ["M7", 665.704, 6.000], ["M7", 677.704, 6.000], ["M7", 689.704, 6.000], ["M7", 701.704, 6.000], ["M7", 713.704, 6.000], ["M7", 725.704, 6.000], ["M7", 737.704, 6.000], ["M7", 749.704, 6.000], ["M7", 761.704, 6.000], ["M7", 773.704, 6.000], ["M7", 785.704, 6.000], ["M7", 797.704, 6.000], ["M7", 809.704, 6.000], ["M7", 821.704, 6.000], ["M7", 833.704, 6.000], ["M7", 845.704, 6.000], ["M7", 857.704, 6.000], ["M7", 869.704, 6.000], ["M7", 881.704, 6.000], ["M7", 893.704, 6.000], ["M7", 905.704, 6.000], ["M7", 917.704, 6.000], ["M7", 929.704, 6.000], ["M7", 941.704, 6.000], ["M7", 953.704, 6.000], ["M7", 5.704, 30.000], ["M7", 17.704, 30.000], ["M7", 29.704, 30.000], ["M7", 41.704, 30.000], ["M7", 53.704, 30.000], ["M7", 65.704, 30.000], ["M7", 77.704, 30.000], ["M7", 89.704, 30.000], ["M7", 101.704, 30.000], ["M7", 113.704, 30.000], ["M7", 125.704, 30.000], ["M7", 137.704, 30.000], ["M7", 149.704, 30.000], ["M7", 161.704, 30.000], ["M7", 173.704, 30.000], ["M7", 185.704, 30.000], ["M7", 197.704, 30.000], ["M7", 209.704, 30.000], ["M7", 221.704, 30.000], ["M7", 233.704, 30.000], ["M7", 245.704, 30.000], ["M7", 257.704, 30.000], ["M7", 269.704, 30.000], ["M7", 281.704, 30.000], ["M7", 293.704, 30.000], ["M7", 305.704, 30.000], ["M7", 317.704, 30.000], ["M7", 329.704, 30.000], ["M7", 341.704, 30.000], ["M7", 353.704, 30.000], ["M7", 365.704, 30.000], ["M7", 377.704, 30.000], ["M7", 389.704, 30.000], ["M7", 401.704, 30.000], ["M7", 413.704, 30.000], ["M7", 425.704, 30.000], ["M7", 437.704, 30.000], ["M7", 449.704, 30.000], ["M7", 461.704, 30.000], ["M7", 473.704, 30.000], ["M7", 485.704, 30.000], ["M7", 497.704, 30.000], ["M7", 509.704, 30.000], ["M7", 521.704, 30.000], ["M7", 533.704, 30.000], ["M7", 545.704, 30.000], ["M7", 557.704, 30.000], ["M7", 569.704, 30.000], ["M7", 581.704, 30.000], ["M7", 593.704, 30.000], ["M7", 605.704, 30.000], ["M7", 617.704, 30.000], ["M7", 629.704, 30.000], ["M7", 641.704, 30.000], ["M7", 653.704, 30.000], ["M7", 665.704, 30.000], ["M7", 677.704, 30.000], ["M7", 689.704, 30.000], ["M7", 701.704, 30.000], ["M7", 713.704, 30.000], ["M7", 725.704, 30.000], ["M7", 737.704, 30.000], ["M7", 749.704, 30.000], ["M7", 761.704, 30.000], ["M7", 773.704, 30.000], ["M7", 785.704, 30.000], ["M7", 797.704, 30.000], ["M7", 809.704, 30.000], ["M7", 821.704, 30.000], ["M7", 833.704, 30.000], ["M7", 845.704, 30.000], ["M7", 857.704, 30.000], ["M7", 869.704, 30.000], ["M7", 881.704, 30.000], ["M7", 893.704, 30.000], ["M7", 905.704, 30.000], ["M7", 917.704, 30.000], ["M7", 929.704, 30.000], ["M7", 941.704, 30.000], ["M7", 953.704, 30.000], ["M7", 5.704, 54.000], ["M7", 17.704, 54.000], ["M7", 29.704, 54.000], ["M7", 41.704, 54.000], ["M7", 53.704, 54.000], ["M7", 65.704, 54.000], ["M7", 77.704, 54.000], ["M7", 89.704, 54.000], ["M7", 101.704, 54.000], ["M7", 113.704, 54.000], ["M7", 125.704, 54.000], ["M7", 137.704, 54.000], ["M7", 149.704, 54.000], ["M7", 161.704, 54.000], ["M7", 173.704, 54.000], ["M7", 185.704, 54.000], ["M7", 197.704, 54.000], ["M7", 209.704, 54.000], ["M7", 221.704, 54.000], ["M7", 233.704, 54.000], ["M7", 245.704, 54.000], ["M7", 257.704, 54.000], ["M7", 269.704, 54.000], ["M7", 281.704, 54.000], ["M7", 293.704, 54.000], ["M7", 305.704, 54.000], ["M7", 317.704, 54.000], ["M7", 329.704, 54.000], ["M7", 341.704, 54.000], ["M7", 353.704, 54.000], ["M7", 365.704, 54.000], ["M7", 377.704, 54.000], ["M7", 389.704, 54.000], ["M7", 401.704, 54.000], ["M7", 413.704, 54.000], ["M7", 425.704, 54.000], ["M7", 437.704, 54.000], ["M7", 449.704, 54.000], ["M7", 461.704, 54.000], ["M7", 473.704, 54.000], ["M7", 485.704, 54.000], ["M7", 497.704, 54.000], ["M7", 509.704, 54.000], ["M7", 521.704, 54.000], ["M7", 533.704, 54.000], ["M7", 545.704, 54.000], ["M7", 557.704, 54.000], ["M7", 569.704, 54.000], ["M7", 581.704, 54.000], ["M7", 593.704, 54.000], ["M7", 605.704, 54.000], ["M7", 617.704, 54.000], ["M7", 629.704, 54.000], ["M7", 641.704, 54.000], ["M7", 653.704, 54.000], ["M7", 665.704, 54.000], ["M7", 677.704, 54.000], ["M7", 689.704, 54.000], ["M7", 701.704, 54.000], ["M7", 713.704, 54.000], ["M7", 725.704, 54.000], ["M7", 737.704, 54.000], ["M7", 749.704, 54.000], ["M7", 761.704, 54.000], ["M7", 773.704, 54.000], ["M7", 785.704, 54.000], ["M7", 797.704, 54.000], ["M7", 809.704, 54.000], ["M7", 821.704, 54.000], ["M7", 833.704, 54.000], ["M7", 845.704, 54.000], ["M7", 857.704, 54.000], ["M7", 869.704, 54.000], ["M7", 881.704, 54.000], ["M7", 893.704, 54.000], ["M7", 905.704, 54.000], ["M7", 917.704, 54.000], ["M7", 929.704, 54.000], ["M7", 941.704, 54.000], ["M7", 953.704, 54.000], ["M7", 5.704, 78.000], ["M7", 17.704, 78.000], ["M7", 29.704, 78.000], ["M7", 41.704, 78.000], ["M7", 53.704, 78.000], ["M7", 65.704, 78.000], ["M7", 77.704, 78.000], ["M7", 89.704, 78.000], ["M7", 101.704, 78.000], ["M7", 113.704, 78.000], ["M7", 125.704, 78.000], ["M7", 137.704, 78.000], ["M7", 149.704, 78.000], ["M7", 161.704, 78.000], ["M7", 173.704, 78.000], ["M7", 185.704, 78.000], ["M7", 197.704, 78.000], ["M7", 209.704, 78.000], ["M7", 221.704, 78.000], ["M7", 233.704, 78.000], ["M7", 245.704, 78.000], ["M7", 257.704, 78.000], ["M7", 269.704, 78.000], ["M7", 281.704, 78.000], ["M7", 293.704, 78.000], ["M7", 305.704, 78.000], ["M7", 317.704, 78.000], ["M7", 329.704, 78.000], ["M7", 341.704, 78.000], ["M7", 353.704, 78.000], ["M7", 365.704, 78.000], ["M7", 377.704, 78.000], ["M7", 389.704, 78.000], ["M7", 401.704, 78.000], ["M7", 413.704, 78.000], ["M7", 425.704, 78.000], ["M7", 437.704, 78.000], ["M7", 449.704, 78.000], ["M7", 461.704, 78.000], ["M7", 473.704, 78.000], ["M7", 485.704, 78.000], ["M7", 497.704, 78.000], ["M7", 509.704, 78.000], ["M7", 521.704, 78.000], ["M7", 533.704, 78.000], ["M7", 545.704, 78.000], ["M7", 557.704, 78.000], ["M7", 569.704, 78.000], ["M7", 581.704, 78.000], ["M7", 593.704, 78.000], ["M7", 605.704, 78.000], ["M7", 617.704, 78.000], ["M7", 629.704, 78.000], ["M7", 641.704, 78.000], ["M7", 653.704, 78.000], ["M7", 665.704, 78.000], ["M7", 677.704, 78.000], ["M7", 689.704, 78.000], ["M7", 701.704, 78.000], ["M7", 713.704, 78.000], ["M7", 725.704, 78.000], ["M7", 737.704, 78.000], ["M7", 749.704, 78.000], ["M7", 761.704, 78.000], ["M7", 773.704, 78.000], ["M7", 785.704, 78.000], ["M7", 797.704, 78.000], ["M7", 809.704, 78.000], ["M7", 821.704, 78.000], ["M7", 833.704, 78.000], ["M7", 845.704, 78.000], ["M7", 857.704, 78.000], ["M7", 869.704, 78.000], ["M7", 881.704, 78.000], ["M7", 893.704, 78.000], ["M7", 905.704, 78.000], ["M7", 917.704, 78.000], ["M7", 929.704, 78.000], ["M7", 941.704, 78.000], ["M7", 953.704, 78.000], ["M7", 5.704, 102.000], ["M7", 17.704, 102.000], ["M7", 29.704, 102.000], ["M7", 41.704, 102.000], ["M7", 53.704, 102.000], ["M7", 65.704, 102.000], ["M7", 77.704, 102.000], ["M7", 89.704, 102.000], ["M7", 101.704, 102.000], ["M7", 113.704, 102.000], ["M7", 125.704, 102.000], ["M7", 137.704, 102.000], ["M7", 149.704, 102.000], ["M7", 161.704, 102.000], ["M7", 173.704, 102.000], ["M7", 185.704, 102.000], ["M7", 197.704, 102.000], ["M7", 209.704, 102.000], ["M7", 221.704, 102.000], ["M7", 233.704, 102.000], ["M7", 245.704, 102.000], ["M7", 257.704, 102.000], ["M7", 269.704, 102.000], ["M7", 281.704, 102.000], ["M7", 293.704, 102.000], ["M7", 305.704, 102.000], ["M7", 317.704, 102.000], ["M7", 329.704, 102.000], ["M7", 341.704, 102.000], ["M7", 353.704, 102.000], ["M7", 365.704, 102.000], ["M7", 377.704, 102.000], ["M7", 389.704, 102.000], ["M7", 401.704, 102.000], ["M7", 413.704, 102.000], ["M7", 425.704, 102.000], ["M7", 437.704, 102.000], ["M7", 449.704, 102.000], ["M7", 461.704, 102.000], ["M7", 473.704, 102.000], ["M7", 485.704, 102.000], ["M7", 497.704, 102.000], ["M7", 509.704, 102.000], ["M7", 521.704, 102.000], ["M7", 533.704, 102.000], ["M7", 545.704, 102.000], ["M7", 557.704, 102.000], ["M7", 569.704, 102.000], ["M7", 581.704, 102.000], ["M7", 593.704, 102.000], ["M7", 605.704, 102.000], ["M7", 617.704, 102.000], ["M7", 629.704, 102.000], ["M7", 641.704, 102.000], ["M7", 653.704, 102.000], ["M7", 665.704, 102.000], ["M7", 677.704, 102.000], ["M7", 689.704, 102.000], ["M7", 701.704, 102.000], ["M7", 713.704, 102.000], ["M7", 725.704, 102.000], ["M7", 737.704, 102.000], ["M7", 749.704, 102.000], ["M7", 761.704, 102.000], ["M7", 773.704, 102.000], ["M7", 785.704, 102.000], ["M7", 797.704, 102.000], ["M7", 809.704, 102.000], ["M7", 821.704, 102.000], ["M7", 833.704, 102.000], ["M7", 845.704, 102.000], ["M7", 857.704, 102.000], ["M7", 869.704, 102.000], ["M7", 881.704, 102.000], ["M7", 893.704, 102.000], ["M7", 905.704, 102.000], ["M7", 917.704, 102.000], ["M7", 929.704, 102.000], ["M7", 941.704, 102.000], ["M7", 953.704, 102.000], ["M7", 5.704, 126.000], ["M7", 17.704, 126.000], ["M7", 29.704, 126.000], ["M7", 41.704, 126.000], ["M7", 53.704, 126.000], ["M7", 65.704, 126.000], ["M7", 77.704, 126.000], ["M7", 89.704, 126.000], ["M7", 101.704, 126.000], ["M7", 113.704, 126.000], ["M7", 125.704, 126.000], ["M7", 137.704, 126.000], ["M7", 149.704, 126.000], ["M7", 161.704, 126.000], ["M7", 173.704, 126.000], ["M7", 185.704, 126.000], ["M7", 197.704, 126.000], ["M7", 209.704, 126.000], ["M7", 221.704, 126.000], ["M7", 233.704, 126.000], ["M7", 245.704, 126.000], ["M7", 257.704, 126.000], ["M7", 269.704, 126.000], ["M7", 281.704, 126.000], ["M7", 293.704, 126.000], ["M7", 305.704, 126.000], ["M7", 317.704, 126.000], ["M7", 329.704, 126.000], ["M7", 341.704, 126.000], ["M7", 353.704, 126.000], ["M7", 365.704, 126.000], ["M7", 377.704, 126.000], ["M7", 389.704, 126.000], ["M7", 401.704, 126.000], ["M7", 413.704, 126.000], ["M7", 425.704, 126.000], ["M7", 437.704, 126.000], ["M7", 449.704, 126.000], ["M7", 461.704, 126.000], ["M7", 473.704, 126.000], ["M7", 485.704, 126.000], ["M7", 497.704, 126.000], ["M7", 509.704, 126.000], ["M7", 521.704, 126.000], ["M7", 533.704, 126.000], ["M7", 545.704, 126.000], ["M7", 557.704, 126.000], ["M7", 569.704, 126.000], ["M7", 581.704, 126.000], ["M7", 593.704, 126.000], ["M7", 605.704, 126.000], ["M7", 617.704, 126.000], ["M7", 629.704, 126.000], ["M7", 641.704, 126.000], ["M7", 653.704, 126.000], ["M7", 665.704, 126.000], ["M7", 677.704, 126.000], ["M7", 689.704, 126.000], ["M7", 701.704, 126.000], ["M7", 713.704, 126.000], ["M7", 725.704, 126.000], ["M7", 737.704, 126.000], ["M7", 749.704, 126.000], ["M7", 761.704, 126.000], ["M7", 773.704, 126.000], ["M7", 785.704, 126.000], ["M7", 797.704, 126.000], ["M7", 809.704, 126.000], ["M7", 821.704, 126.000], ["M7", 833.704, 126.000], ["M7", 845.704, 126.000], ["M7", 857.704, 126.000], ["M7", 869.704, 126.000], ["M7", 881.704, 126.000], ["M7", 893.704, 126.000], ["M7", 905.704, 126.000], ["M7", 917.704, 126.000], ["M7", 929.704, 126.000], ["M7", 941.704, 126.000], ["M7", 953.704, 126.000]]
-sources.VSS = [["M7", 11.704, 18.000], ["M7", 23.704, 18.000], ["M7", 35.704, 18.000], ["M7", 47.704, 18.000], ["M7", 59.704, 18.000], ["M7", 71.704, 18.000], ["M7", 83.704, 18.000], ["M7", 95.704, 18.000], ["M7", 107.704, 18.000], ["M7", 119.704, 18.000], ["M7", 131.704, 18.000], ["M7", 143.704, 18.000], ["M7", 155.704, 18.000], ["M7", 167.704, 18.000], ["M7", 179.704, 18.000], ["M7", 191.704, 18.000], ["M7", 203.704, 18.000], ["M7", 215.704, 18.000], ["M7", 227.704, 18.000], ["M7", 239.704, 18.000], ["M7", 251.704, 18.000], ["M7", 263.704, 18.000], ["M7", 275.704, 18.000], ["M7", 287.704, 18.000], ["M7", 299.704, 18.000], ["M7", 311.704, 18.000], ["M7", 323.704, 18.000], ["M7", 335.704, 18.000], ["M7", 347.704, 18.000], ["M7", 359.704, 18.000], ["M7", 371.704, 18.000], ["M7", 383.704, 18.000], ["M7", 395.704, 18.000], ["M7", 407.704, 18.000], ["M7", 419.704, 18.000], ["M7", 431.704, 18.000], ["M7", 443.704, 18.000], ["M7", 455.704, 18.000], ["M7", 467.704, 18.000], ["M7", 479.704, 18.000], ["M7", 491.704, 18.000], ["M7", 503.704, 18.000], ["M7", 515.704, 18.000], ["M7", 527.704, 18.000], ["M7", 539.704, 18.000], ["M7", 551.704, 18.000], ["M7", 563.704, 18.000], ["M7", 575.704, 18.000], ["M7", 587.704, 18.000], ["M7", 599.704, 18.000], ["M7", 611.704, 18.000], ["M7", 623.704, 18.000], ["M7", 635.704, 18.000], ["M7", 647.704, 18.000], ["M7", 659.704, 18.000], ["M7", 671.704, 18.000], ["M7", 683.704, 18.000], ["M7", 695.704, 18.000], ["M7", 707.704, 18.000], ["M7", 719.704, 18.000], ["M7", 731.704, 18.000], ["M7", 743.704, 18.000], ["M7", 755.704, 18.000], ["M7", 767.704, 18.000], ["M7", 779.704, 18.000], ["M7", 791.704, 18.000], ["M7", 803.704, 18.000], ["M7", 815.704, 18.000], ["M7", 827.704, 18.000], ["M7", 839.704, 18.000], ["M7", 851.704, 18.000], ["M7", 863.704, 18.000], ["M7", 875.704, 18.000], ["M7", 887.704, 18.000], ["M7", 899.704, 18.000], ["M7", 911.704, 18.000], ["M7", 923.704, 18.000], ["M7", 935.704, 18.000], ["M7", 947.704, 18.000], ["M7", 11.704, 42.000], ["M7", 23.704, 42.000], ["M7", 35.704, 42.000], ["M7", 47.704, 42.000], ["M7", 59.704, 42.000], ["M7", 71.704, 42.000], ["M7", 83.704, 42.000], ["M7", 95.704, 42.000], ["M7", 107.704, 42.000], ["M7", 119.704, 42.000], ["M7", 131.704, 42.000], ["M7", 143.704, 42.000], ["M7", 155.704, 42.000], ["M7", 167.704, 42.000], ["M7", 179.704, 42.000], ["M7", 191.704, 42.000], ["M7", 203.704, 42.000], ["M7", 215.704, 42.000], ["M7", 227.704, 42.000], ["M7", 239.704, 42.000], ["M7", 251.704, 42.000], ["M7", 263.704, 42.000], ["M7", 275.704, 42.000], ["M7", 287.704, 42.000], ["M7", 299.704, 42.000], ["M7", 311.704, 42.000], ["M7", 323.704, 42.000], ["M7", 335.704, 42.000], ["M7", 347.704, 42.000], ["M7", 359.704, 42.000], ["M7", 371.704, 42.000], ["M7", 383.704, 42.000], ["M7", 395.704, 42.000], ["M7", 407.704, 42.000], ["M7", 419.704, 42.000], ["M7", 431.704, 42.000], ["M7", 443.704, 42.000], ["M7", 455.704, 42.000], ["M7", 467.704, 42.000], ["M7", 479.704, 42.000], ["M7", 491.704, 42.000], ["M7", 503.704, 42.000], ["M7", 515.704, 42.000], ["M7", 527.704, 42.000], ["M7", 539.704, 42.000], ["M7", 551.704, 42.000], ["M7", 563.704, 42.000], ["M7", 575.704, 42.000], ["M7", 587.704, 42.000], ["M7", 599.704, 42.000], ["M7", 611.704, 42.000], ["M7", 623.704, 42.000], ["M7", 635.704, 42.000], ["M7", 647.704, 42.000], ["M7", 659.704, 42.000], ["M7", 671.704, 42.000], ["M7", 683.704, 42.000], ["M7", 695.704, 42.000], ["M7", 707.704, 42.000], ["M7", 719.704, 42.000], ["M7", 731.704, 42.000], ["M7", 743.704, 42.000], ["M7", 755.704, 42.000], ["M7", 767.704, 42.000], ["M7", 779.704, 42.000], ["M7", 791.704, 42.000], ["M7", 803.704, 42.000], ["M7", 815.704, 42.000], ["M7", 827.704, 42.000], ["M7", 839.704, 42.000], ["M7", 851.704, 42.000], ["M7", 863.704, 42.000], ["M7", 875.704, 42.000], ["M7", 887.704, 42.000], ["M7", 899.704, 42.000], ["M7", 911.704, 42.000], ["M7", 923.704, 42.000], ["M7", 935.704, 42.000], ["M7", 947.704, 42.000], ["M7", 11.704, 66.000], ["M7", 23.704, 66.000], ["M7", 35.704, 66.000], ["M7", 47.704, 66.000], ["M7", 59.704, 66.000], ["M7", 71.704, 66.000], ["M7", 83.704, 66.000], ["M7", 95.704, 66.000], ["M7", 107.704, 66.000], ["M7", 119.704, 66.000], ["M7", 131.704, 66.000], ["M7", 143.704, 66.000], ["M7", 155.704, 66.000], ["M7", 167.704, 66.000], ["M7", 179.704, 66.000], ["M7", 191.704, 66.000], ["M7", 203.704, 66.000], ["M7", 215.704, 66.000], ["M7", 227.704, 66.000], ["M7", 239.704, 66.000], ["M7", 251.704, 66.000], ["M7", 263.704, 66.000], ["M7", 275.704, 66.000], ["M7", 287.704, 66.000], ["M7", 299.704, 66.000], ["M7", 311.704, 66.000], ["M7", 323.704, 66.000], ["M7", 335.704, 66.000], ["M7", 347.704, 66.000], ["M7", 359.704, 66.000], ["M7", 371.704, 66.000], ["M7", 383.704, 66.000], ["M7", 395.704, 66.000], ["M7", 407.704, 66.000], ["M7", 419.704, 66.000], ["M7", 431.704, 66.000], ["M7", 443.704, 66.000], ["M7", 455.704, 66.000], ["M7", 467.704, 66.000], ["M7", 479.704, 66.000], ["M7", 491.704, 66.000], ["M7", 503.704, 66.000], ["M7", 515.704, 66.000], ["M7", 527.704, 66.000], ["M7", 539.704, 66.000], ["M7", 551.704, 66.000], ["M7", 563.704, 66.000], ["M7", 575.704, 66.000], ["M7", 587.704, 66.000], ["M7", 599.704, 66.000], ["M7", 611.704, 66.000], ["M7", 623.704, 66.000], ["M7", 635.704, 66.000], ["M7", 647.704, 66.000], ["M7", 659.704, 66.000], ["M7", 671.704, 66.000], ["M7", 683.704, 66.000], ["M7", 695.704, 66.000], ["M7", 707.704, 66.000], ["M7", 719.704, 66.000], ["M7", 731.704, 66.000], ["M7", 743.704, 66.000], ["M7", 755.704, 66.000], ["M7", 767.704, 66.000], ["M7", 779.704, 66.000], ["M7", 791.704, 66.000], ["M7", 803.704, 66.000], ["M7", 815.704, 66.000], ["M7", 827.704, 66.000], ["M7", 839.704, 66.000], ["M7", 851.704, 66.000], ["M7", 863.704, 66.000], ["M7", 875.704, 66.000], ["M7", 887.704, 66.000], ["M7", 899.704, 66.000], ["M7", 911.704, 66.000], ["M7", 923.704, 66.000], ["M7", 935.704, 66.000], ["M7", 947.704, 66.000], ["M7", 11.704, 90.000], ["M7", 23.704, 90.000], ["M7", 35.704, 90.000], ["M7", 47.704, 90.000], ["M7", 59.704, 90.000], ["M7", 71.704, 90.000], ["M7", 83.704, 90.000], ["M7", 95.704, 90.000], ["M7", 107.704, 90.000], ["M7", 119.704, 90.000], ["M7", 131.704, 90.000], ["M7", 143.704, 90.000], ["M7", 155.704, 90.000], ["M7", 167.704, 90.000], ["M7", 179.704, 90.000], ["M7", 191.704, 90.000], ["M7", 203.704, 90.000], ["M7", 215.704, 90.000], ["M7", 227.704, 90.000], ["M7", 239.704, 90.000], ["M7", 251.704, 90.000], ["M7", 263.704, 90.000], ["M7", 275.704, 90.000], ["M7", 287.704, 90.000], ["M7", 299.704, 90.000], ["M7", 311.704, 90.000], ["M7", 323.704, 90.000], ["M7", 335.704, 90.000], ["M7", 347.704, 90.000], ["M7", 359.704, 90.000], ["M7", 371.704, 90.000], ["M7", 383.704, 90.000], ["M7", 395.704, 90.000], ["M7", 407.704, 90.000], ["M7", 419.704, 90.000], ["M7", 431.704, 90.000], ["M7", 443.704, 90.000], ["M7", 455.704, 90.000], ["M7", 467.704, 90.000], ["M7", 479.704, 90.000], ["M7", 491.704, 90.000], ["M7", 503.704, 90.000], ["M7", 515.704, 90.000], ["M7", 527.704, 90.000], ["M7", 539.704, 90.000], ["M7", 551.704, 90.000], ["M7", 563.704, 90.000], ["M7", 575.704, 90.000], ["M7", 587.704, 90.000], ["M7", 599.704, 90.000], ["M7", 611.704, 90.000], ["M7", 623.704, 90.000], ["M7", 635.704, 90.000], ["M7", 647.704, 90.000], ["M7", 659.704, 90.000], ["M7", 671.704, 90.000], ["M7", 683.704, 90.000], ["M7", 695.704, 90.000], ["M7", 707.704, 90.000], ["M7", 719.704, 90.000], ["M7", 731.704, 90.000], ["M7", 743.704, 90.000], ["M7", 755.704, 90.000], ["M7", 767.704, 90.000], ["M7", 779.704, 90.000], ["M7", 791.704, 90.000], ["M7", 803.704, 90.000], ["M7", 815.704, 90.000], ["M7", 827.704, 90.000], ["M7", 839.704, 90.000], ["M7", 851.704, 90.000], ["M7", 863.704, 90.000], ["M7", 875.704, 90.000], ["M7", 887.704, 90.000], ["M7", 899.704, 90.000], ["M7", 911.704, 90.000], ["M7", 923.704, 90.000], ["M7", 935.704, 90.000], ["M7", 947.704, 90.000], ["M7", 11.704, 114.000], ["M7", 23.704, 114.000], ["M7", 35.704, 114.000], ["M7", 47.704, 114.000], ["M7", 59.704, 114.000], ["M7", 71.704, 114.000], ["M7", 83.704, 114.000], ["M7", 95.704, 114.000], ["M7", 107.704, 114.000], ["M7", 119.704, 114.000], ["M7", 131.704, 114.000], ["M7", 143.704, 114.000], ["M7", 155.704, 114.000], ["M7", 167.704, 114.000], ["M7", 179.704, 114.000], ["M7", 191.704, 114.000], ["M7", 203.704, 114.000], ["M7", 215.704, 114.000], ["M7", 227.704, 114.000], ["M7", 239.704, 114.000], ["M7", 251.704, 114.000], ["M7", 263.704, 114.000], ["M7", 275.704, 114.000], ["M7", 287.704, 114.000], ["M7", 299.704, 114.000], ["M7", 311.704, 114.000], ["M7", 323.704, 114.000], ["M7", 335.704, 114.000], ["M7", 347.704, 114.000], ["M7", 359.704, 114.000], ["M7", 371.704, 114.000], ["M7", 383.704, 114.000], ["M7", 395.704, 114.000], ["M7", 407.704, 114.000], ["M7", 419.704, 114.000], ["M7", 431.704, 114.000], ["M7", 443.704, 114.000], ["M7", 455.704, 114.000], ["M7", 467.704, 114.000], ["M7", 479.704, 114.000], ["M7", 491.704, 114.000], ["M7", 503.704, 114.000], ["M7", 515.704, 114.000], ["M7", 527.704, 114.000], ["M7", 539.704, 114.000], ["M7", 551.704, 114.000], ["M7", 563.704, 114.000], ["M7", 575.704, 114.000], ["M7", 587.704, 114.000], ["M7", 599.704, 114.000], ["M7", 611.704, 114.000], ["M7", 623.704, 114.000], ["M7", 635.704, 114.000], ["M7", 647.704, 114.000], ["M7", 659.704, 114.000], ["M7", 671.704, 114.000], ["M7", 683.704, 114.000], ["M7", 695.704, 114.000], ["M7", 707.704, 114.000], ["M7", 719.704, 114.000], ["M7", 731.704, 114.000], ["M7", 743.704, 114.000], ["M7", 755.704, 114.000], ["M7", 767.704, 114.000], ["M7", 779.704, 114.000], ["M7", 791.704, 114.000], ["M7", 803.704, 114.000], ["M7", 815.704, 114.000], ["M7", 827.704, 114.000], ["M7", 839.704, 114.000], ["M7", 851.704, 114.000], ["M7", 863.704, 114.000], ["M7", 875.704, 114.000], ["M7", 887.704, 114.000], ["M7", 899.704, 114.000], ["M7", 911.704, 114.000], ["M7", 923.704, 114.000], ["M7", 935.704, 114.000], ["M7", 947.704, 114.000], ["M7", 11.704, 138.000], ["M7", 23.704, 138.000], ["M7", 35.704, 138.000], ["M7", 47.704, 138.000], ["M7", 59.704, 138.000], ["M7", 71.704, 138.000], ["M7", 83.704, 138.000], ["M7", 95.704, 138.000], ["M7", 107.704, 138.000], ["M7", 119.704, 138.000], ["M7", 131.704, 138.000], ["M7", 143.704, 138.000], ["M7", 155.704, 138.000], ["M7", 167.704, 138.000], ["M7", 179.704, 138.000], ["M7", 191.704, 138.000], ["M7", 203.704, 138.000], ["M7", 215.704, 138.000], ["M7", 227.704, 138.000], ["M7", 239.704, 138.000], ["M7", 251.704, 138.000], ["M7", 263.704, 138.000], ["M7", 275.704, 138.000], ["M7", 287.704, 138.000], ["M7", 299.704, 138.000], ["M7", 311.704, 138.000], ["M7", 323.704, 138.000], ["M7", 335.704, 138.000], ["M7", 347.704, 138.000], ["M7", 359.704, 138.000], ["M7", 371.704, 138.000], ["M7", 383.704, 138.000], ["M7", 395.704, 138.000], ["M7", 407.704, 138.000], ["M7", 419.704, 138.000], ["M7", 431.704, 138.000], ["M7", 443.704, 138.000], ["M7", 455.704, 138.000], ["M7", 467.704, 138.000], ["M7", 479.704, 138.000], ["M7", 491.704, 138.000], ["M7", 503.704, 138.000], ["M7", 515.704, 138.000], ["M7", 527.704, 138.000], ["M7", 539.704, 138.000], ["M7", 551.704, 138.000], ["M7", 563.704, 138.000], ["M7", 575.704, 138.000], ["M7", 587.704, 138.000], ["M7", 599.704, 138.000], ["M7", 611.704, 138.000], ["M7", 623.704, 138.000], ["M7", 635.704, 138.000], ["M7", 647.704, 138.000], ["M7", 659.704, 138.000], ["M7", 671.704, 138.000], ["M7", 683.704, 138.000], ["M7", 695.704, 138.000], ["M7", 707.704, 138.000], ["M7", 719.704, 138.000], ["M7", 731.704, 138.000], ["M7", 743.704, 138.000], ["M7", 755.704, 138.000], ["M7", 767.704, 138.000], ["M7", 779.704, 138.000], ["M7", 791.704, 138.000], ["M7", 803.704, 138.000], ["M7", 815.704, 138.000], ["M7", 827.704, 138.000], ["M7", 839.704, 138.000], ["M7", 851.704, 138.000], ["M7", 863.704, 138.000], ["M7", 875.704, 138.000], ["M7", 887.704, 138.000], ["M7", 899.704, 138.000], ["M7", 911.704, 138.000], ["M7", 923.704, 138.000], ["M7", 935.704, 138.000], ["M7", 947.704, 138.000]]
+sources.VSS = [["M7", 11.704, 18.000], ["M7", 23.704, 18.000], ["M7", 35.704, 18.000], ["M7", 47.704, 18.000], ["M7", 59.704, 18.000], ["M7", 71.704, 18.000], ["M7", 83.704, 18.000], ["M7", 95.704, 18.000], ["M7", 107.704, 18.000], ["M7", 119.704, 18.000], ["M7", 131.704, 18.000], ["M7", 143.704, 18.000], ["M7", 155.704, 18.000], ["M7", 167.704, 18.000], ["M7", 179.704, 18.000], ["M7", 191.704, 18.000], ["M7", 203.704, 18.000], ["M7", 215.704, 18.000], ["M7", 227.704, 18.000], ["M7", 239.704, 18.000], ["M7", 251.704, 18.000], ["M7", 263.704, 18.000], ["M7", 275.704, 18.000], ["M7", 287.704, 18.000], ["M7", 299.704, 18.000], ["M7", 311.704, 18.000], ["M7", 323.704, 18.000], ["M7", 335.704, 18.000], ["M7", 347.704, 18.000], ["M7", 359.704, 18.000], ["M7", 371.704, 18.000], ["M7", 383.704, 18.000], ["M7", 395.704, 18.000], ["M7", 407.704, 18.000], ["M7", 419.704, 18.000], ["M7", 431.704, 18.000], ["M7", 443.704, 18.000], ["M7", 455.704, 18.000], ["M7", 467.704, 18.000], ["M7", 479.704, 18.000], ["M7", 491.704, 18.000], ["M7", 503.704, 18.000], ["M7", 515.704, 18.000], ["M7", 527.704, 18.000], ["M7", 539.704, 18.000], ["M7", 551.704, 18.000], ["M7", 563.704, 18.000], ["M7", 575.704, 18.000], ["M7", 587.704, 18.000], ["M7", 599.704, 18.000], ["M7", 611.704, 18.000], ["M7", 623.704, 18.000], ["M7", 635.704, 18.000], ["M7", 647.704, 18.000], ["M7", 659.704, 18.000], ["M7", 671.704, 18.000], ["M7", 683.704, 18.000], ["M7", 695.704, 18.000], ["M7", 707.704, 18.000], ["M7", 719.704, 18.000], ["M7", 731.704, 18.000], ["M7", 743.704, 18.000], ["M7", 755.704, 18.000], ["M7", 767.704, 18.000], ["M7", 779.704, 18.000], ["M7", 791.704, 18.000], ["M7", 803.704, 18.000], ["M7", 815.704, 18.000], ["M7", 827.704, 18.000], ["M7", 839.704, 18.000], ["M7", 851.704, 18.000], ["M7", 863.704, 18.000], ["M7", 875.704, 18.000], ["M7", 887.704, 18.000], ["M7", 899.704, 18.000], ["M7", 911.704, 18.000], ["M7", 923.704, 18.000], ["M7", 935.704, 18.000], ["M7", 947.704, 18.000], ["M7", 11.704, 42.000], ["M7", 23.704, 42.000], ["M7", 35.704, 42.000], ["M7", 47.704, 42.000], ["M7", 59.704, 42.000], ["M7", 71.704, 42.000], ["M7", 83.704, 42.000], ["M7", 95.704, 42.000], ["M7", 107.704, 42.000], ["M7", 119.704, 42.000], ["M7", 131.704, 42.000], ["M7", 143.704, 42.000], ["M7", 155.704, 42.000], ["M7", 167.704, 42.000], ["M7", 179.704, 42.000], ["M7", 191.704, 42.000], ["M7", 203.704, 42.000], ["M7", 215.704, 42.000], ["M7", 227.704, 42.000], ["M7", 239.704, 42.000], ["M7", 251.704, 42.000], ["M7", 263.704, 42.000], ["M7", 275.704, 42.000], ["M7", 287.704, 42.000], ["M7", 299.704, 42.000], ["M7", 311.704, 42.000], ["M7", 323.704, 42.000], ["M7", 335.704, 42.000], ["M7", 347.704, 42.000], ["M7", 359.704, 42.000], ["M7", 371.704, 42.000], ["M7", 383.704, 42.000], ["M7", 395.704, 42.000], ["M7", 407.704, 42.000], ["M7", 419.704, 42.000], ["M7", 431.704, 42.000], ["M7", 443.704, 42.000], ["M7", 455.704, 42.000], ["M7", 467.704, 42.000], ["M7", 479.704, 42.000], ["M7", 491.704, 42.000], ["M7", 503.704, 42.000], ["M7", 515.704, 42.000], ["M7", 527.704, 42.000], ["M7", 539.704, 42.000], ["M7", 551.704, 42.000], ["M7", 563.704, 42.000], ["M7", 575.704, 42.000], ["M7", 587.704, 42.000], ["M7", 599.704, 42.000], ["M7", 611.704, 42.000], ["M7", 623.704, 42.000], ["M7", 635.704, 42.000], ["M7", 647.704, 42.000], ["M7", 659.704, 42.000], ["M7", 671.704, 42.000], ["M7", 683.704, 42.000], ["M7", 695.704, 42.000], ["M7", 707.704, 42.000], ["M7", 719.704, 42.000], ["M7", 731.704, 42.000], ["M7", 743.704, 42.000], ["M7", 755.704, 42.000], ["M7", 767.704, 42.000], ["M7", 779.704, 42.000], ["M7", 791.704, 42.000], ["M7", 803.704, 42.000], ["M7", 815.704, 42.000], ["M7", 827.704, 42.000], ["M7", 839.704, 42.000], ["M7", 851.704, 42.000], ["M7", 863.704, 42.000], ["M7", 875.704, 42.000], ["M7", 887.704, 42.000], ["M7", 899.704, 42.000], ["M7", 911.704, 42.000], ["M7", 923.704, 42.000], ["M7", 935.704, 42.000], ["M7", 947.704, 42.000], ["M7", 11.704, 66.000], ["M7", 23.704, 66.000], ["M7", 35.704, 66.000], ["M7", 47.704, 66.000], ["M7", 59.704, 66.000], ["M7", 71.704, 66.000], ["M7", 83.704, 66.000], ["M7", 95.704, 66.000], ["M7", 107.704, 66.000], ["M7", 119.704, 66.000], ["M7", 131.704, 66.000], ["M7", 143.704, 66.000], ["M7", 155.704, 66.000], ["M7", 167.704, 66.000], ["M7", 179.704, 66.000], ["M7", 191.704, 66.000], ["M7", 203.704, 66.000], ["M7", 215.704, 66.000], ["M7", 227.704, 66.000], ["M7", 239.704, 66.000], ["M7", 251.704, 66.000], ["M7", 263.704, 66.000], ["M7", 275.704, 66.000], ["M7", 287.704, 66.000], ["M7", 299.704, 66.000], ["M7", 311.704, 66.000], ["M7", 323.704, 66.000], ["M7", 335.704, 66.000], ["M7", 347.704, 66.000], ["M7", 359.704, 66.000], ["M7", 371.704, 66.000], ["M7", 383.704, 66.000], ["M7", 395.704, 66.000], ["M7", 407.704, 66.000], ["M7", 419.704, 66.000], ["M7", 431.704, 66.000], ["M7", 443.704, 66.000], ["M7", 455.704, 66.000], ["M7", 467.704, 66.000], ["M7", 479.704, 66.000], ["M7", 491.704, 66.000], ["M7", 503.704, 66.000], ["M7", 515.704, 66.000], ["M7", 527.704, 66.000], ["M7", 539.704, 66.000], ["M7", 551.704, 66.000], ["M7", 563.704, 66.000], ["M7", 575.704, 66.000], ["M7", 587.704, 66.000], ["M7", 599.704, 66.000], ["M7", 611.704, 66.000], ["M7", 623.704, 66.000], ["M7", 635.704, 66.000], ["M7", 647.704, 66.000], ["M7", 659.704, 66.000], ["M7", 671.704, 66.000], ["M7", 683.704, 66.000], ["M7", 695.704, 66.000], ["M7", 707.704, 66.000], ["M7", 719.704, 66.000], ["M7", 731.704, 66.000], ["M7", 743.704, 66.000], ["M7", 755.704, 66.000], ["M7", 767.704, 66.000], ["M7", 779.704, 66.000], ["M7", 791.704, 66.000], ["M7", 803.704, 66.000], ["M7", 815.704, 66.000], ["M7", 827.704, 66.000], ["M7", 839.704, 66.000], ["M7", 851.704, 66.000], ["M7", 863.704, 66.000], ["M7", 875.704, 66.000], ["M7", 887.704, 66.000], ["M7", 899.704, 66.000], ["M7", 911.704, 66.000], ["M7", 923.704, 66.000], ["M7", 935.704, 66.000], ["M7", 947.704, 66.000], ["M7", 11.704, 90.000], ["M7", 23.704, 90.000], ["M7", 35.704, 90.000], ["M7", 47.704, 90.000], ["M7", 59.704, 90.000], ["M7", 71.704, 90.000], ["M7", 83.704, 90.000], ["M7", 95.704, 90.000], ["M7", 107.704, 90.000], ["M7", 119.704, 90.000], ["M7", 131.704, 90.000], ["M7", 143.704, 90.000], ["M7", 155.704, 90.000], ["M7", 167.704, 90.000], ["M7", 179.704, 90.000], ["M7", 191.704, 90.000], ["M7", 203.704, 90.000], ["M7", 215.704, 90.000], ["M7", 227.704, 90.000], ["M7", 239.704, 90.000], ["M7", 251.704, 90.000], ["M7", 263.704, 90.000], ["M7", 275.704, 90.000], ["M7", 287.704, 90.000], ["M7", 299.704, 90.000], ["M7", 311.704, 90.000], ["M7", 323.704, 90.000], ["M7", 335.704, 90.000], ["M7", 347.704, 90.000], ["M7", 359.704, 90.000], ["M7", 371.704, 90.000], ["M7", 383.704, 90.000], ["M7", 395.704, 90.000], ["M7", 407.704, 90.000], ["M7", 419.704, 90.000], ["M7", 431.704, 90.000], ["M7", 443.704, 90.000], ["M7", 455.704, 90.000], ["M7", 467.704, 90.000], ["M7", 479.704, 90.000], ["M7", 491.704, 90.000], ["M7", 503.704, 90.000], ["M7", 515.704, 90.000], ["M7", 527.704, 90.000], ["M7", 539.704, 90.000], ["M7", 551.704, 90.000], ["M7", 563.704, 90.000], ["M7", 575.704, 90.000], ["M7", 587.704, 90.000], ["M7", 599.704, 90.000], ["M7", 611.704, 90.000], ["M7", 623.704, 90.000], ["M7", 635.704, 90.000], ["M7", 647.704, 90.000], ["M7", 659.704, 90.000], ["M7", 671.704, 90.000], ["M7", 683.704, 90.000], ["M7", 695.704, 90.000], ["M7", 707.704, 90.000], ["M7", 719.704, 90.000], ["M7", 731.704, 90.000], ["M7", 743.704, 90.000], ["M7", 755.704, 90.000], ["M7", 767.704, 90.000], ["M7", 779.704, 90.000], ["M7", 791.704, 90.000], ["M7", 803.704, 90.000], ["M7", 815.704, 90.000], ["M7", 827.704, 90.000], ["M7", 839.704, 90.000], ["M7", 851.704, 90.000], ["M7", 863.704, 90.000], ["M7", 875.704, 90.000], ["M7", 887.704, 90.000], ["M7", 899.704, 90.000], ["M7", 911.704, 90.000], ["M7", 923.704, 90.000], ["M7", 935.704, 90.000], ["M7", 947.704, 90.000], ["M7", 11.704, 114.000], ["M7", 23.704, 114.000], ["M7", 35.704, 114.000], ["M7", 47.704, 114.000], ["M7", 59.704, 114.000], ["M7", 71.704, 114.000], ["M7", 83.704, 114.000], ["M7", 95.704, 114.000], ["M7", 107.704, 114.000], ["M7", 119.704, 114.000], ["M7", 131.704, 114.000], ["M7", 143.704, 114.000], ["M7", 155.704, 114.000], ["M7", 167.704, 114.000], ["M7", 179.704, 114.000], ["M7", 191.704, 114.000], ["M7", 203.704, 114.000], ["M7", 215.704, 114.000], ["M7", 227.704, 114.000], ["M7", 239.704, 114.000], ["M7", 251.704, 114.000], ["M7", 263.704, 114.000], ["M7", 275.704, 114.000], ["M7", 287.704, 114.000], ["M7", 299.704, 114.000], ["M7", 311.704, 114.000], ["M7", 323.704, 114.000], ["M7", 335.704, 114.000], ["M7", 347.704, 114.000], ["M7", 359.704, 114.000], ["M7", 371.704, 114.000], ["M7", 383.704, 114.000], ["M7", 395.704, 114.000], ["M7", 407.704, 114.000], ["M7", 419.704, 114.000], ["M7", 431.704, 114.000], ["M7", 443.704, 114.000], ["M7", 455.704, 114.000], ["M7", 467.704, 114.000], ["M7", 479.704, 114.000], ["M7", 491.704, 114.000], ["M7", 503.704, 114.000], ["M7", 515.704, 114.000], ["M7", 527.704, 114.000], ["M7", 539.704, 114.000], ["M7", 551.704, 114.000], ["M7", 563.704, 114.000], ["M7", 575.704, 114.000], ["M7", 587.704, 114.000], ["M7", 599.704, 114.000], ["M7", 611.704, 114.000], ["M7", 623.704, 114.000], ["M7", 635.704, 114.000], ["M7", 647.704, 114.000], ["M7", 659.704, 114.000], ["M7", 671.704, 114.000], ["M7", 683.704, 114.000], ["M7", 695.704, 114.000], ["M7", 707.704, 114.000], ["M7", 719.704, 114.000], ["M7", 731.704, 114.000], ["M7", 743.704, 114.000], ["M7", 755.704, 114.000], ["M7", 767.704, 114.000], ["M7", 779.704, 114.000], ["M7", 791.704, 114.000], ["M7", 803.704, 114.000], ["M7", 815.704, 114.000], ["M7", 827.704, 114.000], ["M7", 839.704, 114.000], ["M7", 851.704, 114.000], ["M7", 863.704, 114.000], ["M7", 875.704, 114.000], ["M7", 887.704, 114.000], ["M7", 899.704, 114.000], ["M7", 911.704, 114.000], ["M7", 923.704, 114.000], ["M7", 935.704, 114.000], ["M7", 947.704, 114.000]]
