@@ -164,6 +164,23 @@ while {[llength $queue]} {
 }
 puts "eco: [llength $new_cells] cells added, [llength $removed] dead gates removed"
 
+# FROZEN LIST
+# The cells that the ECO takes out are the only ones of the closed database
+# that sign-off may miss. They are named here from the database, for the ECO
+# configuration to include, so that a slice built anew needs no list by hand.
+proc toml_list {items} {
+  return "\[[join [lmap item $items {format {"%s"} $item}] {, }]\]"
+}
+set handle [open $build/frozen.toml w]
+puts $handle "# Written by flow/eco_slice.tcl from the closed database, at ECO time."
+puts $handle "\[frozen\]"
+puts $handle "start = \"[setting frozen.start]\""
+puts $handle "keep = [toml_list [setting frozen.keep]]"
+puts $handle "except = [toml_list [lsort -dictionary $removed]]"
+puts $handle "reason = \"[setting frozen.reason]\""
+close $handle
+puts "frozen list: [llength $removed] cells taken out, written to $build/frozen.toml"
+
 # FIRST PLACES
 # Each new cell starts at the mean place of the cells that it shares nets
 # with, which puts it among the output stage's registers.

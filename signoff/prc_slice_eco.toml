@@ -1,4 +1,4 @@
-include = "signoff/prc_slice.limits.toml"
+include = ["signoff/prc_slice.limits.toml", "build/eco/slice/frozen.toml"]
 # The patched copy's design description, which names the copy's RTL and bench
 design = "build/eco/designs/prc_slice.json"
 
@@ -27,20 +27,9 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
 
-# The closed slice is the start. The cells under except are the inverters and
-# hold buffers that drove the conversion output registers' D inputs, which
-# the ECO takes out with the truncation.
-[frozen]
-start = "build/slice/final/prc_slice.def"
-keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
-except = [
-  "_29550_", "_29551_", "_29552_", "_29553_", "_29554_", "_29555_", "_29556_", "_29557_",
-  "_29558_", "_29559_", "_29560_", "_29561_", "_29562_", "_29563_", "_29564_", "_29565_",
-  "_29566_", "_29567_", "_29568_", "_29569_", "_29570_", "_29571_", "_29572_", "_29573_",
-  "_29574_", "_29575_", "_29576_", "_29577_", "_29578_", "_29579_", "_29580_", "_29581_",
-  "hold4160", "hold4165", "hold4169", "hold4170", "hold4172",
-]
-reason = "the rounding ECO replaces the truncation cones of the 32 conversion output registers, places the new cells in free sites beside the output stage and moves no cell of the closed slice"
+# The closed slice is the start. The ECO stage writes the frozen list from the
+# closed database (flow/eco_slice.tcl): the cells that it takes out are the
+# only exceptions.
 
 # About four cells for each of the 32 rounded bits. More would point to a
 # patch that reaches beyond the conversion.
