@@ -287,8 +287,11 @@ hold_in_box north_band EXCLUSIVE $antenna_buffers $spine_bottom $north_bottom \
 dict for {layers share} $route_adjustment {
   set_global_routing_layer_adjustment $layers $share
 }
+# The placer's own repair passes would stay in the netlist (-keep_resize_below_overflow
+# 0 leaves it alone): about 5,000 buffers sized for a placement still in
+# motion, which the repair after legalization only partly took out again.
 global_placement -timing_driven -routability_driven -density $density -pad_left 1 -pad_right 1 \
-  -routability_target_rc_metric $routability_target
+  -routability_target_rc_metric $routability_target -keep_resize_below_overflow 0
 
 # Buffers that repair puts behind a register join its group, and the legalizer
 # would then drag them into the register's box. The registers are placed by
