@@ -254,6 +254,18 @@ $(T)/final/prc_top.png: $(T)/final/prc_top.odb flow/top_picture.tcl
 	$(call top_picture,$(T)/final/prc_top.def,$@,$(T)/logs/final_picture.log)
 
 top-picture: $(T)/placed/prc_top.png
+
+# CELLS BY REPAIR STEP
+# The top's cells after each stage, by the step that added them, for the run
+# record. The slices are left out.
+TOP_GROWTH_STAGES := floorplan global_place placed cts routed repaired final
+TOP_GROWTH_SOURCE ?= the build in $(T)
+
+.PHONY: top-cell-growth
+top-cell-growth:
+	$(PYTHON) flow/cell_growth.py $(foreach stage,$(TOP_GROWTH_STAGES),--stage $(stage) $(T)/$(stage)/prc_top.def) \
+		--skip-master prc_slice --title "Top cells by the step that added them" \
+		--source "$(TOP_GROWTH_SOURCE)" --out $(or $(TOP_GROWTH_OUT),$(T)/final/cell_growth.rst)
 top-final-picture: $(T)/final/prc_top.png
 
 # The whole top is built only on the slice's own views. Which views the stages
