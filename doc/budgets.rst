@@ -117,16 +117,19 @@ Gram partial outputs, as first derived with the adder taking the pins:
 - max = 1.05 x (13.7 + 297) + 32 + 40 + 20 = 420 ps
 - min = 0.95 x (0.7 + 6.6) - 8.7 - 40 - 10 = -55 ps
 
-The slice was closed against these and keeps them. With the Gram register at
-the pins, 25 um of wire (4.9 ps, scaled from the 70 um above) replaces the
-wire and the adder:
+With the Gram register at the pins, 25 um of wire (4.9 ps, scaled from the
+70 um above) replaces the wire and the adder:
 
 - max = 1.05 x 4.9 + 32 + 40 + 20 = 100 ps
 - min = 0.95 x 0.7 - 8.7 - 40 - 10 = -60 ps
 
-The setup budget now has 320 ps to spare. The hold budget is 5 ps tighter than
-the register needs, which the top's hold repair supplies where the wire does
-not.
+The flat run on release 1.1's layouts measured up to 129.5 ps of outside part
+at ``u_slice2``, so 100 ps is too small. The register's wire and the skew
+between the levels take more than the hand placement gave. The maximum is
+the measurement plus the 20 ps margin, and the minimum stays at -55 ps, which
+lies 27 ps below the least measured part less 20 ps:
+
+- max = 129.5 + 20 = 150 ps
 
 Antenna outputs, against the specification's 460 ps at the top's antenna
 pins and its minimum of 0:
@@ -134,16 +137,15 @@ pins and its minimum of 0:
 - max = 460 + 1.05 x 50.4 + 40 + 20 = 575 ps
 - min = 0 + 0.95 x 19.2 - 40 - 10 = -35 ps
 
-The maximum left out the hold buffers that the top needs behind its port
-buffers where a slice's antenna registers are clocked early. On the final top
-layout, slices 0 and 1 have up to three of them, 98.7 ps at SS on
-``u_slice1/ant_data[34]`` (flat run on the final layouts). With them:
+The maximum left out hold buffers behind the top's port buffers. Release
+1.1's top had up to three of them on the antenna paths of slices 0 and 1,
+98.7 ps at SS on ``u_slice1/ant_data[34]``, and the flat run measured up to
+609.0 ps of outside part there. The maximum keeps room for them:
 
 - max = 460 + 1.05 x (50.4 + 98.7) + 40 + 20 = 680 ps
 
-The slice was laid out against 575 ps and is signed off against 680 ps. The
-sign-off configurations read the new maximum from a constraint file of its
-own after each mode's file, so the slice's layout stays as it was closed.
+Release 2.0's top has no hold buffer on any antenna path (run record
+Release 2.0, Top), so the budget now has about 100 ps to spare.
 
 Scan inputs and the scan enable, against the top's 410 ps in mode ``func``
 and 4000 ps in mode ``shift``:
@@ -180,12 +182,12 @@ Slice budgets
      - ``gram_valid``, ``gram_data``
      - out
      - -55
-     - 420
+     - 150
    * - antenna bus
      - ``ant_valid``, ``ant_first``, ``ant_data``
      - out
      - -35
-     - 680 (575 in the layout)
+     - 680
    * - scan in, mode ``func``
      - ``scan_en``, ``scan_in``
      - in
@@ -212,8 +214,8 @@ loaded with 13 fF, the wire to the adder and its input, and every other output
 with 5 fF.
 
 In mode ``func`` this leaves the slice 772 ps from an input pin to its input
-register, 567 ps from a register to a Gram pin and 307 ps from a register to
-an antenna pin (412 ps in the layout's own constraints), after the 30 ps of
+register, 837 ps from a register to a Gram pin and 307 ps from a register to
+an antenna pin, after the 30 ps of
 setup uncertainty.
 
 Negative minimum delays ask the slice for hold delay behind its inputs and
@@ -247,25 +249,66 @@ After the ECO the same measurement gives:
 
 .. include:: budgets_flat_eco.rst
 
-Two budgets were exceeded on the first final layouts, and one more was found
-by the measurement.
+Two budgets were exceeded on release 1.0's final layouts, and one more was
+found by the measurement on release 1.1's.
 
-- Gram outputs. The first adder took the pins. From ``gram_data[0]`` of
-  ``u_slice7`` the path needed 568.8 ps through one buffer, the 24-bit adder
-  and the sum gate's enable, about 612 ps of outside part against 420 ps.
-  Each slice's partial is now registered next to its Gram pins
-  (specification, Forming), and the outside part is about 130 ps at most.
+- Gram outputs. The first adder took the pins, and the outside part reached
+  about 612 ps against 420 ps. Each slice's partial is now registered next to
+  its Gram pins (specification, Forming).
 - Broadcast inputs. ``bc_valid`` into ``u_slice1`` took about 252 ps against
-  215 ps, through an inverter and two buffers where one buffer was counted.
-  The inverter comes with every leaf register, because the scan flop has only
-  an inverted output. The buffers came from the wire: the leaf stage's box
-  sat at the slice's centre, 56 um from ``bc_valid`` at the slice's west end
-  and beyond the 40 um that the budget allows, and repair buffered it. The
-  top's placement now holds each leaf's bus and inverse registers in boxes
-  within reach of every pin they drive, and the path keeps only the inverter.
-- Antenna outputs. The hold buffers behind the port buffers of slices 0 and 1
-  take the outside part to about 610 ps against 575 ps. The budget is
-  re-derived above with them, and the slice is signed off against 680 ps.
+  215 ps, because the leaf stage's box sat 56 um from the pin and repair
+  buffered the wire. The top's placement now holds each leaf's bus and
+  inverse registers in boxes within reach of every pin they drive.
+- Antenna outputs. Hold buffers behind the port buffers of slices 0 and 1
+  took the outside part to about 610 ps against 575 ps, and the maximum was
+  raised to 680 ps.
+
+Release 1.1's measurements set the budgets of release 2.0, by the rule that
+each maximum is at least the worst outside part plus 20 ps and each minimum at
+most the least one less 20 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - worst setup part (ps)
+     - max (ps)
+     - least hold part (ps)
+     - min (ps)
+   * - broadcast, inverse
+     - 194.9
+     - 215
+     - 39.2
+     - -25
+   * - reset
+     - 174.0
+     - 215
+     - 47.8
+     - -25
+   * - Gram partial
+     - 129.5
+     - 150
+     - -7.6
+     - -55
+   * - antenna bus
+     - 609.0
+     - 680
+     - 10.0
+     - -35
+   * - scan in, ``func`` / ``shift``
+     - 498.9 / 4088.9
+     - 540 / 4130
+     - 11.9
+     - -35
+   * - scan out, ``func`` / ``shift``
+     - 532.9 / 4073.0
+     - 600 / 4140
+     - 11.2
+     - -35
+
+The broadcast maximum has 0.1 ps beyond the rule's margin. The slice is laid
+out and signed off against these budgets, which the mode files hold and the
+hand-off's constraints carry.
 
 What is not covered
 -------------------
@@ -276,9 +319,6 @@ What is not covered
 - Each instance's reference is the mean over all of its registers, the SRAMs
   included. The slice's sign-off counts from the register nearest that mean,
   which can differ from it by a few ps.
-- The slice was laid out against an antenna budget of 575 ps and signed off
-  against 680 ps. A new layout of the slice would be closed against 680 ps
-  only if the mode files take it.
 - In mode ``shift`` the clock gates' test enable is held at 1, and OpenSTA
   then passes no clock edge through the ICG cells. A timing session of our own
   therefore reports the gated registers as unconstrained in that mode (1009 in

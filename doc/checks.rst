@@ -55,7 +55,7 @@ Checks
        holds its own value instead of taking the reset (``sts_error`` unknown
        from cycle 2)
    * - slice area (``check-slice-area``)
-     - cells, taps and macros fill 56% +/- 4 of the core, and SLVT cells are at
+     - cells, taps and macros fill 65% +/- 4 of the core, and SLVT cells are at
        most 28% of the cells (specification, Floorplan)
      - ``slice_area.py``
      - the placed and the routed slice DEF, the floorplan plan and the flow

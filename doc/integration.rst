@@ -21,6 +21,18 @@ Stream sources
   specification's port delays (410 ps for the layer stream, 510 ps for the
   coefficient stream).
 
+Outline
+-------
+
+The die is 960.0 x 131.76 um (126,490 um2). The slices (114.0 x 97.74 um
+each) stand along its north edge with their origins at x = 2.976 + 120n um
+and y = 31.86 um, all in orientation R0, so their north edges lie at
+y = 129.6 um. The top's pins are on the south edge (``clk``, ``scan_en`` and
+the scan ports), the west edge (both streams, status and ``rst_n``, on M4 and
+M6) and the north edge (the antenna buses, on M5). Only the north pins moved
+with release 2.0's shorter die, by its height. Their horizontal positions and
+order are those of release 1.1.
+
 IFFT side
 ---------
 
@@ -184,16 +196,17 @@ chains from ``scan_in[35:32]`` to ``scan_out[35:32]``. In mode ``shift``
      - 1045
      - inverted
    * - top chain 32
-     - 1886
+     - 1984
      - as shifted in
    * - top chains 33, 34, 35
-     - 1885
+     - 1983
      - inverted
 
-A full load takes 1886 shifts, 18.86 us at 10 ns. The lengths and the inverted
+A full load takes 1984 shifts, 19.84 us at 10 ns. The lengths and the inverted
 outputs come from the stitching stages (``make slice-stitch``, ``make
 top-stitch``), which order each chain by placement and write the cell order
-that test generation needs.
+that test generation needs. The top's chains take the flops of one clock net
+together, so that chain neighbours share their clock path.
 
 ``make check-scan-slice`` shifts 64 bits through each chain of the final slice
 netlist, and ``make check-scan-top`` through the top's four chains of the placed

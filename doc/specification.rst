@@ -674,28 +674,38 @@ simulation model of the macro, because the kit's model ORs writes.
 Floorplan
 ---------
 
-The slice is a rectangle of 114.0 x 112.9 um, sized from the first synthesis
-so that cells, taps and macros fill 56% of its core. The nine macros stand in one
-row along its north edge, mirrored in pairs so that two pin edges share one
-channel. The MAC units sit under the weight buffers, control and forming near the
-south pins, and the output stage under the middle of the macro row. The antenna
-bus leaves through the north edge in antenna order from the west, crossing the
-macro row on M5. Every other pin is on the south edge. Signals and supplies stay
-on M1 to M6. At each level SLVT cells are at most 28% of the standard cells;
-the slices and memories are not counted in the top's share.
+The slice is a rectangle of 114.0 x 97.74 um, sized from the first synthesis
+so that cells, taps and macros fill 65% of its core of 112.914 x 96.66 um. The
+nine macros stand in one row along its north edge, mirrored in pairs so that
+two pin edges share one channel; the width is what the row and the 14 um row
+island at its east end need. The logic region under the row is 53.6 um tall.
+Every horizontal route between the west end, the pin channels' mouths and the
+row island passes through the band right under the row, so global placement
+holds the 12 um under the row to a cell density of 55%. The placer arranges
+the logic by its connections: the MAC units between the channel buffer's and
+the weight buffers' read registers and under the weight buffers, forming and
+control towards the south pins, the output stage in the row island next to the
+antenna pins, and the Gram output at the east end. The antenna bus leaves
+through the north edge in antenna order from the west, crossing the macro row
+on M5. Every other pin is on the south edge. Signals and supplies stay on M1
+to M6. At each level SLVT cells are at most 28% of the standard cells; the
+slices and memories are not counted in the top's share.
 
-The die is 960.0 x 146.9 um. The slices stand in one row along its north edge,
-all in orientation R0, at a pitch of 120 um with channels of 6 um (at most
-10 um). The spine
-below them is 29.7 um tall, set by the routing of the broadcast buses and,
-in the first layout, of the 480-bit inverse result: a trial route failed at 20 um and routed cleanly at
-29.7 um. A band of four rows above the slices holds only the buffers of the
-antenna ports. The ingress sits at the west end with both stream inputs, the
-inversion engine and the tree roots in the middle, and tree stages at the quarter
-points and under each slice. Each leaf broadcast stage keeps its registers
-within 40 um to the side of the slice pins that they drive and 20 um below
-them, and each slice's Gram register sits under that slice's Gram pins. The
-top's antenna pins continue the slices' pins straight north.
+The die is 960.0 x 131.76 um. The slices stand in one row along its north
+edge, all in orientation R0, at a pitch of 120 um with channels of 6 um (at
+most 10 um). The spine below them is 29.7 um tall, set by the routing of the
+broadcast buses and, in the first layout, of the 480-bit inverse result: a
+trial route failed at 20 um and routed cleanly at 29.7 um. A band of four
+rows above the slices holds only the buffers of the antenna ports. The
+placement leaves the ingress, the scheduler and the inversion engine to the
+placer, which spreads them along the spine at a density of at most 30%, the
+ingress towards the west end where both stream inputs enter. The tree stages
+sit at the quarter points and under each slice. Each leaf broadcast stage
+keeps its registers within 40 um to the side of the slice pins that they
+drive and 20 um below them, and each slice's Gram register sits under that
+slice's Gram pins, each group in a box 5.4 um tall right under the slice and
+only as wide as its cells need. The top's antenna pins continue the slices'
+pins straight north.
 
 Power
 -----
@@ -704,8 +714,10 @@ The slice uses M1 rails and M5 and M6 straps, with its supply pins on M6, and
 M5 straps over the macros join their M4 pins. The top adds M7 straps over the
 whole die at a pitch of 12 um for each net, joined to the slices' M6 straps.
 The slice pitch (width plus channel) is a multiple of 12 um, so every slice sees
-the same M7 landing points. The chip grid above feeds the M7 straps where its
-M8 straps cross them, every 24 um (integration notes).
+the same M7 landing points: 160 for VDD and 144 for VSS. The chip grid above
+feeds the M7 straps where its M8 straps cross them, every 24 um for each net;
+on the die of 131.76 um that is six VDD straps and five VSS straps (integration
+notes).
 
 The static drop limit of 2.5% per rail is shared as 1.0% in the slice and 1.5%
 at the top, at 3 mW for each active SRAM. Each level is fed in sign-off only
