@@ -3,18 +3,18 @@ prc_slice,bench_forming_cycles,698
 prc_slice,bench_latency_cycles,21
 prc_slice,bench_loaded_msps,96.35
 prc_slice,bench_subcarrier_cycles,8
-prc_slice,cell_area_um2,4192.67
-prc_slice,core_area_um2,12621.5
-prc_slice,die_area_um2,12866
+prc_slice,cell_area_um2,4304.8
+prc_slice,core_area_um2,10914.3
+prc_slice,die_area_um2,11142.4
 prc_slice,excepted_endpoints,0
 prc_slice,exceptions,2
-prc_slice,hold_slack_ns,0.003487
+prc_slice,hold_slack_ns,0.009594
 prc_slice,period_ns,1.01725
-prc_slice,power_mw,64.6474
-prc_slice,setup_slack_ns,0.030481
-prc_slice,synth_cells,24520
+prc_slice,power_mw,64.9216
+prc_slice,setup_slack_ns,0.035367
+prc_slice,synth_cells,25056
 prc_slice,timed_endpoints,18182
-prc_slice,wire_length_um,160893
+prc_slice,wire_length_um,169230
 prc_slice_eco,bench_forming_cycles,698
 prc_slice_eco,bench_latency_cycles,21
 prc_slice_eco,bench_loaded_msps,96.35
