@@ -126,6 +126,60 @@ if {[catch {
   }
   set_propagated_clock [all_clocks]
 
+  # TOP PORT REFERENCE
+  # The top's port delays count from its own register nearest the mean clock
+  # arrival, as in its sign-off at one corner. Read flat, the SDC's reference
+  # would count the slices' registers too, which moved it by up to 15 ps at SS.
+  # The port delays are therefore read again against the top's register.
+  if {$block ne ""} {
+    set inside [join [lmap instance $instances {string map {[ \\[ ] \\]} $instance}] |]
+    set times {}
+    foreach pin [all_registers -clock_pins] {
+      set name [get_full_name $pin]
+      set cell [get_property [get_property $pin instance] liberty_cell]
+      if {[regexp "^($inside)/" $name] || $cell eq "" || [string match ICG* [get_name $cell]]} {
+        continue
+      }
+      set early [get_property $pin arrival_min_rise]
+      set late [get_property $pin arrival_max_rise]
+      if {$early eq "" || $late eq ""} {
+        continue
+      }
+      dict set times $name [expr {($early + $late) / 2.0}]
+    }
+    if {![dict size $times]} {
+      error "no register of the top's own is clocked"
+    }
+    set mean [expr {[tcl::mathop::+ {*}[dict values $times]] / [dict size $times]}]
+    set reference ""
+    set nearest 1e9
+    foreach name [lsort [dict keys $times]] {
+      set gap [expr {abs([dict get $times $name] - $mean)}]
+      if {$gap < $nearest} {
+        set nearest $gap
+        set reference $name
+      }
+    }
+    set handle [open $::env(FLAT_SDC)]
+    set text [read $handle]
+    close $handle
+    if {![regexp {\n[^\n]*\[at_mean_arrival [^\n]*\n(.*)$} $text -> ports]} {
+      error "$::env(FLAT_SDC): no port delays after a reference to the mean clock arrival"
+    }
+    set copy [file rootname $report].ports.sdc
+    set handle [open $copy w]
+    puts $handle "set outside \[list -clock \[get_clocks clk\] -reference_pin \[get_pins {$reference}\]\]"
+    puts -nonewline $handle $ports
+    close $handle
+    tee -quiet -variable messages [list read_sdc $copy]
+    puts -nonewline $messages
+    if {[regexp -all -line {^.*WARNING.*$} $messages]} {
+      error "warnings while reading $copy"
+    }
+    save [list puts "top port reference $reference at [ps [dict get $times $reference]] ps, mean of [dict size $times] top registers [ps $mean] ps"]
+    puts "top port reference $session: $reference, [ps [dict get $times $reference]] ps against the top registers' mean [ps $mean] ps"
+  }
+
   # The SRAM has a typical view only, so it is derated by 10% at every corner.
   # The top's constraints leave it out because the slices hide it there.
   set sram [get_lib_cells -quiet */$::env(FLAT_SRAM)]

@@ -18,6 +18,35 @@ foreach row [$block getRows] {
   }
 }
 
+# SCAN HOPS FROM THE LEAF REGISTERS
+# A leaf register's only output drives both its slice pin and the next flop of
+# its chain. Where that flop stands far off, the hop's wire slows the slice
+# input beyond its port budget, which the top's own timing does not see, so
+# the hop gets a buffer beside the register.
+set hops 0
+foreach inst [$block getInsts] {
+  set output [$inst findITerm QN]
+  if {![string match u_bc_leaf* [$inst getName]] || $output eq "NULL" || [$output getNet] eq "NULL"} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  foreach iterm [[$output getNet] getITerms] {
+    if {[[$iterm getMTerm] getName] ne "SI"} {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] load_x load_y
+    if {hypot($load_x - $x, $load_y - $y) > [ord::microns_to_dbu $scan_hop_reach]} {
+      set pin [get_pins "[string map {[ \\[ ] \\]} [[$iterm getInst] getName]]/SI"]
+      set buffer [insert_buffer -buffer_cell $scan_hop_buffer -load_pins $pin \
+        -location [list [microns $x] [microns $y]] -buffer_name scan_hop -net_name scan_hop]
+      # Setup repair would take the buffer out again, since the hop meets timing.
+      set_dont_touch $buffer
+      incr hops
+    }
+  }
+}
+puts "scan hops buffered beside leaf registers: $hops"
+
 # SCAN ENABLE TREE AND REPAIR
 # The functional constraints hold scan_en at 0, and repair leaves a net under
 # case analysis alone, so the case is lifted while the enable gets its tree.

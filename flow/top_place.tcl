@@ -207,11 +207,18 @@ proc box_at_pins {name registers pins mode side below} {
   if {$x1 - $x0 < $width} {
     error "$name: the pins leave [format %.1f [expr {$x1 - $x0}]] um, the cells need [format %.1f $width] um"
   }
-  # The placer keeps every other cell out of a box, so the box takes no more
-  # than its cells need, under the middle of its pins and inside the reach.
-  set middle [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
-  set left [expr {min(max($x0, $middle - $width / 2.0), $x1 - $width)}]
-  hold_in_box $name $::box_type $members $left $y0 [expr {$left + $width}] $y1
+  # The placer keeps every other cell out of a box, so the box is only a few
+  # rows tall, right under the slice. A leaf box spans the whole reach, so that
+  # each register can stand near its own pin. A Gram box is only as wide as
+  # its cells need, under the middle of its pins: spread out, its registers
+  # got a buffer below their clock gate, which then took the clock about
+  # 50 ps before them and cut into the Gram valid's budget at the gate's enable.
+  if {$mode ne "reach"} {
+    set middle [expr {($low + $high) / 2.0}]
+    set x0 [expr {min(max($x0, $middle - $width / 2.0), $x1 - $width)}]
+    set x1 [expr {$x0 + $width}]
+  }
+  hold_in_box $name $::box_type $members $x0 $y0 $x1 $y1
   dict set ::boxes $name $registers
 }
 
@@ -282,6 +289,26 @@ foreach bterm [$block getBTerms] {
 hold_in_box north_band EXCLUSIVE $antenna_buffers $spine_bottom $north_bottom \
   [expr {$die_width - $spine_bottom}] $north_top
 
+# COLUMNS UNDER THE M7 STRAPS
+# The straps' via stacks down to the rails take a share of the horizontal
+# tracks in every gcell that they cross, and the spine's last overflows were
+# single tracks beside them. For global placement a partial blockage caps the
+# cell density in a column under each strap.
+set strap_columns {}
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne "M7"} {
+        continue
+      }
+      set x [microns [expr {([$sbox xMin] + [$sbox xMax]) / 2}]]
+      lappend strap_columns [create_blockage -region [list [expr {$x - $strap_column_half}] $spine_bottom \
+        [expr {$x + $strap_column_half}] $spine_top] -max_density $strap_column_density]
+    }
+  }
+}
+puts "columns under the M7 straps: [llength $strap_columns]"
+
 # GLOBAL PLACEMENT
 # The placer's congestion estimate sees the same capacity as the global route.
 dict for {layers share} $route_adjustment {
@@ -292,6 +319,10 @@ dict for {layers share} $route_adjustment {
 # motion, which the repair after legalization only partly took out again.
 global_placement -timing_driven -routability_driven -density $density -pad_left 1 -pad_right 1 \
   -routability_target_rc_metric $routability_target -keep_resize_below_overflow 0
+
+foreach blockage $strap_columns {
+  odb::dbBlockage_destroy $blockage
+}
 
 # Buffers that repair puts behind a register join its group, and the legalizer
 # would then drag them into the register's box. The registers are placed by

@@ -11,8 +11,8 @@ file mkdir $reports
 
 # GLOBAL ROUTE
 # A route that ends with any overflow stops here, before the detailed route.
-proc route_globally {report} {
-  tee -file $report [list global_route -verbose]
+proc route_globally {report args} {
+  tee -file $report [list global_route -verbose {*}$args]
   set handle [open $report]
   set text [read $handle]
   close $handle
@@ -30,6 +30,10 @@ estimate_parasitics -global_routing
 report_stage global_route
 
 # REPAIR ON GLOBAL ROUTES
+# The repaired design is routed again incrementally: only the nets that repair
+# touched get new routes, so that a fresh route of every net cannot move the
+# congestion elsewhere.
+global_route -start_incremental
 # The scan enable tree is repaired with its case lifted, as at placement,
 # because its leaves lengthen once they are routed.
 set enable [get_ports scan_en]
@@ -46,7 +50,7 @@ repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 detailed_placement
 check_placement -verbose
-route_globally $reports/congestion_repaired.rpt
+route_globally $reports/congestion_repaired.rpt -end_incremental
 estimate_parasitics -global_routing
 report_stage global_route_repaired
 

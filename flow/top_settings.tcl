@@ -38,6 +38,8 @@ set density 0.30
 # Demand over capacity that the placer swells cells for. The edges beside the
 # M7 straps have the fewest tracks, and a target of 1 left them a track short.
 set routability_target 0.9
+set strap_column_half 1.0     ;# um either side of an M7 strap
+set strap_column_density 40   ;# percent, for global placement only
 set box_type INCLUSIVE        ;# the placer still keeps other cells out of a box
 set box_density 0.5
 set box_least_width 6.0
@@ -49,6 +51,8 @@ set gram_reach_below 10.0
 # Height of the boxes at the slice pins, right under the slices
 set pin_box_height 5.4
 set port_buffer BUFx4_ASAP7_75t_R
+set scan_hop_reach 10.0       ;# um from a leaf register to the next flop of its chain
+set scan_hop_buffer BUFx2_ASAP7_75t_R
 set setup_goal -51.0
 
 # CLOCK TREE
