@@ -19,18 +19,18 @@ prc_slice_eco,bench_forming_cycles,698
 prc_slice_eco,bench_latency_cycles,21
 prc_slice_eco,bench_loaded_msps,96.35
 prc_slice_eco,bench_subcarrier_cycles,8
-prc_slice_eco,cell_area_um2,4202.34
-prc_slice_eco,core_area_um2,12621.5
-prc_slice_eco,die_area_um2,12866
+prc_slice_eco,cell_area_um2,4314.75
+prc_slice_eco,core_area_um2,10914.3
+prc_slice_eco,die_area_um2,11142.4
 prc_slice_eco,excepted_endpoints,0
 prc_slice_eco,exceptions,2
-prc_slice_eco,hold_slack_ns,0.003497
+prc_slice_eco,hold_slack_ns,0.009978
 prc_slice_eco,period_ns,1.01725
-prc_slice_eco,power_mw,64.6723
-prc_slice_eco,setup_slack_ns,0.039605
-prc_slice_eco,synth_cells,24597
+prc_slice_eco,power_mw,64.9467
+prc_slice_eco,setup_slack_ns,0.035454
+prc_slice_eco,synth_cells,25216
 prc_slice_eco,timed_endpoints,18182
-prc_slice_eco,wire_length_um,161466
+prc_slice_eco,wire_length_um,169887
 prc_top,bench_forming_cycles,698
 prc_top,bench_latency_cycles,21
 prc_top,bench_loaded_msps,96.35
@@ -51,15 +51,15 @@ prc_top_eco,bench_forming_cycles,698
 prc_top_eco,bench_latency_cycles,21
 prc_top_eco,bench_loaded_msps,96.35
 prc_top_eco,bench_subcarrier_cycles,8
-prc_top_eco,cell_area_um2,5488.03
-prc_top_eco,core_area_um2,139130
-prc_top_eco,die_area_um2,141005
+prc_top_eco,cell_area_um2,5291.36
+prc_top_eco,core_area_um2,124648
+prc_top_eco,die_area_um2,126490
 prc_top_eco,excepted_endpoints,0
 prc_top_eco,exceptions,2
-prc_top_eco,hold_slack_ns,0.01446
+prc_top_eco,hold_slack_ns,0.005326
 prc_top_eco,period_ns,1.01725
-prc_top_eco,power_mw,525.16
-prc_top_eco,setup_slack_ns,0.053166
-prc_top_eco,synth_cells,21186
+prc_top_eco,power_mw,527.311
+prc_top_eco,setup_slack_ns,0.066658
+prc_top_eco,synth_cells,21248
 prc_top_eco,timed_endpoints,36856
-prc_top_eco,wire_length_um,506940
+prc_top_eco,wire_length_um,575074

@@ -41,6 +41,13 @@ max = 160
 figure = "cells_moved"
 max = 0
 
+# The frozen list is the set of cells that the ECO took out, so their count is
+# bounded here: the 32 inverters ahead of the conversion output registers and
+# a few hold buffers in their cones (37 in release 1.1).
+[[goal]]
+figure = "cells_removed"
+max = 40
+
 # Slice port budgets against the spine, derived in Port budgets.
 
 [[timing.port]]
