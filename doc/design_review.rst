@@ -380,3 +380,124 @@ fault named in its row, in a copy of the RTL.
      - none
      - none needed
      - ``FIGURE`` lines of run ``workload``
+
+Slice outline at 65%
+--------------------
+
+Release 2.0 shortens the slice to 114.0 x 97.74 um and the die to
+960 x 131.76 um, with one set of port budgets and new feed points. The change
+was read against the requirements and the specification (area and pins
+against the outline, port budgets and hold across the boundary, power feed,
+the ECO on the denser slice), on the layouts as they stood during the work.
+Each case below gives what was found and the run that covers it in the
+release run. S1 to S9 are the findings of that reading, and S10 to S13 the
+cases that the outline change is judged on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - ``bc_valid`` into ``u_slice0`` took 225.5 ps of outside part against
+       215 ps (253.1 ps into ``u_slice7`` on an earlier top). The leaf
+       register's output also fed a scan input 44 um away, and the boxes
+       were too narrow for each register to stand near its pin. The rule
+       (194.9 + 20 against 215) left 0.1 ps.
+     - high
+     - Leaf boxes span the whole reach again, and a buffer beside the
+       register takes each scan hop longer than 10 um (run record Top on
+       the shorter die, Port budgets).
+     - ``make flat-timing`` and ``make flat-timing-eco``, port budgets
+   * - S2
+     - Flat hold failed by up to 11.5 ps at SS on the coefficient stream's
+       input registers. The flat session counted the top's port delays from
+       the register nearest the mean of all registers, slices included,
+       about 20 ps earlier than the top's sign-off.
+     - high
+     - The flat run counts them from the top's own register nearest the
+       mean of the top's registers.
+     - ``make flat-timing`` and ``make flat-timing-eco``, hold at SS and FF
+   * - S3
+     - A top sign-off run whose slice run lay elsewhere counted every slice
+       at 0 W, so its drop (0.48% and 0.41%) left out the slices. Only the
+       levels check showed it.
+     - high
+     - None in the design. The release run signs off the slice first in its
+       own folder, where the top's run finds it.
+     - levels, power and ir of the top's release runs
+   * - S4
+     - The north 15.6 um of each slice is fed VSS only through the top's M7
+       straps from the chip's strap at y = 114 um. The top's analysis puts
+       each slice's current on one node at its centre, so neither level
+       analyses the strip as it is fed. A hand estimate gives about 6.5 mV
+       on M7 above the strap.
+     - moderate
+     - Open (README, Open points).
+     - not covered
+   * - S5
+     - The committed pin order named the die's north edge at 146.880 um.
+     - moderate
+     - Written again from the layouts.
+     - ``make pin-order-check``
+   * - S6
+     - The specification, port budgets, integration notes and README
+       described release 1.1 (feed points 480 and 474, 180 and 171 per
+       slice).
+     - minor
+     - Brought up to date.
+     - reading only; ``make top-power-sources`` and ``make
+       check-power-sources`` hold the configurations to the layouts
+   * - S7
+     - The frozen list is now the set of cells that the ECO took out, so a
+       wrongly removed buffer would pass the frozen check, and equivalence
+       would not see it.
+     - moderate
+     - A goal bounds ``cells_removed`` at 40. A single extra removal within
+       that bound is still not caught.
+     - goals of the ECO slice's release run
+   * - S8
+     - No run record held the figures of the change.
+     - minor
+     - Run records Slice outline at 65% and Top on the shorter die.
+     - record check of every configuration
+   * - S9
+     - The slice's synthesized netlist differs from release 1.1's with the
+       same RTL. Synthesis reads the functional constraints, whose Gram and
+       antenna budgets changed, so the netlist changed with them. Two
+       syntheses of the same inputs give the same netlist.
+     - none
+     - none needed
+     - ``synth_cells`` in the record check
+   * - S10
+     - Routing demand over the shorter logic region. The first global route
+       ended 4 tracks over, in the band under the macro row.
+     - high
+     - A density cap in that band for global placement.
+     - run record Slice outline at 65%, Global route; the route stage stops
+       on any overflow
+   * - S11
+     - The Gram budget against the measured outside parts: 150 ps against
+       129.5 ps measured on release 1.1 and up to 157.8 ps on an early 2.0
+       top.
+     - high
+     - Gram boxes only as wide as their cells (S1's run record).
+     - flat per-pin check, ``make flat-timing``
+   * - S12
+     - The feed points on the shorter die: 160 VDD and 144 VSS landing points
+       in the slice, 480 VDD and 395 VSS M8 crossings at the top, with the
+       chip's VSS strap at y = 138 um off the die.
+     - moderate
+     - New feed sets in both configurations (integration notes).
+     - both ir checks and ``make check-ir`` (summed drop); S4 stays open
+   * - S13
+     - The spine height. The spine stays 29.7 um; the top's global route
+       ended without overflow only after its causes were found.
+     - moderate
+     - Placement changes at those causes (run record Top on the shorter
+       die, Global route); the spine's height is unchanged.
+     - the top's route stage, which stops on any overflow

@@ -62,39 +62,31 @@ of its port, so the chip's clock tree should reach them at about that time.
      - TT (ps)
      - FF (ps)
      - run
-   * - mean arrival at the top's port registers
-     - 529.9
-     - 380.4
-     - 295.8
+   * - mean arrival at the top's registers
+     - 557.3
+     - 398.6
+     - 309.2
      - whole top sign-off, ``make signoff-top``
-   * - clock insertion in the top's timing views, earliest and latest
-     - 430.08 to 537.9
-     - 315.78 to 385.89
-     - 250.97 to 303.21
-     - ``make handoff``
-   * - mean arrival at the slices' port registers
-     - 511.9
+   * - mean arrival at the slices' port registers, flat
+     - 524.4
      - not run
-     - 292.1
+     - 297.9
      - ``make flat-timing``, ``runs/flat_timing.txt``
 
-All rows are for the final closed layout. After the rounding ECO the top's
-sign-off and the flat run give the same means, and the views' earliest
-insertion is at most 0.13 ps later. The view figures are for a sharp edge at
-``clk`` and grow with its slew. At every corner the top's port registers lie
-within 20.5 ps of their mean, against a limit of 50.9 ps.
+All rows are for the final closed layout of the release run. After the
+rounding ECO the top's sign-off gives the same means. At every corner the
+port registers lie within 31.7 ps of their mean in the flat run,
+against a limit of 50.9 ps.
 
-The top's tree (``make top-cts``) has 1151 buffers on paths of 9 to 17
-levels, with latencies from 352.0 to 590.0 ps. It balances the top's registers
-against each slice's own insertion delay, which the slice's timing views carry
-(137 to 213 ps at SS for a sharp edge), so the slice clock pins are reached
-early and the slices' registers land among the top's. Timed alone, the
-slice's port registers sit at a mean of 204.0 ps after its clock pin at SS and
-110.0 ps at FF (the slice's sign-off, ``make signoff-slice``). In the flat run
-the eight slices' port-register means spread from 505.9 to 517.5 ps at SS.
+The top's tree (``make top-cts``) has 1,709 buffers, with latencies from
+363.7 to 621.5 ps in the tree builder's estimate. It balances the top's
+registers against each slice's own insertion delay, which the slice's timing
+views carry, so the slice clock pins are reached early and the slices'
+registers land among the top's. On the routed top, timed with its extracted
+wires and the slices' views, the eight slice clock pins are reached between
+338.2 and 349.0 ps at SS.
 
-Not measured: the clock at the slice clock pins after routing, and any corner
-but SS and FF in the flat run.
+Not measured: any corner but SS and FF in the flat run.
 
 Reset length
 ------------
@@ -132,19 +124,25 @@ Power feed points
 The chip grid feeds the top's M7 straps where its M8 straps cross them. The
 top's drop was analysed with the M8 straps running east to west across the
 whole die, every 24 um for each net, VDD at y = 6 + 24k um from the die's south
-edge and VSS 12 um above each. The chip's grid must land on these points, or
-the drop must be analysed again with the real ones.
+edge and VSS 12 um above each. On the die of 131.76 um that is six VDD straps
+(y = 6 to 126 um) and five VSS straps (y = 18 to 114 um); the VSS strap at
+y = 138 um of the taller die falls off it. The chip's grid must land on these
+points, or the drop must be analysed again with the real ones.
 
 - The top's M7 straps run north to south every 12 um for each net, VDD at
   x = 5.704 + 12k um and VSS at x = 11.704 + 12k um. That is 2.728 um (VDD) and
   8.728 um (VSS) east of each slice's west edge, because the slice pitch of
   120 um is a multiple of 12 um.
-- The crossings give 480 VDD and 474 VSS feed points on six M8 straps of each
-  net. The sign-off configuration lists them, and ``make top-power-sources``
-  fails where they differ from the layout.
+- The crossings give 480 VDD and 395 VSS feed points. The sign-off
+  configurations list them, and ``make top-power-sources`` fails where they
+  differ from the layout.
 - Each slice is fed only where the top's M7 straps cross its own M6 straps:
-  10 VDD columns by 18 rows (180 points) and 9 VSS columns by 19 rows (171
-  points), the same in every slice.
+  10 VDD columns by 16 rows (160 points) and 9 VSS columns by 16 rows (144
+  points), the same in every slice. ``make check-power-sources`` holds the
+  slice's configuration to them.
+- The north 15.6 um of each slice (top y = 114 to 129.6 um) lies beyond the
+  last VSS strap, so its VSS landing points are fed through the M7 straps
+  from below only.
 
 Static drop is shared as 1.0% in the slice and 1.5% at the top, at 3 mW for
 each active SRAM, against the specification's 2.5% per rail.
@@ -157,22 +155,22 @@ each active SRAM, against the specification's 2.5% per rail.
      - top
      - together
    * - VDD
-     - 0.605%
-     - 1.18%
-     - 1.78%
+     - 0.535%
+     - 1.25%
+     - 1.79%
    * - VSS
-     - 0.651%
-     - 1.13%
-     - 1.78%
+     - 0.516%
+     - 1.39%
+     - 1.91%
 
 The figures are those of the whole sign-off runs in the release ``make
 signoff`` (runs/make_signoff_release.txt): the slice's with the feed points
-above, and the top's with each slice counted at the 64.65 mW of its own run.
-The top's worst points lie inside slice 6 (VDD, 8.25 mV) and slice 2 (VSS,
-7.92 mV). ``make check-ir`` adds
-the two levels' reports and passed in the same run, before and after the ECO
-(``runs/own_checks.txt``). The drop with the chip's real bumps and M8 and M9
-straps was not analysed.
+above, and the top's with each slice counted at the power of its own run.
+The top's worst points lie inside slice 0 (VDD, 8.77 mV, and VSS, 9.75 mV). ``make check-ir`` adds the two levels' reports and passed in the
+same run, before and after the ECO (``runs/own_checks.txt``). The top's
+analysis puts each slice's current on one node at its centre, so the north
+strip of each slice is not analysed as it is fed. The drop with the chip's
+real bumps and M8 and M9 straps was not analysed.
 
 Scan chains
 -----------

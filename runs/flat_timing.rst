@@ -33,6 +33,35 @@ Target                      What it runs
                             ``runs/flat_timing_eco.txt``
 ==========================  ==================================================
 
+Release 2.0
+-----------
+
+The release ``make signoff`` of commit 99db15d ran ``make flat-timing``
+and ``make flat-timing-eco`` on the sign-off runs of the shorter slice and die
+(runs/flat_timing.txt, runs/flat_timing_eco.txt). All 40 checks passed before
+and after the ECO, and every slice pin's outside part lay within its budget.
+
+====================  ============  ============  ============
+Worst slack (ps)      Slice alone   Top, views    Flat
+====================  ============  ============  ============
+Setup, func, SS       +35.4         +66.7         +35.5
+Hold, func, SS        +19.5         +20.1         +19.6
+Setup, func, FF       +284.5        +254.5        +254.3
+Hold, func, FF        +9.6          +5.3          +5.3
+Setup, shift, SS      +5480.0       +5461.3       +5458.0
+Hold, shift, FF       +9.6          +5.3          +5.3
+====================  ============  ============  ============
+
+The top's port delays now count from the top's own register nearest the mean
+of the top's registers, as the top's sign-off does at one corner. Read flat,
+the top's constraints had taken the register nearest the mean of every
+register in the session, slices included, and on the first 2.0 layout that
+reference stood about 20 ps before the top's own. The coefficient stream's
+input registers then read -11.5 ps of hold at SS flat against +9.0 ps in the
+top's sign-off. Each session names its reference in its report.
+
+The rest of this record is of release 1.1.
+
 Unless a table says otherwise, the figures below come from ``make flat-timing
 flat-smoke flat-timing-negative flat-budgets-negative flat-timing-report`` on
 the sign-off runs of the release ``make signoff`` (release 1.1, commit

@@ -27,3 +27,7 @@ prc_slice,release_1_1_signoff,27604,24870,4183,2733,10.1,4193,58.6,30.5,0.0,20.5
 prc_top,release_1_1_signoff,33314,25460,7933,7850,8.4,5488,17.5,53.2,0.0,34.3,14.5,3593,6,0
 prc_slice_eco,release_1_1_signoff,27691,24962,4183,2728,10.1,4202,58.6,29.6,0.0,20.5,3.5,831,,0
 prc_top_eco,release_1_1_signoff,33314,25460,7933,7850,8.4,5488,17.5,53.2,0.0,34.3,14.5,3169,6,0
+prc_slice,release_2_0_signoff,29007,25496,4183,3510,9.4,4305,68.7,35.4,0.0,19.5,9.6,753,0,0
+prc_top,release_2_0_signoff,29693,25217,7933,4472,9.2,5291,17.9,66.7,0.0,20.1,5.3,3153,0,0
+prc_slice_eco,release_2_0_signoff,29101,25590,4183,3510,9.4,4315,68.8,35.5,0.0,19.5,10.0,711,0,0
+prc_top_eco,release_2_0_signoff,29693,25217,7933,4472,9.2,5291,17.9,66.7,0.0,20.1,5.3,2868,0,0

@@ -35,18 +35,18 @@ prc_top,bench_forming_cycles,698
 prc_top,bench_latency_cycles,21
 prc_top,bench_loaded_msps,96.35
 prc_top,bench_subcarrier_cycles,8
-prc_top,cell_area_um2,5488.03
-prc_top,core_area_um2,139130
-prc_top,die_area_um2,141005
+prc_top,cell_area_um2,5291.36
+prc_top,core_area_um2,124648
+prc_top,die_area_um2,126490
 prc_top,excepted_endpoints,0
 prc_top,exceptions,2
-prc_top,hold_slack_ns,0.01446
+prc_top,hold_slack_ns,0.005326
 prc_top,period_ns,1.01725
-prc_top,power_mw,524.961
-prc_top,setup_slack_ns,0.053166
-prc_top,synth_cells,21186
+prc_top,power_mw,527.11
+prc_top,setup_slack_ns,0.066658
+prc_top,synth_cells,21248
 prc_top,timed_endpoints,36856
-prc_top,wire_length_um,506940
+prc_top,wire_length_um,575074
 prc_top_eco,bench_forming_cycles,698
 prc_top_eco,bench_latency_cycles,21
 prc_top_eco,bench_loaded_msps,96.35

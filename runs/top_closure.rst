@@ -53,6 +53,10 @@ read by the placer too, and the placer aims at 0.9 of capacity. The global
 route then ends with no overflow and the tightest area at 99%. A lower
 density (0.45, 0.40) moved the edges but did not clear them.
 
+Release 2.0 found the causes of the edges beside the straps and sets the
+spine's density target to 0.30 (run record Top on the shorter die, Global
+route). The hold ECO there pads only the ends below its margin.
+
 Hold after the detailed route
 -----------------------------
 
