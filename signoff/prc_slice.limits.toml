@@ -10,6 +10,7 @@ top_layer = "M6"
 top_supply_layer = "M6"
 
 [power]
+corner = "SS"
 macro_mw = { fakeram7_256x32 = 3.0 }
 
 [[timing.clock]]

@@ -9,6 +9,9 @@ ir_drop_pct = 1.5
 top_layer = "M7"
 top_supply_layer = "M7"
 
+[power]
+corner = "SS"
+
 [[timing.clock]]
 name = "clk"
 modes = ["func"]
