@@ -85,3 +85,63 @@ Notes
   ``tb/ICGx1_ASAP7_75t_R.sv``, ``rtl/prc_clock_gate.sv`` and
   ``rtl/prc_out_stage.sv``, and ends with ``BENCH PASS``. It fails on the
   truncating output stage.
+
+Frozen exceptions
+-----------------
+
+The sign-off configuration of the ECO holds the ECO slice against the closed
+one, and excepts only the cells that the ECO may take out. These are derived
+from the closed slice's netlist by ``flow/eco_frozen.py`` before the ECO stage
+runs (``make eco-exceptions``), so that a cell taken out by mistake is never
+excepted with the rest.
+
+A cell of the closed netlist belongs to the set when every load of every
+output is another cell of the set or the D input of a register that the patch
+rewrites (``registers`` in ``flow/prc_slice_eco.cfg``). The walk back from the
+D inputs stops at the masters listed as ``sequential``, at macros, tie cells
+and ports, and at the clock tree. The netlist carries no do-not-touch marks,
+so such a cell would be kept by the ECO stage alone, and would then show in
+sign-off as an exception that matches no change. The registers found in the
+closed netlist must be those of the patch's cones.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - file
+     - contents
+   * - ``build/eco/slice/patch/exceptions.json``
+     - the set with each cell's master, the counts, and the cells just
+       outside the set with the reason each is kept
+   * - ``build/eco/slice/patch/exceptions.tcl``
+     - the set, which the ECO stage reads
+   * - ``build/eco/slice/frozen.toml``
+     - the ``[frozen]`` table of the ECO configuration with the set as
+       ``except``, and a goal that bounds ``cells_removed`` at the set's size
+
+The ECO stage removes the gates whose outputs no longer reach a load, back to
+the registers, as before. If one of them is outside the set, the stage stops
+with an error before any database is written. Its log gives both counts, for
+example ``dead gates: 32 removed, 32 in the derived set``.
+
+In release 2.0 the set holds the 32 inverters between the ``conv_in``
+registers' QN outputs and the D inputs of the conversion output registers,
+and the ECO stage removes exactly these.
+
+Checks
+~~~~~~
+
+The derivation stops when no register matches the list, when a match is not a
+register or has no D connection, when the registers differ from the patch's
+cones, when a net has two drivers and when a cone reaches a net that nothing
+drives. ``make eco-frozen-negative`` breaks one input at a time and expects
+each step to stop with its own message:
+
+* the register list without the ``conv_out_im`` registers
+* the closed netlist with the D input of ``conv_out_re[0]`` undriven
+* a derived set without the first cell that the ECO stage removes, for which
+  the stage must also leave no routed database
+
+The sign-off configuration adds a fault that takes one inverter of the closed
+slice outside the set out of the ECO's final DEF. The frozen check must fail
+on it (``frozen:placement``).

@@ -9,7 +9,7 @@ ECO_SLICE := $(ECO)/slice
 ECO_TOP := $(ECO)/top
 ECO_FOLDERS := rtl tb model tests designs
 
-.PHONY: eco-tree eco-synth eco-slice eco-views eco-frame eco-top eco-equiv
+.PHONY: eco-tree eco-synth eco-exceptions eco-slice eco-views eco-frame eco-top eco-equiv eco-frozen-negative
 
 $(ECO)/stamps $(ECO)/logs:
 	mkdir -p $@
@@ -84,6 +84,28 @@ $(ECO_SLICE)/patch/cones.tcl: $(ECO_NETLIST) flow/eco_cones.py $(ECO_SETTINGS)
 		--sequential $(call quoted,$(call eco_setting,sequential)) \
 		--prefix $(call eco_setting,prefix) --tcl $@ --json $(ECO_SLICE)/patch/cones.json
 
+# EXCEPTIONS OF THE FROZEN CHECK
+# The cells of the closed slice that feed only the rewritten registers' D
+# inputs, found in the closed netlist. The ECO stage may take out no other
+# cell, and the sign-off configuration includes the frozen list and its goal
+# from here.
+ECO_EXCEPTIONS := $(ECO_SLICE)/patch/exceptions.tcl
+# $(call eco_frozen,NETLIST,SETTINGS,FOLDER): the set and the include in FOLDER
+eco_frozen = $(PYTHON) flow/eco_frozen.py --netlist $(1) --settings $(2) --lef $(CELL_LEFS) \
+	--roots $(ECO_SLICE)/patch/cones.json --json $(3)/exceptions.json --tcl $(3)/exceptions.tcl --toml $(3)/frozen.toml
+
+$(ECO)/stamps/exceptions: FORCE $(ECO_SLICE)/patch/cones.tcl | $(ECO)/stamps
+	@$(call closed_input,$(FINAL).v,slice-final)
+	@$(STAMP) $@ $(FINAL).v $(ECO_SLICE)/patch/cones.json flow/eco_frozen.py flow/eco_cones.py flow/settings.py \
+		$(ECO_SETTINGS) $(CELL_LEFS)
+
+# The sign-off configuration includes the frozen list from the ECO's folder.
+$(ECO_EXCEPTIONS) $(ECO_SLICE)/frozen.toml &: $(ECO)/stamps/exceptions
+	$(call eco_frozen,$(FINAL).v,$(ECO_SETTINGS),$(ECO_SLICE)/patch)
+	mv $(ECO_SLICE)/patch/frozen.toml $(ECO_SLICE)/frozen.toml
+
+eco-exceptions: $(ECO_EXCEPTIONS) $(ECO_SLICE)/frozen.toml
+
 # START DATABASE
 # A copy of the closed database, as the ECO's first stage. The stage scripts
 # run with the ECO's folder as their build folder.
@@ -100,9 +122,11 @@ $(ECO_SLICE)/start/$(DESIGN).odb: $(ECO)/stamps/start
 	cp $(ECO_CLOSED) $@
 
 # CONES INTO THE DATABASE, PLACEMENT AND ROUTING
-$(ECO)/stamps/routed: FORCE $(ECO_SLICE)/start/$(DESIGN).odb $(ECO_SLICE)/patch/cones.tcl | $(ECO)/stamps
-	@$(STAMP) $@ $(ECO_SLICE)/start/$(DESIGN).odb $(ECO_SLICE)/patch/cones.tcl $(SDC_FUNC) flow/eco_slice.tcl \
-		$(ECO_SETTINGS) $(FLOW_TCL) --settings $(SETTINGS) clock,placement,routing -- $(TOOL_VERSIONS) $(PLATFORM_WORDS)
+$(ECO)/stamps/routed: FORCE $(ECO_SLICE)/start/$(DESIGN).odb $(ECO_SLICE)/patch/cones.tcl $(ECO_EXCEPTIONS) \
+		| $(ECO)/stamps
+	@$(STAMP) $@ $(ECO_SLICE)/start/$(DESIGN).odb $(ECO_SLICE)/patch/cones.tcl $(ECO_EXCEPTIONS) flow/eco_frozen.py \
+		$(SDC_FUNC) flow/eco_slice.tcl $(ECO_SETTINGS) $(FLOW_TCL) --settings $(SETTINGS) clock,placement,routing \
+		-- $(TOOL_VERSIONS) $(PLATFORM_WORDS)
 
 $(ECO_SLICE)/routed/$(DESIGN).odb: $(ECO)/stamps/routed | $(ECO)/logs
 	($(ECO_ENV) $(call run_pnr,flow/eco_slice.tcl,$(ECO)/logs/eco_slice.log)) || { rm -f $@; exit 1; }
@@ -150,7 +174,7 @@ eco-views: $(ECO_VIEWS)/$(DESIGN).lef $(ECO_VIEWS)/$(DESIGN).keep_clear $(ECO_TI
 eco-frame: $(ECO_VIEWS)/$(DESIGN).lef
 	$(PYTHON) flow/check_slice_frame.py $<
 
-eco-slice: $(ECO_FINAL).gds eco-views eco-frame
+eco-slice: $(ECO_FINAL).gds eco-exceptions eco-views eco-frame
 
 # TOP WITH THE ECO SLICE
 # The top's routed database is kept. Its DEF and synthesized netlist are
@@ -183,3 +207,30 @@ eco-equiv: $(ECO_FINAL).odb
 	@$(call closed_input,$(FINAL).v,slice-final)
 	$(call run_equivalence,$(ECO_EQUIVALENCE)/eco,$(ECO_FINAL).v,$(ECO_SLICE)/synth,$(ECO_RTL_FILES))
 	$(call run_equivalence,$(ECO_EQUIVALENCE)/closed,$(FINAL).v,$(B)/synth,$(RTL_FILES))
+
+# NEGATIVE TESTS OF THE EXCEPTIONS
+# Each breaks one input, and passes only if the step stops with its own
+# message: a register list without the conv_out_im registers, the closed
+# netlist with one register's D input undriven, and a derived set without the
+# first cell that the ECO stage takes out. The stage runs in a folder of its
+# own, and must write no database there.
+ECO_NEGATIVE := $(ECO)/negative
+BREAK_ECO := $(PYTHON) flow/tests/break_eco_inputs.py
+eco_fails = ! $(1) > $(ECO_NEGATIVE)/$(2).log 2>&1 && grep -q "$(3)" $(ECO_NEGATIVE)/$(2).log \
+	&& echo "$(2): failed as it should" || { echo "FAIL  $(2): no failure with '$(3)'"; cat $(ECO_NEGATIVE)/$(2).log; exit 1; }
+ECO_NEGATIVE_STAGE := $(ECO_NEGATIVE)/stage
+
+eco-frozen-negative: $(ECO_EXCEPTIONS) $(ECO_SLICE)/start/$(DESIGN).odb
+	rm -rf $(ECO_NEGATIVE)
+	mkdir -p $(ECO_NEGATIVE)/registers $(ECO_NEGATIVE)/open_d $(ECO_NEGATIVE_STAGE)/start $(ECO_NEGATIVE_STAGE)/patch
+	$(BREAK_ECO) registers $(ECO_SETTINGS) $(ECO_NEGATIVE)/registers.cfg
+	@$(call eco_fails,$(call eco_frozen,$(FINAL).v,$(ECO_NEGATIVE)/registers.cfg,$(ECO_NEGATIVE)/registers),registers,registers of the patch and its cones)
+	$(BREAK_ECO) netlist $(FINAL).v $(ECO_NEGATIVE)/open_d.v
+	@$(call eco_fails,$(call eco_frozen,$(ECO_NEGATIVE)/open_d.v,$(ECO_SETTINGS),$(ECO_NEGATIVE)/open_d),open_d,the cones reach undriven nets: eco_open)
+	ln -s $(abspath $(ECO_SLICE)/start/$(DESIGN).odb) $(ECO_NEGATIVE_STAGE)/start/
+	ln -s $(abspath $(ECO_SLICE)/patch/cones.tcl) $(ECO_NEGATIVE_STAGE)/patch/
+	$(BREAK_ECO) exceptions $(ECO_EXCEPTIONS) $(ECO_NEGATIVE_STAGE)/patch/exceptions.tcl
+	@$(call eco_fails,(BUILD_DIR=$(abspath $(ECO_NEGATIVE_STAGE)) ECO_SETTINGS=$(abspath $(ECO_SETTINGS)) \
+		$(call run_pnr,flow/eco_slice.tcl,$(ECO_NEGATIVE)/stage_run.log)),stage,removed cells are outside the derived set)
+	test ! -e $(ECO_NEGATIVE_STAGE)/routed/$(DESIGN).odb
+	@echo "negative tests of the ECO's exceptions: each failed as it should"

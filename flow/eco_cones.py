@@ -150,7 +150,7 @@ def main():
     masters = {}
     for name in cone:
         masters[cells[name][0]] = masters.get(cells[name][0], 0) + 1
-    summary = {"registers": len(roots), "cells": len(cone), "nets": len(new_nets),
+    summary = {"registers": len(roots), "roots": roots, "cells": len(cone), "nets": len(new_nets),
                "leaf_registers": len({name for name, _ in leaves.values()}), "masters": masters}
     with open(args.json, "w") as handle:
         json.dump(summary, handle, indent=2, sort_keys=True)

@@ -3,6 +3,7 @@ read_settings $::env(ECO_SETTINGS)
 
 load_built_stage start
 source $build/patch/cones.tcl
+source $build/patch/exceptions.tcl
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -164,22 +165,31 @@ while {[llength $queue]} {
 }
 puts "eco: [llength $new_cells] cells added, [llength $removed] dead gates removed"
 
-# FROZEN LIST
-# The cells that the ECO takes out are the only ones of the closed database
-# that sign-off may miss. They are named here from the database, for the ECO
-# configuration to include, so that a slice built anew needs no list by hand.
-proc toml_list {items} {
-  return "\[[join [lmap item $items {format {"%s"} $item}] {, }]\]"
+# REMOVED AGAINST THE DERIVED SET
+# The sign-off's frozen check excepts the derived set, so a cell taken out
+# beyond it stops the stage before any database is written.
+set outside {}
+foreach name $removed {
+  if {$name ni $eco_exceptions} {
+    lappend outside $name
+  }
 }
-set handle [open $build/frozen.toml w]
-puts $handle "# Written by flow/eco_slice.tcl from the closed database, at ECO time."
-puts $handle "\[frozen\]"
-puts $handle "start = \"[setting frozen.start]\""
-puts $handle "keep = [toml_list [setting frozen.keep]]"
-puts $handle "except = [toml_list [lsort -dictionary $removed]]"
-puts $handle "reason = \"[setting frozen.reason]\""
-close $handle
-puts "frozen list: [llength $removed] cells taken out, written to $build/frozen.toml"
+set spared {}
+foreach name $eco_exceptions {
+  if {$name ni $removed} {
+    lappend spared $name
+  }
+}
+puts "dead gates: [llength $removed] removed, [llength $eco_exceptions] in the derived set"
+
+# A derived cell left in place is named only. Sign-off fails it as an
+# exception that matches no change.
+if {[llength $spared]} {
+  puts "derived but still in place: [lrange [lsort -dictionary $spared] 0 9]"
+}
+if {[llength $outside]} {
+  error "[llength $outside] removed cells are outside the derived set: [lrange [lsort -dictionary $outside] 0 9]"
+}
 
 # FIRST PLACES
 # Each new cell starts at the mean place of the cells that it shares nets
@@ -467,6 +477,7 @@ report_stage eco_routed
 set handle [open $reports/eco_summary.txt w]
 puts $handle "cells_added [llength $new_cells]"
 puts $handle "cells_removed [llength $removed]"
+puts $handle "cells_derived [llength $eco_exceptions]"
 puts $handle "cells_moved [llength $moved]"
 puts $handle "fill_kept $kept of [llength $fillers]"
 puts $handle "nets_rerouted [dict size $touched]"

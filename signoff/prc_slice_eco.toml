@@ -27,9 +27,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
 
-# The closed slice is the start. The ECO stage writes the frozen list from the
-# closed database (flow/eco_slice.tcl): the cells that it takes out are the
-# only exceptions.
+# The closed slice is the start. The frozen list and the bound on
+# cells_removed come from the include, which flow/eco_frozen.py derives from
+# the closed netlist before the ECO stage. The exceptions are the cells that
+# feed only the D inputs of the rewritten registers, and the ECO stage stops if
+# it takes out any other cell.
 
 # About four cells for each of the 32 rounded bits. More would point to a
 # patch that reaches beyond the conversion.
@@ -41,12 +43,12 @@ max = 160
 figure = "cells_moved"
 max = 0
 
-# The frozen list is the set of cells that the ECO took out, so their count is
-# bounded here: the 32 inverters ahead of the conversion output registers and
-# a few hold buffers in their cones (37 in release 1.1).
-[[goal]]
-figure = "cells_removed"
-max = 40
+# One inverter of the closed slice that the frozen list does not except is
+# taken out of the ECO's final DEF, as a removal beyond the derived set would.
+[[fault]]
+name = "removed_beyond_exceptions"
+build = "python3 tests/faults/drop_component.py build/eco/slice/final/prc_slice.def build/slice/final/prc_slice.def build/eco/slice/frozen.toml"
+fails = "frozen:placement"
 
 # Slice port budgets against the spine, derived in Port budgets.
 
