@@ -51,7 +51,7 @@ def main():
     settings = read_settings(args.settings)
     feed = settings["feed"]
     pitch = feed.getfloat("top_strap_pitch")
-    first = {"VDD": feed.getfloat("top_vdd_first"), "VSS": feed.getfloat("top_vss_first")}
+    first = {net: [float(word) for word in feed.get(f"top_{net.lower()}_first").split()] for net in ("VDD", "VSS")}
     stripes, units = read_stripes(args.def_file, "M6")
 
     lines = []
@@ -61,10 +61,13 @@ def main():
             sys.exit(f"{args.def_file}: no M6 stripes on {net}")
         points = []
         for x0, y, x1, _, _ in sorted(horizontal, key=lambda s: s[1]):
-            for step in range(int(max(x0, x1) / units / pitch) + 1):
-                x = first[net] + step * pitch
-                if min(x0, x1) <= x * units <= max(x0, x1):
-                    points.append((x, y / units))
+            crossings = []
+            for offset in first[net]:
+                for step in range(int(max(x0, x1) / units / pitch) + 1):
+                    x = offset + step * pitch
+                    if min(x0, x1) <= x * units <= max(x0, x1):
+                        crossings.append(x)
+            points.extend((x, y / units) for x in sorted(crossings))
         if not points:
             sys.exit(f"no {net} strap of the top crosses the slice's M6")
         text = ", ".join(f'["M6", {x:.3f}, {y:.3f}]' for x, y in points)

@@ -84,6 +84,65 @@ define_pdn_grid -name slice_grid -macro -cells $slice_master -grid_over_boundary
 add_pdn_connect -grid slice_grid -layers {M6 M7} -cut_pitch [list $v6_cut_pitch $v6_cut_pitch]
 pdngen
 
+# SECOND STRAPS OVER THE SLICES
+# Midway between the top's straps, each net gets a second M7 strap over every
+# slice, with the same V6 arrays onto the slice's M6 pins. Over the memories the
+# slice's landing points draw up to 1.9 mA each at SS, and with one strap per
+# 12 um column the M7 alone dropped 19 mV from the chip's M8 straps to the
+# slice's north edge. The second straps stop at the slice's edges, because in
+# the spine their stacks down to M2 would take horizontal tracks from the
+# buses. pdngen cuts the top's own straps where a macro grid has stripes on the
+# same layer, so these are drawn here.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set m7 [[ord::get_db_tech] findLayer M7]
+set half_strap [expr {round($strap_width * $dbu / 2.0)}]
+set slice_master_db [[ord::get_db] findMaster $slice_master]
+set slice_width_dbu [$slice_master_db getWidth]
+set second_first [dict create VSS $slice_strap_first VDD [expr {$slice_strap_first + $strap_pitch / 2.0}]]
+set second_count 0
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set swire [lindex [$net getSWires] 0]
+  set landing NULL
+  foreach box [$swire getWires] {
+    if {[$box isVia] && [$box getBlockVia] ne "NULL" && [[[$box getBlockVia] getBottomLayer] getName] eq "M6"} {
+      set landing [$box getBlockVia]
+      break
+    }
+  }
+  if {$landing eq "NULL"} {
+    error "no V6 array on $net_name to copy onto the second straps"
+  }
+  set pins {}
+  foreach mpin [[$slice_master_db findMTerm $net_name] getMPins] {
+    foreach shape [$mpin getGeometry] {
+      if {[[$shape getTechLayer] getName] eq "M6" && [$shape xMin] <= 0 && [$shape xMax] >= $slice_width_dbu} {
+        lappend pins [expr {([$shape yMin] + [$shape yMax]) / 2}]
+      }
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $slice_master} {
+      continue
+    }
+    if {[$inst getOrient] ne "R0"} {
+      error "[$inst getName] is not in R0, which the second straps assume"
+    }
+    lassign [$inst getOrigin] x0 y0
+    set y1 [expr {$y0 + [$slice_master_db getHeight]}]
+    for {set x [expr {round([dict get $second_first $net_name] * $dbu)}]} \
+        {$x + $half_strap <= $slice_width_dbu} {incr x [expr {round($strap_pitch * $dbu)}]} {
+      odb::dbSBox_create $swire $m7 [expr {$x0 + $x - $half_strap}] $y0 [expr {$x0 + $x + $half_strap}] $y1 STRIPE
+      foreach y $pins {
+        odb::dbSBox_create $swire $landing [expr {$x0 + $x}] [expr {$y0 + $y}] STRIPE
+      }
+      incr second_count
+    }
+  }
+}
+puts [format "second M7 straps over the slices: %d" $second_count]
+
 # ROUTING OVER THE SLICES
 # The slice's abstract leaves gaps in its obstructions where its own wires are
 # not, and the router would thread the top's wires through them. Only M7 may

@@ -293,12 +293,12 @@ hold_in_box north_band EXCLUSIVE $antenna_buffers $spine_bottom $north_bottom \
 # The straps' via stacks down to the rails take a share of the horizontal
 # tracks in every gcell that they cross, and the spine's last overflows were
 # single tracks beside them. For global placement a partial blockage caps the
-# cell density in a column under each strap.
+# cell density in a column under each strap that reaches the spine.
 set strap_columns {}
 foreach net {VDD VSS} {
   foreach swire [[$block findNet $net] getSWires] {
     foreach sbox [$swire getWires] {
-      if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne "M7"} {
+      if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne "M7" || [microns [$sbox yMin]] >= $spine_top} {
         continue
       }
       set x [microns [expr {([$sbox xMin] + [$sbox xMax]) / 2}]]
