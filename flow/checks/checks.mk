@@ -3,10 +3,10 @@
 
 CHECKS_DIR := build/checks
 CHECKS_LIST := check-scan-slice check-scan-top check-reset-top check-reset-slice check-reset-top-netlist \
-	check-slice-area check-top-slvt check-slice-row check-ir check-antenna-pins check-slice-frame
+	check-slice-area check-top-slvt check-slice-row check-ir check-north-edge check-antenna-pins check-slice-frame
 CHECKS_NEGATIVE_LIST := negative-scan-length negative-scan-link negative-reset-short negative-reset-broken \
-	negative-reset-netlist negative-slice-area negative-top-slvt negative-slice-row negative-ir negative-antenna-pins \
-	negative-slice-frame
+	negative-reset-netlist negative-slice-area negative-top-slvt negative-slice-row negative-ir negative-north-edge \
+	negative-antenna-pins negative-slice-frame
 
 .PHONY: checks checks-negative $(CHECKS_LIST) $(CHECKS_NEGATIVE_LIST) check-models check-slice-netlist
 
@@ -23,7 +23,8 @@ CHECKS_ECO_VARS := CHECKS_DIR=build/checks_eco CHECK_SLICE_DB=build/eco/slice/fi
 	CHECK_SLICE_DEFS="build/slice/placed/prc_slice.def build/eco/slice/final/prc_slice.def" \
 	CHECK_SLICE_OWN_DEF=build/eco/slice/final/prc_slice.def CHECK_SLICE_LEF=build/eco/slice/views/prc_slice.lef \
 	CHECK_FRAME_LEF=build/eco/slice/views/prc_slice.lef \
-	CHECK_REPORTS="build/signoff/prc_slice_eco/report.json build/signoff/prc_top_eco/report.json"
+	CHECK_REPORTS="build/signoff/prc_slice_eco/report.json build/signoff/prc_top_eco/report.json" \
+	CHECK_SLICE_RUN=build/signoff/prc_slice_eco CHECK_TOP_RUN=build/signoff/prc_top_eco
 
 .PHONY: checks-eco
 checks-eco:
@@ -40,6 +41,9 @@ CHECK_TOP_DEF = $(firstword $(wildcard build/top/final/prc_top.def) build/top/pl
 CHECK_SLICE_LEF = $(or $(firstword $(wildcard build/slice/views/prc_slice.lef build/top/abstract/prc_slice.lef)),build/slice/views/prc_slice.lef)
 CHECK_SLICE_OWN_DEF = $(firstword $(wildcard build/slice/final/prc_slice.def) build/slice/placed/prc_slice.def)
 CHECK_REPORTS := build/signoff/prc_slice/report.json build/signoff/prc_top/report.json
+CHECK_SLICE_RUN := build/signoff/prc_slice
+CHECK_TOP_RUN := build/signoff/prc_top
+CHECK_FEEDS := build/top/final/power_sources.toml
 CHECK_TOP_RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/prc_top.json"))["files"]))')
 CHECK_RTL_MODELS := tb/fakeram7_256x32.sv tb/ICGx1_ASAP7_75t_R.sv
 CHECK_TOP_NETLIST = $(firstword $(wildcard build/top/final/prc_top.v) build/top/synth/prc_top.v)
@@ -153,6 +157,12 @@ check-slice-row:
 check-ir:
 	$(PYTHON) flow/checks/ir_sum.py --slice $(word 1,$(CHECK_REPORTS)) --top $(word 2,$(CHECK_REPORTS))
 
+# The top's M7 straps over each slice, fed at the chip's M8 crossings and
+# loaded with the current of each landing point in the slice's own run.
+check-north-edge:
+	$(PYTHON) flow/checks/north_edge_drop.py --slice-run $(CHECK_SLICE_RUN) --top-run $(CHECK_TOP_RUN) \
+		--top-def $(CHECK_TOP_DEF) --feeds $(CHECK_FEEDS) --out $(CHECKS_DIR)/north_edge
+
 check-antenna-pins:
 	$(PYTHON) flow/checks/antenna_pins.py --top-def $(CHECK_TOP_DEF) --lef $(CHECK_SLICE_LEF) \
 		--slice-def $(CHECK_SLICE_OWN_DEF)
@@ -248,6 +258,28 @@ negative-ir:
 	$(call IR_CASE,$(CHECK_CASES)/ir_top.json) > $(CHECK_NEGATIVE)/ir_good.log
 	@$(call check_fails,$(call IR_CASE,$(CHECK_CASES)/ir_top_high.json),ir_high,^FAIL  VDD)
 	@$(call check_fails,$(call IR_CASE,$(CHECK_NEGATIVE)/no_report.json),ir_missing,^FAIL  static drop: no readable)
+
+# A small case with one slice passes. It must fail on the drop without the feed
+# row at y = 114 um or with straps 100 times thinner, on a slice run at 0.7 V,
+# on a slice power that its sources do not draw, and with no slice run.
+EDGE_CASE = $(CHECK_NEGATIVE)/north_edge
+EDGE_MAKE = $(PYTHON) flow/tests/north_edge_case.py
+NORTH_EDGE = $(PYTHON) flow/checks/north_edge_drop.py --slice-run $(1)/slice_run --top-run $(1)/top_run \
+	--top-def $(1)/top.def --feeds $(2) --out $(1)/out
+edge_fails = $(call check_fails,$(call NORTH_EDGE,$(EDGE_CASE)/$(2),$(EDGE_CASE)/$(3)),edge_$(1),$(4))
+
+negative-north-edge:
+	$(EDGE_MAKE) case $(EDGE_CASE)/good
+	$(call NORTH_EDGE,$(EDGE_CASE)/good,$(EDGE_CASE)/good/power_sources.toml) > $(CHECK_NEGATIVE)/edge_good.log
+	$(EDGE_MAKE) drop-feed-row $(EDGE_CASE)/good/power_sources.toml $(EDGE_CASE)/no_feed_114.toml --y 114
+	@$(call edge_fails,no_feed,good,no_feed_114.toml,^FAIL  VSS: )
+	$(EDGE_MAKE) case $(EDGE_CASE)/thin --strap-width 0.00544
+	@$(call edge_fails,thin,thin,thin/power_sources.toml,^FAIL  VDD: )
+	$(EDGE_MAKE) case $(EDGE_CASE)/typical --slice-volts 0.7
+	@$(call edge_fails,supply,typical,typical/power_sources.toml,^FAIL  north edge drop: the slice's VDD run is at 0.7 V)
+	$(EDGE_MAKE) case $(EDGE_CASE)/power --power-scale 1.1
+	@$(call edge_fails,current,power,power/power_sources.toml,^FAIL  VSS sources: )
+	@$(call edge_fails,missing,missing,good/power_sources.toml,^FAIL  north edge drop: no )
 
 PINS_CASE = $(PYTHON) flow/checks/antenna_pins.py --top-def $(CHECK_CASES)/$(1).def --lef $(CHECK_CASES)/slice_pins.lef
 
