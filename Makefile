@@ -198,6 +198,31 @@ $(FINAL).gds: $(FINAL).odb flow/gds_merge.py
 
 slice-final: $(FINAL).gds
 
+# CELLS BY STEP
+# Every stage writes a DEF beside its database. The memories are left out, as
+# the sign-off's cell count leaves them out.
+SLICE_GROWTH_STAGES := floorplan pdn scan global_place stitched placed cts shift_hold routed final
+SLICE_GROWTH_SOURCE ?= the build in $(B)
+
+.PHONY: slice-cell-growth slice-power-breakdown top-power-breakdown
+slice-cell-growth:
+	$(PYTHON) flow/cell_growth.py $(foreach stage,$(SLICE_GROWTH_STAGES),--stage $(stage) $(B)/$(stage)/$(DESIGN).def) \
+		--skip-master $(call setting,floorplan,macro_master) --title "Slice cells by the step that added them" \
+		--source "$(SLICE_GROWTH_SOURCE)" --out $(or $(SLICE_GROWTH_OUT),$(B)/final/cell_growth.rst)
+
+# POWER BY UNIT
+# From the instance power of a sign-off run, which must have measured exactly
+# the final layout. Hold buffers are dated by the stage DEFs.
+SLICE_POWER_RUN ?= build/signoff/$(DESIGN)
+SLICE_POWER_SOURCE ?= $(SLICE_POWER_RUN)
+SLICE_POWER_OUT ?= build/power/$(DESIGN).rst
+
+slice-power-breakdown:
+	$(PYTHON) flow/power_breakdown.py --run $(SLICE_POWER_RUN) --level slice --config signoff/$(DESIGN).toml \
+		--def $(FINAL).def --netlist $(FINAL).v --lef $(CELL_LEFS) \
+		--hold-stage cts $(CTS).def --hold-stage shift_hold $(SHIFT_HOLD).def --hold-stage routed $(ROUTED).def \
+		--title "Slice power by unit" --source "$(SLICE_POWER_SOURCE)" --out $(SLICE_POWER_OUT)
+
 # VIEWS FOR THE TOP
 # Each corner's timing view comes from a session of its own, with the
 # functional constraints less their port drivers. The router's abstract is
@@ -320,6 +345,18 @@ ci:
 
 # TOP LEVEL
 include flow/top.mk
+
+# POWER BY UNIT OF THE TOP
+# The top's run is read with its own copy of the layout, since the top is
+# often built again after its run. Each slice counts with its own run's power.
+TOP_POWER_RUN ?= build/signoff/prc_top
+TOP_POWER_SOURCE ?= $(TOP_POWER_RUN)
+TOP_POWER_OUT ?= build/power/prc_top.rst
+
+top-power-breakdown:
+	$(PYTHON) flow/power_breakdown.py --run $(TOP_POWER_RUN) --level top --config signoff/prc_top.toml \
+		--lef $(TOP_CELL_LEFS) $(TOP_SLICE_LEF) --title "Top power by unit" --source "$(TOP_POWER_SOURCE)" \
+		--out $(TOP_POWER_OUT)
 
 # FLAT TIMING
 include flow/flat.mk
