@@ -351,21 +351,25 @@ def strap_of(xs, x, reach=NEAR):
     return None
 
 
-def share_cells(cells, watts, volts, xs):
-    """Loads (y, A) on each strap from the top's own cells, split between the two nearest straps."""
-    loads = [[] for _ in xs]
+def share_cells(cells, watts, volts, straps):
+    """Loads (y, A) on each strap from the top's own cells, split between the two nearest straps that reach the cell."""
+    loads = [[] for _ in straps]
     for name, (x, y) in cells.items():
         current = watts.get(name, 0.0) / volts
         if current <= 0:
             continue
+        reach = [index for index, (_, y0, y1, _) in enumerate(straps) if y0 - NEAR <= y <= y1 + NEAR]
+        if not reach:
+            raise InputError(f"{name} at ({x:.3f}, {y:.3f}) lies beside no M7 strap")
+        xs = [straps[index][0] for index in reach]
         right = bisect.bisect_left(xs, x)
         if right == 0 or right == len(xs):
-            loads[min(right, len(xs) - 1)].append((y, current))
+            loads[reach[min(right, len(xs) - 1)]].append((y, current))
             continue
         left = right - 1
         part = (x - xs[left]) / (xs[right] - xs[left])
-        loads[left].append((y, current * (1 - part)))
-        loads[right].append((y, current * part))
+        loads[reach[left]].append((y, current * (1 - part)))
+        loads[reach[right]].append((y, current * part))
     return loads
 
 
@@ -458,7 +462,7 @@ def main():
             index = strap_of(xs, x)
             if index is not None:
                 ladder_feeds.setdefault(index, []).append(y)
-        cell_loads = share_cells(top_cells, rail["watts"], args.supply, xs)
+        cell_loads = share_cells(top_cells, rail["watts"], args.supply, straps[net])
         cell_power = sum(rail["watts"].get(name, 0.0) for name in top_cells)
         top_cells_w = max(top_cells_w, cell_power)
 
