@@ -99,15 +99,38 @@ set m7 [[ord::get_db_tech] findLayer M7]
 set half_strap [expr {round($strap_width * $dbu / 2.0)}]
 set slice_master_db [[ord::get_db] findMaster $slice_master]
 set slice_width_dbu [$slice_master_db getWidth]
-set second_first [dict create VSS $slice_strap_first VDD [expr {$slice_strap_first + $strap_pitch / 2.0}]]
+# pdngen takes the stripe offset as the strap's centre, so the top's VDD straps
+# lie strap_first less half a width east of each slice's west edge.
+set vdd_centre [expr {$strap_first - $strap_width / 2.0}]
+set second_vss [expr {$vdd_centre + $strap_pitch / 4.0}]
+set second_first [dict create VSS $second_vss VDD [expr {$second_vss + $strap_pitch / 2.0}]]
+set slice_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $slice_master} {
+    set box_of [$inst getBBox]
+    lappend slice_boxes [list [$box_of xMin] [$box_of yMin] [$box_of xMax] [$box_of yMax]]
+  }
+}
 set second_count 0
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
   set swire [lindex [$net getSWires] 0]
+  # The landing array is one that pdngen put on a slice's M6 pin, not one of
+  # the spine's stacks.
   set landing NULL
   foreach box [$swire getWires] {
-    if {[$box isVia] && [$box getBlockVia] ne "NULL" && [[[$box getBlockVia] getBottomLayer] getName] eq "M6"} {
-      set landing [$box getBlockVia]
+    if {![$box isVia] || [$box getBlockVia] eq "NULL" || [[[$box getBlockVia] getBottomLayer] getName] ne "M6"} {
+      continue
+    }
+    lassign [$box getViaXY] via_x via_y
+    foreach slice_box $slice_boxes {
+      lassign $slice_box sx0 sy0 sx1 sy1
+      if {$via_x > $sx0 && $via_x < $sx1 && $via_y > $sy0 && $via_y < $sy1} {
+        set landing [$box getBlockVia]
+        break
+      }
+    }
+    if {$landing ne "NULL"} {
       break
     }
   }
@@ -341,7 +364,7 @@ foreach line [list \
   [format "spine %d rows, y %.3f to %.3f um (%.3f um)" $spine_rows $core_y0 $spine_top [expr {$spine_top - $core_y0}]] \
   [format "north band %d rows, y %.3f to %.3f um" $north_rows $north_y0 $north_top] \
   [format "M7 straps %.3f um, %.1f um pitch for each net, VDD centres at x %.3f + %.1f k um" \
-    $strap_width $strap_pitch [expr {$slice_x0 + $strap_first}] $strap_pitch]] {
+    $strap_width $strap_pitch [expr {$slice_x0 + $strap_first - $strap_width / 2.0}] $strap_pitch]] {
   puts $line
   puts $summary $line
 }

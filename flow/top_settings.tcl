@@ -19,8 +19,7 @@ set tap_halo 0.5
 # POWER GRID
 set rail_width 0.018
 set strap_width 0.544
-set strap_first 3.0           ;# VDD centre east of each slice's west edge
-set slice_strap_first 5.728   ;# VSS centre of the second straps, from each slice's west edge
+set strap_first 3.0           ;# east edge of the VDD strap, from each slice's west edge
 set v6_cut_pitch 0.078
 set slice_blocked_layers {M1 M2 M3 M4 M5 M6}
 
