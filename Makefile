@@ -379,7 +379,7 @@ signoff-top: top
 # compare their figures with runs/signoff.csv; the command does not record and
 # compare in one run, so their figures are recorded only by a run of their own.
 signoff-slice-eco: slice-final top
-	$(MAKE) eco-tree eco-slice eco-views eco-equiv eco-unit-benches
+	$(MAKE) eco-tree eco-slice eco-views eco-equiv eco-unit-benches eco-frozen-negative
 	signoff run signoff/prc_slice_eco.toml -j $(THREADS) --release
 
 signoff-top-eco: top
