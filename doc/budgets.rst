@@ -310,6 +310,38 @@ The broadcast maximum has 0.1 ps beyond the rule's margin. The slice is laid
 out and signed off against these budgets, which the mode files hold and the
 hand-off's constraints carry.
 
+Static drop
+-----------
+
+The supply is split the same way. The specification allows 2.5% of 0.63 V
+(15.75 mV) per rail at SS. The slice keeps 1.0% (6.30 mV) from its landing
+points to its cells, and the top keeps 1.5% (9.45 mV) from the chip's M8
+crossings to its own cells and to the node at which it draws each slice's
+current. The slice's share is measured with the landing points as ideal
+sources, so the two shares add up only along one path. The path that neither
+level's analysis sees, from the M8 crossings down the M7 straps to each
+landing point, is summed with the slice's own drop by ``make
+check-north-edge`` and held to the whole 2.5%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - slice (1.0%)
+     - top (1.5%)
+     - north edge (2.5%)
+   * - VDD
+     - 3.24 mV (0.51%)
+     - 7.60 mV (1.21%)
+     - 12.42 mV (1.97%)
+   * - VSS
+     - 3.14 mV (0.50%)
+     - 6.03 mV (0.96%)
+     - 13.99 mV (2.22%)
+
+The figures are those of the sign-off runs of each level at SS and of the
+north-edge check on them (integration notes, Power feed points).
+
 What is not covered
 -------------------
 

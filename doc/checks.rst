@@ -81,6 +81,18 @@ Checks
      - ``ir_sum.py``
      - both levels' sign-off reports
      - small reports with 0.9% and 1.8% on VDD, and a missing report
+   * - north edge (``check-north-edge``)
+     - the current that the slice's run draws through each landing point,
+       carried on the top's M7 straps and V6 arrays from the chip's M8
+       crossings, plus the slice's own drop there, stays within 2.5% of the
+       supply on each rail; the landing points draw the slice's power, and the
+       slice's run is at 0.63 V (specification, Power)
+     - ``north_edge_drop.py``
+     - the slice's and the top's sign-off runs, the top's final DEF and its
+       feed points
+     - a one-slice case that passes, then the same without the feed row at
+       y = 114 um, with straps 100 times thinner, with a run at 0.7 V, with
+       10% more power than the sources draw, and with no slice run
    * - antenna pins (``check-antenna-pins``)
      - every slice has its antenna pins at the same offsets, and the top's
        ``antN_*`` pins lie straight north of slice N's (specification,

@@ -437,7 +437,7 @@ cases that the outline change is judged on.
        analyses the strip as it is fed. A hand estimate gives about 6.5 mV
        on M7 above the strap.
      - moderate
-     - Open (README, Open points).
+     - Open (README, Open points). Superseded by P2.
      - not covered
    * - S5
      - The committed pin order named the die's north edge at 146.880 um.
@@ -458,8 +458,11 @@ cases that the outline change is judged on.
        would not see it.
      - moderate
      - A goal bounds ``cells_removed`` at 40. A single extra removal within
-       that bound is still not caught.
-     - goals of the ECO slice's release run
+       that bound is still not caught. Superseded in release 2.1: the
+       exceptions are derived from the closed netlist before the ECO, the ECO
+       stage stops on any other removal, and a fault plants one.
+     - goals of the ECO slice's release run; from release 2.1 its frozen
+       check, faults and ``make eco-frozen-negative``
    * - S8
      - No run record held the figures of the change.
      - minor
@@ -501,3 +504,167 @@ cases that the outline change is judged on.
      - Placement changes at those causes (run record Top on the shorter
        die, Global route); the spine's height is unchanged.
      - the top's route stage, which stops on any overflow
+
+Power at SS
+-----------
+
+Release 2.1 takes power and static drop at SS (0.63 V, 100 C). On release
+2.0's grid both the top's own analysis and the north-edge check failed there.
+The change adds a second M7 strap of each net over every slice, midway between
+the top's straps (VSS at 5.728 + 12k um and VDD at 11.728 + 12k um from the
+slice's west edge), over the slice's full height and with the same V6 arrays
+onto the slice's M6 pins. Each slice then has 304 VDD and 304 VSS landing
+points, and the top 768 VDD and 715 VSS feed points. We read the change
+against the requirements and the specification on the routed top with the
+second straps, the slice's sign-off run with the new points and a power and
+ir run of the changed top at SS. P1 to P4 are the cases that the change is
+judged on, and P5 to P10 are faults found in it; P7, P9 and P10 were mended
+before the release run, and P5 and P6 stay open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - The drop of each level at SS. On release 2.0's grid the top gave
+       1.66% (10.46 mV) on VSS against its 1.5% share, at the node where it
+       draws the current of ``u_slice0`` (59.976, 78.9 um), and 1.49% on VDD.
+       Its own worst cell was at 9.42 mV (VSS, north band, y = 130.68 um).
+     - high
+     - The second straps. The changed top gives 1.21% (7.60 mV) on VDD and
+       0.96% (6.03 mV) on VSS, both at the slices' nodes, and 5.31 mV at its
+       own worst cell (VSS, north band). The slice fed at 304 points per net
+       gives 0.51% and 0.50% (0.571% and 0.637% at 160 and 144 points), so
+       the levels add to 1.72% and 1.46%.
+     - ir of the slice's, the top's and both ECO release runs, and ``make
+       check-ir`` in ``make checks`` and ``make checks-eco``
+   * - P2
+     - The north edge. The north 15.6 um of each slice lies beyond the chip's
+       last VSS strap (y = 114 um), and the landings over the memories draw
+       1.6 to 1.9 mA each against a mean of 0.69 mA. ``make
+       check-north-edge`` gave 22.75 mV (3.61%) on VSS at ``u_slice7``
+       (863.704, 123.9), 18.87 mV of it on M7, and 18.48 mV (2.93%) on VDD at
+       ``u_slice0`` (41.704, 114.9), against 2.5% summed.
+     - high
+     - The second straps about halve the current of each landing. The check
+       gives 13.99 mV (2.22%) on VSS at the same landing (M7 10.67 mV, V6
+       0.18 mV at 1.06 mA, slice 3.14 mV) and 12.42 mV (1.97%) on VDD at
+       ``u_slice0`` (5.704, 114.9). It takes each M7 strap alone and the M8
+       crossings as ideal. The slice's M5 and M6 straps and the cell rails
+       join the landings in parallel and can only lower the peak.
+     - ``make check-north-edge`` in ``make checks`` and ``make checks-eco``
+       of the release run
+   * - P3
+     - DRC of the second straps. Every M7 strap of either net stands 3.000 um
+       from the next (6.000 um across a channel, where only the top's VSS
+       strap runs), 2.456 um edge to edge against 0.072 um of wide-metal
+       spacing. The second straps end on the slice's south and north edges
+       (y = 31.86 and 129.6 um), at least 1.7 um beyond the nearest V6 array.
+       The M6 keep-clear cut-outs lie within 0.104 um of the slice's edges,
+       at least 1.6 um from any landing. Each landing has one 7 by 7 array
+       (2,432 per net over the eight slices). The second straps are off the
+       M7 track grid, as the top's own straps are, because 12 um is not a
+       multiple of 0.064 um.
+     - none
+     - none needed
+     - drc and lvs of the top's and the ECO top's release runs (not yet run
+       on this layout), and the router, which left no marker
+   * - P4
+     - Routing over the slices. The top routes no net over a slice on M7. Its
+       M7 wiring lies below the slices, and the north band's nets and the
+       antenna buses use M2 to M5. A 0.544 um strap with 0.072 um of spacing
+       takes about 11 of the 0.064 um M7 tracks, so the straps now take about
+       24% of the 1,781 tracks over a slice instead of 12%. The top was placed
+       and routed again, and its global route's tightest area is 101% of
+       what detailed routing can fill, from (120.8, 27.4) to (123.1, 29.6) in
+       the spine under the channel between slices 0 and 1 (99% elsewhere
+       before), with no overflow and no router marker.
+     - minor
+     - The strap caps of global placement skip straps that do not reach the
+       spine, so the spine keeps its 159 columns.
+     - the top's route stage, which stops on any overflow, and drc of the
+       top's release run
+   * - P5
+     - The top's share at the north edge. The top's own analysis draws each
+       slice's current at one node and gives 0.96% on VSS, but the M7 and V6
+       part at the VSS north edge is 10.84 mV (1.72%), and 9.45 mV (1.50%) on
+       VDD. ``make check-north-edge`` holds only the sum, which passes at
+       2.22% because the slice drops 0.50% at that landing. A slice that used
+       its whole 1.0% there would give 2.72% while each level's own sign-off
+       passed, so the split no longer lets either level be signed off alone.
+     - moderate
+     - Open (README, Open points).
+     - not covered. ``make check-north-edge`` prints the parts but holds
+       none of them to its level's share.
+   * - P6
+     - The feed. Both levels' drop now rests on V7 arrays at all 768 VDD and
+       715 VSS crossings, 288 and 320 of them on second straps that stop at
+       the slice's edges. The top's VDD and VSS pins are only the 0.032 um
+       ends of its own straps at the die's south and north edges (160 and
+       158 shapes), and release 2.0's abstract writes every strap as an
+       obstruction on M7. The second straps have no pin shape at all, so a
+       chip grid that connects to the abstract's pins lands on none of the
+       feed points.
+     - high
+     - Open (README, Open points).
+     - not covered. ``make top-power-sources`` holds the configurations to
+       the top's DEF, not to the abstract.
+   * - P7
+     - The integration notes (Power feed points) say that release 2.1 asks
+       nothing more of the chip grid than release 2.0, yet the grid must now
+       land V7 arrays on 288 VDD and 320 VSS crossings more, on straps that
+       stop at the slice's edges and show no pin (P6). The README's feed row
+       and open points still describe release 2.0 (S4, tightest area 99%).
+       A chip grid drawn from these documents would miss the second straps.
+     - moderate
+     - The integration notes (Power feed points) give the second straps and
+       ask the chip's grid to land on every crossing, 288 VDD and 320 VSS more
+       than release 2.0; the README gives release 2.1's feed points.
+     - reading only
+   * - P8
+     - The top was placed and routed again with the change. Setup at its
+       final stage fell from +55.7 to +48.1 ps, and hold is +10.5 and
+       +10.1 ps. Neither the flat run, whose per-pin check holds every slice
+       port to its budget (S1, S11), nor sign-off timing has run on the
+       changed top.
+     - moderate
+     - None in the change.
+     - ``make flat-timing`` and ``make flat-timing-eco`` (port budgets, hold
+       at SS and FF) and the top's timing checks in the release run
+   * - P9
+     - The north-edge check splits each top cell's current between the two
+       nearest straps of its net, the second straps included, although these
+       stop at y = 31.86 um. Spine cells under a second strap are drawn
+       through M7 that does not exist, and the check gives 2.52 mV (VDD,
+       ``u_slice5`` at 614.704, 36.9) and 1.29 mV (VSS) from the top's cells
+       at south landings, against 0.004 and 0.215 mV before the change. The
+       worst points are not touched (0.000 and 0.014 mV from the cells), but
+       the current is taken off the top's own straps, which carry it. The
+       check's negative cases have one strap for each column.
+     - minor
+     - The check loads a cell only on the straps that reach it, so the
+       spine's current stays on the top's own straps.
+     - ``make check-north-edge`` and ``make negative-north-edge``, which has
+       no case with a strap that stops short of the spine
+   * - P10
+     - The second straps are drawn at a fixed offset (5.728 um) that fits the
+       top's own straps only as the grid generator lays them now, 2.728 um
+       east of each slice's west edge, while the settings give 3.0 um and
+       the floorplan summary prints VDD centres at 5.976 um instead of
+       5.704 um. The V6 array is copied from the first V6 in the net's
+       wiring, and the M2 to M7 stacks hold V6 too (7 cuts on 54 nm of M6,
+       against 49). Today every landing has 49 cuts and every strap stands
+       3 um from the next. A mirrored slice stops the floorplan, and a
+       landing without a strap of its net stops the north-edge check, but a
+       7-cut array would pass every check.
+     - minor
+     - The second straps' offsets follow from the top's straps (a quarter
+       pitch east of each), the summary prints the straps' real centres, and
+       the V6 array is copied from one that lies on a slice.
+     - the cut count of the worst landing in ``make check-north-edge``, and
+       lvs of the top's release run

@@ -127,25 +127,35 @@ whole die, every 24 um for each net, VDD at y = 6 + 24k um from the die's south
 edge and VSS 12 um above each. On the die of 131.76 um that is six VDD straps
 (y = 6 to 126 um) and five VSS straps (y = 18 to 114 um); the VSS strap at
 y = 138 um of the taller die falls off it. The chip's grid must land on these
-points, or the drop must be analysed again with the real ones.
+points, or the drop must be analysed again with the real ones. From release
+2.1 the chip's grid must also land on the second straps over the slices, 288
+VDD and 320 VSS crossings more than release 2.0. The top's abstract shows its
+straps as M7 obstructions and has no pin shapes at the crossings, so the feed
+points are given by their coordinates in the sign-off configuration
+(``signoff/prc_top.toml``, ``[power]``) and not by the abstract.
 
 - The top's M7 straps run north to south every 12 um for each net, VDD at
   x = 5.704 + 12k um and VSS at x = 11.704 + 12k um. That is 2.728 um (VDD) and
   8.728 um (VSS) east of each slice's west edge, because the slice pitch of
   120 um is a multiple of 12 um.
-- The crossings give 480 VDD and 395 VSS feed points. The sign-off
-  configurations list them, and ``make top-power-sources`` fails where they
-  differ from the layout.
+- Over each slice, and only there, a second strap of each net lies midway
+  between them: VSS at 5.728 um and VDD at 11.728 um east of the slice's west
+  edge, then every 12 um, over the slice's full height. They stop at the
+  slice's edges, so the spine keeps its tracks.
+- The crossings give 768 VDD and 715 VSS feed points (480 and 395 before the
+  second straps). The sign-off configurations list them, and ``make
+  top-power-sources`` fails where they differ from the layout.
 - Each slice is fed only where the top's M7 straps cross its own M6 straps:
-  10 VDD columns by 16 rows (160 points) and 9 VSS columns by 16 rows (144
-  points), the same in every slice. ``make check-power-sources`` holds the
-  slice's configuration to them.
+  19 VDD columns and 19 VSS columns by 16 rows, 304 points for each net, the
+  same in every slice. ``make check-power-sources`` holds the slice's
+  configuration to them.
 - The north 15.6 um of each slice (top y = 114 to 129.6 um) lies beyond the
   last VSS strap, so its VSS landing points are fed through the M7 straps
   from below only.
 
-Static drop is shared as 1.0% in the slice and 1.5% at the top, at 3 mW for
-each active SRAM, against the specification's 2.5% per rail.
+Power and drop are analysed at SS (0.63 V, 100 C). Static drop is shared as
+1.0% in the slice and 1.5% at the top, at 3 mW for each active SRAM, against
+the specification's 2.5% of 0.63 V per rail.
 
 .. list-table::
    :header-rows: 1
@@ -154,23 +164,34 @@ each active SRAM, against the specification's 2.5% per rail.
      - slice
      - top
      - together
+     - north edge
    * - VDD
-     - 0.535%
-     - 1.25%
-     - 1.79%
+     - 0.51%
+     - 1.21%
+     - 1.72%
+     - 1.97%
    * - VSS
-     - 0.516%
-     - 1.39%
-     - 1.91%
+     - 0.50%
+     - 0.96%
+     - 1.46%
+     - 2.22%
 
-The figures are those of the whole sign-off runs in the release ``make
-signoff`` (runs/make_signoff_release.txt): the slice's with the feed points
-above, and the top's with each slice counted at the power of its own run.
-The top's worst points lie inside slice 0 (VDD, 8.77 mV, and VSS, 9.75 mV). ``make check-ir`` adds the two levels' reports and passed in the
-same run, before and after the ECO (``runs/own_checks.txt``). The top's
-analysis puts each slice's current on one node at its centre, so the north
-strip of each slice is not analysed as it is fed. The drop with the chip's
-real bumps and M8 and M9 straps was not analysed.
+The slice and top figures are those of the sign-off runs of each level at SS
+(the slice with the feed points above, the top with each slice counted at the
+62.71 mW of its own run), and ``make check-ir`` adds them. The top's analysis
+draws each slice's current at one node, and that node is the top's worst point
+on both rails (VDD 7.60 mV against 3.00 mV at the top's own worst cell, VSS
+6.03 mV against 5.31 mV). The M7 straps and V6 arrays between the chip's M8
+straps and the slices' landing points are therefore analysed by ``make
+check-north-edge``: it puts the current that the slice's run draws through
+each landing point on those straps, fed at the M8 crossings, and adds the
+slice's own drop at that point. Its worst points lie in the slices' north half,
+VDD at 114.9 um between the straps at 102 and 126 um, VSS at 123.9 um above the
+last VSS strap. It leaves out the slice's M5 straps, which run beside the M7
+straps and carry part of the current, so its figures are upper estimates. With
+one strap per 12 um column it read 18.48 mV (2.93%) on VDD and 22.75 mV
+(3.61%) on VSS. The drop with the chip's real bumps and M8 and M9 straps was
+not analysed.
 
 Scan chains
 -----------

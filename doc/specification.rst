@@ -712,17 +712,23 @@ Power
 
 The slice uses M1 rails and M5 and M6 straps, with its supply pins on M6, and
 M5 straps over the macros join their M4 pins. The top adds M7 straps over the
-whole die at a pitch of 12 um for each net, joined to the slices' M6 straps.
-The slice pitch (width plus channel) is a multiple of 12 um, so every slice sees
-the same M7 landing points: 160 for VDD and 144 for VSS. The chip grid above
+whole die at a pitch of 12 um for each net, and over each slice a second strap
+of each net midway between them, all joined to the slices' M6 straps. The
+slice pitch (width plus channel) is a multiple of 12 um, so every slice sees
+the same M7 landing points: 304 for VDD and 304 for VSS. The chip grid above
 feeds the M7 straps where its M8 straps cross them, every 24 um for each net;
 on the die of 131.76 um that is six VDD straps and five VSS straps (integration
 notes).
 
-The static drop limit of 2.5% per rail is shared as 1.0% in the slice and 1.5%
-at the top, at 3 mW for each active SRAM. Each level is fed in sign-off only
-where the chip feeds it: the slice at the M7 landing points on its M6 straps, and
-the top at the M8 crossings.
+Power and static drop are analysed at SS (0.63 V, 100 C), the corner of every
+other target. The static drop limit of 2.5% of 0.63 V per rail is shared as
+1.0% in the slice and 1.5% at the top, at 3 mW for each active SRAM. Each level
+is fed in sign-off only where the chip feeds it: the slice at the M7 landing
+points on its M6 straps, and the top at the M8 crossings. The top's analysis
+draws each slice's current at one node, so the M7 straps between the M8
+crossings and the slices' landing points are analysed by an own check that
+loads them with each landing point's current from the slice's run and adds the
+slice's own drop there (``make check-north-edge``); it is held to the same 2.5%.
 
 Performance figures
 -------------------
