@@ -63,28 +63,29 @@ of its port, so the chip's clock tree should reach them at about that time.
      - FF (ps)
      - run
    * - mean arrival at the top's registers
-     - 557.3
-     - 398.6
-     - 309.2
-     - whole top sign-off, ``make signoff-top``
-   * - mean arrival at the slices' port registers, flat
-     - 524.4
+     - 621.9
      - not run
-     - 297.9
+     - 343.6
+     - ``make flat-timing``, ``runs/flat_timing.txt``
+   * - mean arrival at the slices' port registers, flat
+     - 601.3
+     - not run
+     - 336.5
      - ``make flat-timing``, ``runs/flat_timing.txt``
 
-All rows are for the final closed layout of the release run. After the
-rounding ECO the top's sign-off gives the same means. At every corner the
-port registers lie within 31.7 ps of their mean in the flat run,
-against a limit of 50.9 ps.
+All rows are for the final closed layout of release 2.1's release run, whose
+top was placed and routed again with the second M7 straps; its tree reaches
+the registers about 65 ps later at SS than release 2.0's (557.3 ps at SS,
+398.6 ps at TT and 309.2 ps at FF in release 2.0's top sign-off). After the
+rounding ECO the flat run gives the same means. At every corner the port
+registers lie within 38.0 ps of their mean in the flat run, against a limit
+of 50.9 ps.
 
-The top's tree (``make top-cts``) has 1,709 buffers, with latencies from
-363.7 to 621.5 ps in the tree builder's estimate. It balances the top's
+The top's tree (``make top-cts``) has 1,574 buffers. It balances the top's
 registers against each slice's own insertion delay, which the slice's timing
 views carry, so the slice clock pins are reached early and the slices'
-registers land among the top's. On the routed top, timed with its extracted
-wires and the slices' views, the eight slice clock pins are reached between
-338.2 and 349.0 ps at SS.
+registers land among the top's. The clock pins' arrival on the routed top was
+measured for release 2.0 (338.2 to 349.0 ps at SS) and not again for 2.1.
 
 Not measured: any corner but SS and FF in the flat run.
 

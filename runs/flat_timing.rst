@@ -33,6 +33,28 @@ Target                      What it runs
                             ``runs/flat_timing_eco.txt``
 ==========================  ==================================================
 
+Release 2.1
+-----------
+
+The release ``make signoff`` of commit 85ee42b ran ``make flat-timing`` and
+``make flat-timing-eco`` on the sign-off runs with the top placed and routed
+again beside its second M7 straps (runs/flat_timing.txt,
+runs/flat_timing_eco.txt). All 40 checks passed before and after the ECO, and
+every slice pin's outside part lay within its budget. The new tree reaches
+the top's registers later (621.9 ps at SS against 557.2 ps), and the port
+registers lie within 38.0 ps of their mean (31.7 ps in release 2.0).
+
+====================  ============  ============  ============
+Worst slack (ps)      Slice alone   Top, views    Flat
+====================  ============  ============  ============
+Setup, func, SS       +35.4         +60.9         +35.5
+Hold, func, SS        +19.5         +10.0         +10.3
+Setup, func, FF       +191.1        +238.8        +239.2
+Hold, func, FF        +9.6          +7.2          +7.2
+Setup, shift, SS      +5480.0       +5487.8       +5487.6
+Hold, shift, FF       +9.6          +7.2          +7.2
+====================  ============  ============  ============
+
 Release 2.0
 -----------
 

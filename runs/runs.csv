@@ -31,3 +31,7 @@ prc_slice,release_2_0_signoff,29007,25496,4183,3510,9.4,4305,68.7,35.4,0.0,19.5,
 prc_top,release_2_0_signoff,29693,25217,7933,4472,9.2,5291,17.9,66.7,0.0,20.1,5.3,3153,0,0
 prc_slice_eco,release_2_0_signoff,29101,25590,4183,3510,9.4,4315,68.8,35.5,0.0,19.5,10.0,711,0,0
 prc_top_eco,release_2_0_signoff,29693,25217,7933,4472,9.2,5291,17.9,66.7,0.0,20.1,5.3,2868,0,0
+prc_slice,release_2_1_signoff,29007,25496,4183,3510,9.4,4305,68.7,35.4,0.0,19.5,9.6,800,0,0
+prc_top,release_2_1_signoff,29828,25269,7933,4555,9.5,5267,,60.9,0.0,10.0,7.2,3395,0,0
+prc_slice_eco,release_2_1_signoff,29101,25590,4183,3510,9.5,4315,68.8,35.5,0.0,19.5,10.0,832,0,0
+prc_top_eco,release_2_1_signoff,29828,25269,7933,4555,9.5,5267,,60.9,0.0,10.0,7.2,3338,0,0
