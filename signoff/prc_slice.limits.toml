@@ -28,3 +28,7 @@ uncertainty_ns = [0.008, 0.030]
 [[goal]]
 figure = "die_area_um2"
 max = 11400
+
+[[goal]]
+figure = "power_mw"
+max = 48.0

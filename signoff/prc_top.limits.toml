@@ -82,3 +82,7 @@ max = 40000
 [[goal]]
 figure = "die_area_um2"
 max = 128600
+
+[[goal]]
+figure = "power_mw"
+max = 391.0
