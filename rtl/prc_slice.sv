@@ -110,30 +110,33 @@ module prc_slice #(
   logic [95:0] chbuf_rd;
 
   prc_sram_256x96 u_wbuf0 (
-    .clk  (clk),
-    .ce   (wbuf0_ce),
-    .we   (wbuf0_we),
-    .addr (wbuf0_addr),
-    .wd   (weight_word),
-    .rd   (wbuf0_rd)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (wbuf0_ce),
+    .we      (wbuf0_we),
+    .addr    (wbuf0_addr),
+    .wd      (weight_word),
+    .rd      (wbuf0_rd)
   );
 
   prc_sram_256x96 u_wbuf1 (
-    .clk  (clk),
-    .ce   (wbuf1_ce),
-    .we   (wbuf1_we),
-    .addr (wbuf1_addr),
-    .wd   (weight_word),
-    .rd   (wbuf1_rd)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (wbuf1_ce),
+    .we      (wbuf1_we),
+    .addr    (wbuf1_addr),
+    .wd      (weight_word),
+    .rd      (wbuf1_rd)
   );
 
   prc_sram_256x96 u_chbuf (
-    .clk  (clk),
-    .ce   (chbuf_ce),
-    .we   (chbuf_we),
-    .addr (chbuf_addr),
-    .wd   (channel_word),
-    .rd   (chbuf_rd)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (chbuf_ce),
+    .we      (chbuf_we),
+    .addr    (chbuf_addr),
+    .wd      (channel_word),
+    .rd      (chbuf_rd)
   );
 
   // READ REGISTERS

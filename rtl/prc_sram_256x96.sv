@@ -1,6 +1,11 @@
 // Three 256 x 32 macros side by side, used as one 256 x 96 buffer.
+// The macros' clock is gated by the buffer's enable, so a macro sees an edge
+// only in a cycle in which it is read or written. A read's data is captured
+// in the next cycle, when the gate may be closed; the macro holds rd_out
+// without an edge.
 module prc_sram_256x96 (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        ce,
   input  logic        we,
   input  logic [7:0]  addr,
@@ -8,12 +13,21 @@ module prc_sram_256x96 (
   output logic [95:0] rd
 );
 
+  logic memory_clk;
+
+  prc_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (ce),
+    .test_enable (scan_en),
+    .gated_clk   (memory_clk)
+  );
+
   fakeram7_256x32 u_bank0 (
     .rd_out  (rd[31:0]),
     .addr_in (addr),
     .we_in   (we),
     .wd_in   (wd[31:0]),
-    .clk     (clk),
+    .clk     (memory_clk),
     .ce_in   (ce)
   );
 
@@ -22,7 +36,7 @@ module prc_sram_256x96 (
     .addr_in (addr),
     .we_in   (we),
     .wd_in   (wd[63:32]),
-    .clk     (clk),
+    .clk     (memory_clk),
     .ce_in   (ce)
   );
 
@@ -31,7 +45,7 @@ module prc_sram_256x96 (
     .addr_in (addr),
     .we_in   (we),
     .wd_in   (wd[95:64]),
-    .clk     (clk),
+    .clk     (memory_clk),
     .ce_in   (ce)
   );
 
