@@ -38,7 +38,7 @@ run_pnr = $(call timed,$(2)) $(PIN) laypnr -threads $(THREADS) -no_init -no_spla
 run_equivalence = SYNTH_DIR=$(abspath $(3)) CPUS=$(CPUS) tools/eqcheck.sh $(1) $(2) $(4)
 
 # SIMULATION
-# Unit benches of the inversion engine and the slice, in the simulator's
+# Unit benches of the inversion engine, the memory wrapper and the slice, in the simulator's
 # four-state mode. Each must exit 0, with no failed assertion, and end with BENCH
 # PASS.
 UNIT_SIM_DIR := build/unit
@@ -50,6 +50,8 @@ unit_sim = mkdir -p $(UNIT_SIM_DIR)/$(1) && poppy sim $(2) --top $(1) --seed 1 -
 .PHONY: unit-benches
 unit-benches:
 	$(call unit_sim,prc_inverse_tb,tests/unit/prc_inverse_tb.sv rtl/prc_inverse.sv rtl/prc_recip.sv)
+	$(call unit_sim,prc_sram_256x96_tb,tests/unit/prc_sram_256x96_tb.sv tb/fakeram7_256x32.sv tb/ICGx1_ASAP7_75t_R.sv \
+		rtl/prc_clock_gate.sv rtl/prc_sram_256x96.sv)
 	$(call unit_sim,prc_slice_tb,tests/unit/prc_slice_tb.sv tb/fakeram7_256x32.sv tb/ICGx1_ASAP7_75t_R.sv $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/prc_slice.json"))["files"]))'))
 	@echo "unit benches: pass"
 
