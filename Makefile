@@ -305,6 +305,13 @@ $(FINAL).png: $(FINAL).odb flow/picture.tcl
 
 slice-final-picture: $(FINAL).png
 
+# Clock arrival at each memory and at the registers, SS and FF
+.PHONY: slice-memory-clock
+slice-memory-clock: $(FINAL).odb flow/memory_clock.tcl
+	$(foreach corner,ss ff,MEMORY_CLOCK_CORNER=$(corner) \
+		$(call run_pnr,flow/memory_clock.tcl,$(B)/logs/memory_clock_$(corner).log) && ) true
+	cat $(B)/final/memory_clock_ss.txt $(B)/final/memory_clock_ff.txt
+
 # EQUIVALENCE
 slice-equiv: $(PLACED).odb
 	$(call run_pnr,flow/write_netlist.tcl,$(B)/logs/write_netlist.log)

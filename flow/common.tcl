@@ -91,7 +91,11 @@ proc write_scan_cells {path} {
   foreach inst [[ord::get_db_block] getInsts] {
     if {[regexp {^SDF} [[$inst getMaster] getName]]} {
       set box [$inst getBBox]
-      puts $handle "cell [$inst getName] [$box xCenter] [$box yCenter]"
+      set clock [[$inst findITerm CLK] getNet]
+      if {$clock eq "NULL"} {
+        error "scan flop [$inst getName] has no clock net"
+      }
+      puts $handle "cell [$inst getName] [$box xCenter] [$box yCenter] [$clock getName]"
     }
   }
   foreach bterm [[ord::get_db_block] getBTerms] {

@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
-"""Order the scan flops into balanced chains by their placed location."""
+"""Order the scan flops into balanced chains by clock net and placed location."""
 
 import argparse
 import json
+import math
 import sys
 
 from settings import read_settings
@@ -38,10 +39,47 @@ def split(items, parts, key):
     return out
 
 
-def order_strip(strip):
-    """Up the western half of a strip and down the eastern half, so a chain starts and ends at the south edge."""
-    west, east = split(strip, 2, key=lambda c: (c[1], c[2], c[0]))
-    return sorted(west, key=lambda c: (c[2], c[1], c[0])) + sorted(east, key=lambda c: (-c[2], -c[1], c[0]))
+def snake(group):
+    """Up and down columns from west to east, each about as wide as the
+    mean spacing of the group's cells."""
+    xs = [c[1] for c in group]
+    ys = [c[2] for c in group]
+    width = max(xs) - min(xs) + 1
+    height = max(ys) - min(ys) + 1
+    step = max(1, int(math.sqrt(2.0 * width * height / len(group))))
+    columns = {}
+    for cell in group:
+        columns.setdefault((cell[1] - min(xs)) // step, []).append(cell)
+    order = []
+    for turn, key in enumerate(sorted(columns)):
+        column = sorted(columns[key], key=lambda c: (c[2], c[1], c[0]))
+        order += column if turn % 2 == 0 else column[::-1]
+    return order
+
+
+def by_clock(cells, parts):
+    """The cells of each clock net in a run of their own, runs from west to
+    east by their centre, cut into chains of equal length. Neighbours in a
+    chain then share their clock path down to the clock gate, where the shift
+    path's hold check loses no margin to the derates of two branches. Only a
+    run's ends and the cuts join registers behind different gates."""
+    groups = {}
+    for cell in cells:
+        groups.setdefault(cell[3], []).append(cell)
+
+    def centre(group):
+        return (sum(c[1] for c in group) / len(group), sum(c[2] for c in group) / len(group))
+
+    order = []
+    for key in sorted(groups, key=lambda k: (centre(groups[k]), k)):
+        order += snake(groups[key])
+    size, extra = divmod(len(order), parts)
+    chains, start = [], 0
+    for part in range(parts):
+        end = start + size + (1 if part < extra else 0)
+        chains.append(order[start:end])
+        start = end
+    return chains
 
 
 def main():
@@ -64,8 +102,9 @@ def main():
             if port not in ports:
                 sys.exit(f"no port {port}")
 
-    strips = split(cells, args.chains, key=lambda c: (c[1], c[2], c[0]))
-    chains = [[c[0] for c in order_strip(strip)] for strip in strips]
+    if any(len(c) != 4 for c in cells):
+        sys.exit(f"{args.cells}: every cell line needs the net that clocks it")
+    chains = [[c[0] for c in chain] for chain in by_clock(cells, args.chains)]
 
     with open(args.tcl, "w") as tcl:
         for index, chain in enumerate(chains):
