@@ -11,6 +11,7 @@ import sys
 INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*)\)\s*$", re.S)
 CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()]*?)\s*\)")
 DECLARATION = re.compile(r"^\s*(input|output|inout|wire|module|endmodule)\b")
+ASSIGN = re.compile(r"^\s*assign\s+(\\\S+\s|[\w$\[\]]+)\s*=\s*(\\\S+\s|[\w$\[\]]+)\s*$")
 
 
 def plain(name):
@@ -40,7 +41,9 @@ def read_pins(lefs):
     return outputs
 
 
-def read_netlist(path):
+def read_netlist(path, assigns=None):
+    """Cells and their connections. A caller that passes a dict gets each
+    assign statement of one net to another in it; otherwise they stop the run."""
     with open(path) as handle:
         text = re.sub(r"/\*.*?\*/", "", handle.read(), flags=re.S)
     text = re.sub(r"//[^\n]*", "", text)
@@ -49,7 +52,11 @@ def read_netlist(path):
         if not statement.strip() or DECLARATION.match(statement):
             continue
         if statement.strip().startswith("assign"):
-            sys.exit(f"{path}: assign statements are not handled")
+            match = ASSIGN.match(statement)
+            if assigns is None or not match:
+                sys.exit(f"{path}: cannot read '{statement.strip()[:80]}'")
+            assigns[plain(match.group(1))] = plain(match.group(2))
+            continue
         match = INSTANCE.match(statement)
         if not match:
             sys.exit(f"{path}: cannot read '{statement.strip()[:80]}'")

@@ -55,8 +55,16 @@ def main():
     sequential_patterns = settings["eco"]["sequential"].split()
     outputs = read_pins(args.lef)
     classes, clock_pins = read_lef(args.lef)
-    cells = read_netlist(args.netlist)
+    assigns = {}
+    cells = read_netlist(args.netlist, assigns)
     ports = dict(read_ports(args.netlist))
+
+    # A chain's last flop can drive its scan output port through an assign.
+    # The net then counts as a port.
+    for port, net in assigns.items():
+        if ports.get(port) != "output":
+            sys.exit(f"{args.netlist}: assign to {port}, which is no output port")
+        ports.setdefault(net, "output")
 
     def sequential(master):
         return any(fnmatch.fnmatchcase(master, pattern) for pattern in sequential_patterns)
