@@ -365,6 +365,39 @@ top-power-breakdown:
 		--lef $(TOP_CELL_LEFS) $(TOP_SLICE_LEF) --title "Top power by unit" --source "$(TOP_POWER_SOURCE)" \
 		--out $(TOP_POWER_OUT)
 
+# CLOCK TREE OF THE TOP
+# The tree's buffers are classed by the sinks below them, from the top's run
+# and its own copy of the layout.
+TOP_TRACE_RUN ?= build/signoff/prc_top
+TOP_TRACE_SOURCE ?= $(TOP_TRACE_RUN)
+TOP_TRACE_OUT ?= build/power/prc_top_clock.rst
+TOP_TRACE_NEGATIVE := build/power/clock_trace_negative
+clock_trace = $(PYTHON) flow/clock_trace.py --def $(1)/layout/final.def --netlist $(1)/layout/final.v \
+	--power $(1)/power/instances.tsv --lef $(TOP_CELL_LEFS) $(TOP_SLICE_LEF) \
+	--title "Top clock tree by the sinks that it serves, power at SS in mW"
+BREAK_TRACE := $(PYTHON) flow/tests/break_clock_trace.py
+
+.PHONY: top-clock-trace top-clock-trace-negative
+top-clock-trace:
+	$(call clock_trace,$(TOP_TRACE_RUN)) --source "$(TOP_TRACE_SOURCE)" --out $(TOP_TRACE_OUT)
+
+top-clock-trace-negative:
+	@rm -rf $(TOP_TRACE_NEGATIVE)
+	$(BREAK_TRACE) power --run $(TOP_TRACE_RUN) --out $(TOP_TRACE_NEGATIVE)/power
+	! $(call clock_trace,$(TOP_TRACE_NEGATIVE)/power) --source "a row left out" \
+		--out $(TOP_TRACE_NEGATIVE)/power/clock.rst > $(TOP_TRACE_NEGATIVE)/power.log 2>&1
+	grep -q "^FAIL  clkbuf_0_clk is on the clock network but not in .*instances.tsv" $(TOP_TRACE_NEGATIVE)/power.log
+	$(BREAK_TRACE) master --run $(TOP_TRACE_RUN) --out $(TOP_TRACE_NEGATIVE)/master
+	! $(call clock_trace,$(TOP_TRACE_NEGATIVE)/master) --source "another master" \
+		--out $(TOP_TRACE_NEGATIVE)/master/clock.rst > $(TOP_TRACE_NEGATIVE)/master.log 2>&1
+	grep -q "^FAIL  clkbuf_0_clk is BUFx12f_ASAP7_75t_R in .*final.v and BUFx4_ASAP7_75t_R in .*final.def" \
+		$(TOP_TRACE_NEGATIVE)/master.log
+	$(BREAK_TRACE) cut --run $(TOP_TRACE_RUN) --out $(TOP_TRACE_NEGATIVE)/cut
+	! $(call clock_trace,$(TOP_TRACE_NEGATIVE)/cut) --source "a slice pin cut" \
+		--out $(TOP_TRACE_NEGATIVE)/cut/clock.rst > $(TOP_TRACE_NEGATIVE)/cut.log 2>&1
+	grep -q "^FAIL  the walk from clk does not reach u_slice3$$" $(TOP_TRACE_NEGATIVE)/cut.log
+	@echo "negative clock trace: failed as it should"
+
 # FLAT TIMING
 include flow/flat.mk
 
