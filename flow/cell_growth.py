@@ -7,7 +7,7 @@ import sys
 
 # Repair steps name the cells that they add; the rest come from synthesis.
 KINDS = [
-    ("port buffers", re.compile(r"^(input|output)\d+$|^scan_en_port|^scan_enable_port")),
+    ("port buffers", re.compile(r"^(input|output)\d+$|^scan_en_port|^scan_enable_port|^scan_out_port")),
     ("design repair", re.compile(r"^(load_slew|wire|max_cap|max_length|fanout)\d+")),
     ("timing repair", re.compile(r"^(rebuffer|split|clone|remap|gate_clone)\d+")),
     ("clock tree", re.compile(r"^(clkbuf|clkload|clkinv|cts_|memory_clock)")),

@@ -70,16 +70,39 @@ def by_clock(cells, parts):
     def centre(group):
         return (sum(c[1] for c in group) / len(group), sum(c[2] for c in group) / len(group))
 
-    order = []
+    runs = []
     for key in sorted(groups, key=lambda k: (centre(groups[k]), k)):
-        order += snake(groups[key])
+        runs.append(snake(groups[key]))
+    order = [(index, cell) for index, run in enumerate(runs) for cell in run]
     size, extra = divmod(len(order), parts)
     chains, start = [], 0
     for part in range(parts):
         end = start + size + (1 if part < extra else 0)
-        chains.append(order[start:end])
+        chains.append(south_ends(order[start:end]))
         start = end
     return chains
+
+
+def south_ends(chain):
+    """The runs of one chain up its western half and down its eastern half,
+    the first run starting and the last ending at its lowest cell, so that the
+    chain starts and ends near its ports on the south edge."""
+    runs = {}
+    for index, cell in chain:
+        runs.setdefault(index, []).append(cell)
+    runs = [runs[index] for index in sorted(runs)]
+
+    def centre(run):
+        return (sum(c[1] for c in run) / len(run), sum(c[2] for c in run) / len(run))
+
+    west, east = split(runs, 2, key=lambda r: (centre(r), r[0][0]))
+    ordered = sorted(west, key=lambda r: (centre(r)[1], centre(r)[0], r[0][0])) + \
+        sorted(east, key=lambda r: (-centre(r)[1], -centre(r)[0], r[0][0]))
+    if ordered[0][0][2] > ordered[0][-1][2]:
+        ordered[0] = ordered[0][::-1]
+    if ordered[-1][-1][2] > ordered[-1][0][2]:
+        ordered[-1] = ordered[-1][::-1]
+    return [cell for run in ordered for cell in run]
 
 
 def main():

@@ -45,11 +45,12 @@ foreach index [lsort -integer [array names scan_chain]] {
     incr stitched
   }
 
-  # The port leaves its tie cell for the last flop of the chain.
+  # The port leaves its tie cell for a buffer of its own at the port, which
+  # the last flop of the chain drives. That flop can lie far from the port,
+  # and its output can feed logic too.
   set bterm [$block findBTerm "[setting scan.ports_out]\[$index\]"]
   set old [$bterm getNet]
   $bterm disconnect
-  $bterm connect $net
   if {$old ne "NULL" && [llength [$old getBTerms]] == 0} {
     set loads 0
     foreach iterm [$old getITerms] {
@@ -64,6 +65,17 @@ foreach index [lsort -integer [array names scan_chain]] {
       odb::dbNet_destroy $old
     }
   }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [setting scan.port_buffer]] scan_out_port$index]
+  set port_net [odb::dbNet_create $block [$bterm getName]]
+  if {$port_net eq "NULL"} {
+    error "a net named [$bterm getName] is left over"
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $port_net
+  $bterm connect $port_net
+  set box [$bterm getBBox]
+  $buffer setLocation [$box xMin] [[$block getCoreArea] yMin]
+  $buffer setPlacementStatus PLACED
 }
 
 # Every scan flop must be on a chain.
