@@ -41,6 +41,11 @@ foreach inst [macros] {
 set row_height [microns [setting floorplan.row_height]]
 set site_width [microns [setting floorplan.site_width]]
 set gate_y [expr {($row_bottom - [microns [setting floorplan.macro_halo]]) / $row_height * $row_height - 2 * $row_height}]
+foreach {instance cell} [setting clock.memory_gate_far] {
+  if {![dict exists $memory_gates $instance]} {
+    error "clock.memory_gate_far names $instance, which is no memory clock gate"
+  }
+}
 dict for {name loads} $memory_gates {
   set gate [$block findInst $name]
   set xs {}
