@@ -668,3 +668,271 @@ before the release run, and P5 and P6 stay open.
        the V6 array is copied from one that lies on a slice.
      - the cut count of the worst landing in ``make check-north-edge``, and
        lvs of the top's release run
+
+Power recovery
+--------------
+
+Release 3.0 gates the clock of each memory buffer's three macros with the
+buffer's ``ce``, and ``scan_en`` opens the gate for test. The three gates
+stand beside their macros and tap the root buffer's net, one level above
+release 2.1's memory branch, and each macro has a BUFx12f_ASAP7_75t_SL of its
+own below its gate. The slice's chains run by clock net, and the top is built
+again on the new slice views. We read the change against the requirements, the
+specification and release 2.1's power record, on the layouts of commit
+88b5370: the slice's sign-off run (SIGNOFF PASS, 45.51 mW), ``make
+flat-timing`` on the top that the flow built from that slice, and timing
+sessions of our own on copies of the final layouts of both levels and both
+releases, with their extracted parasitics. Q1 to Q3 are the findings of the
+plan's review, judged on the change, and Q4 to Q16 the cases that we worked
+through it. Q8 and Q10 were mended in the flow after this reading, and Q1,
+Q13, Q14 and Q16 stay open. The later slice tree limit of 55 ps moves the slice's
+registers to 237.5 ps at SS, and every macro is still clocked earlier than in
+release 2.1. The top's sign-off and both ECO configurations had not run on
+release 3.0 when this was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - Q1
+     - The spine's tree sets the reference of every top port budget and the
+       arrival asked of the chip's tree, so the plan leaves it unchanged. The
+       change builds the top again on the new slice views, whose clock tree
+       paths are 14 to 17 ps shorter at SS, and the tree builder gives another
+       tree: 1,626 buffers instead of 1,574, 8 to 16 levels deep instead of 12
+       to 20. The flat run on the change counts the top's port budgets from
+       536.7 ps at SS and 297.6 ps at FF, against 621.9 and 343.6 ps in release
+       2.1 (integration notes, Clock arrival at the ports). A later build on
+       the newer slice gives 1,575 buffers, 9 to 16 levels and 352 to 604 ps at
+       the tree stage, against 445 to 695 ps in release 2.1. The clock trace
+       taken from release 2.1's run describes a tree that the release no longer
+       has.
+     - high
+     - Open (README, Open points). The rebuilt top closes in the flat run
+       (setup +29.2 ps, hold +22.5 ps at SS and +8.1 ps at FF, port registers
+       within 24.2 ps of their mean).
+     - ``clocks`` and port checks of the top's release run, ``make
+       flat-timing`` and ``make flat-timing-eco``. ``make top-clock-trace``
+       reads the top's last sign-off run.
+   * - Q2
+     - An ICGx1 on release 2.1's tap would have clocked the macros 56 to 93 ps
+       later at SS and could not drive three macro clock pins, so the spare
+       hold would have gone on all 378 memory inputs. With the change every
+       macro is clocked earlier than in release 2.1, at 134.2 to 151.9 ps at SS
+       against 151.4 to 184.1 ps, and at 82.3 to 97.3 ps at FF against 84.4 to
+       111.9 ps (``make slice-memory-clock``), while the registers' mean stays
+       at 232.6 and 124.5 ps. In our session on the final layout the worst hold
+       at a memory input is +24.3 ps at FF (``u_wbuf0.u_bank0/wd_in[4]``,
+       +20.8 ps in release 2.1), and the hold buffers on memory inputs fall
+       from 375 to 134. Of these, 116 pad the channel buffer's write data,
+       because the coefficient store's registers are clocked at FF only about
+       4 ps after the macros (``u_coef_store.low_half[10]`` at 101.5 ps against
+       97.3 ps).
+     - moderate
+     - Each gate taps the net one level above release 2.1's memory branch, each
+       macro keeps a buffer of its own below it, and weight buffer 1's gate is
+       an ICGx8DC_ASAP7_75t_SL.
+     - hold in the slack check of the slice's release run at SS and FF (the
+       change's slice run gives +27.5 ps and +10.9 ps), and ``make
+       slice-memory-clock``, which prints the arrivals and holds none of them
+       to a limit
+   * - Q3
+     - The top goal of 391.0 mW allows eight slices at 48.0 mW and a spine of
+       7.0 mW. The change's slice run gives 45.51 mW, so eight slices take
+       364.1 mW. The power step of a top sign-off run on the change's layout,
+       which was started again before it ended, counts 6.52 mW for the spine's
+       own cells, 3.05 mW of it in the 1,626 tree buffers, about 370.6 mW in
+       all. A top run that does not find the slice's own run counts every slice
+       at 0 W (S3) and would pass the goal by far.
+     - low
+     - The goal is 391.0 mW for prc_top and prc_top_eco.
+     - goals of prc_top and prc_top_eco in the release run, with the top's
+       ``levels`` check for S3
+   * - Q4
+     - The gate's enable is ``ce``, decoded in the same cycle from the slice's
+       input register, while the gate is clocked from the root net about 170 ps
+       ahead of the registers that launch it. In our session on the final
+       layout the enable meets setup at SS with 235.8 ps at weight buffer 0 and
+       234.5 ps at weight buffer 1, whose ICGx8DC needs 85 ps of setup, from
+       ``u_ctrl.item_kind[2]`` clocked at 226.4 ps. It meets hold at FF with
+       168.7 ps. At the tree stage, before repair, weight buffer 1's enable was
+       the slice's worst setup endpoint, since the gates are moved beside the
+       macros after placement.
+     - none
+     - none needed
+     - setup and hold of the gates in the slack check of the slice's release
+       run at SS and FF
+   * - Q5
+     - A read's data is captured in the next cycle, when the gate may be
+       closed. Without an edge the macro keeps ``rd_out`` in both the project's
+       model and the kit's. The kit's model also loads ``rd_out`` on a write
+       (with the old word) and makes it unknown on an edge with ``ce_in`` low,
+       which behind the gate happens only in shift. No capture meets such an
+       edge, because no buffer is written in the cycle after it is read. The
+       channel buffer is read in gram and weight frames and written only in
+       cycles 3 to 7 of precode and idle frames, and a weight buffer is read
+       only while it is active and written only while it is idle. Write then
+       read of one buffer in consecutive cycles does occur (a COEF write in
+       cycle 7 of a precode frame before a gram frame), and the gate is open in
+       both cycles.
+     - none
+     - none needed
+     - ``make unit-benches`` (memory wrapper bench, every consecutive case
+       against ungated macros of the project's model), and the gate-level runs
+       of the testbench in the slice's release run. The kit's model is not
+       simulated, since it ORs writes.
+   * - Q6
+     - Reset, power-up and shift. The read and write enables are built only
+       from registers that the reset clears (``item_valid``, the run flags,
+       ``write_valid``, ``coef_write``), so every memory gate is closed from
+       the cycle after the slice's reset is first low until the first item
+       after it. Before the first reset edge the gate's latch is unknown, and
+       an edge with ``ce`` unknown writes nothing in the project's model. With
+       ``scan_en`` high every gate is open, and the macros take each shift edge
+       with the enables, address and data of the shifting flops, so shifting
+       overwrites words in all three buffers, as release 2.1's ungated macros
+       did. The step of ``scan_en`` is timed in neither mode, as at the 228
+       other gates.
+     - none
+     - none needed
+     - bench runs ``reset_mid`` and ``reset_min`` on the RTL and netlists of
+       the release run, the four-state simulation, the scan shift simulation
+       through every chain, and the wrapper bench's 400 cycles of random
+       ``scan_en``. The memory contents after shift are not checked, and no
+       requirement asks for them.
+   * - Q7
+     - Clock slew and drive, in our session on the final layout at SS. The root
+       buffer's net now has seven loads and 33.2 to 39.2 fF (16.1 to 18.5 fF in
+       release 2.1), and the channel buffer's gate lies 81.8 um from the root
+       buffer. The gates' clock pins see 75 to 78 ps of slew. Each gate drives
+       its three macro buffers and 2.9 to 8.8 fF of wire with 27.6 to 30.2 ps.
+       The macros' clock pins see 53.8 to 57.5 ps (27.2 ps at
+       ``u_wbuf1.u_bank2``), against 61.1 to 64.9 ps in release 2.1 and the
+       227 ps of the memory's Liberty. The registers' mean arrival moved by
+       1.1 ps at SS.
+     - none
+     - none needed
+     - the ``electrical`` check of the slice's release run. Its ``clocks``
+       check holds the slew at the 4,183 register clock pins to 60 ps and does
+       not read the macros' pins.
+   * - Q8
+     - Weight buffer 1's gate takes ICGx8DC_ASAP7_75t_SL because its last
+       macro's buffer stands at the far end of the row island, 65 um away. The
+       settings name the instance (``u_wbuf1.u_gate.u_icg``) instead of
+       measuring that distance, and the tree stage goes on without a message
+       when no gate has that name, so a renamed wrapper or another macro order
+       would leave the far buffer on an ICGx5.
+     - minor
+     - The tree stage now stops when the setting names no memory gate. A
+       chosen gate is still named, not found by its distance.
+     - the tree stage of every slice build; seen to stop on a misspelt name
+   * - Q9
+     - Chains by clock net. Hops between registers behind different clock gates
+       fall from 2,902 to 228 of 4,183 (29 of them padded), hold buffers on
+       scan inputs from 1,400 to 94, and all hold buffers in the final DEF from
+       2,604 to 1,030 (netlists of both final layouts). The chains keep 1,046,
+       1,046, 1,046 and 1,045 flops, and shift hold is +10.9 ps at FF in the
+       change's slice run. The memory gates clock no flop, so no hop passes
+       them.
+     - none
+     - none needed
+     - the slack check of the slice's release run in mode ``shift``, the flow's
+       check of the chains (balance, ports, every scan flop), and the scan
+       shift simulation through every chain
+   * - Q10
+     - The chains by clock net start and end where the cuts fall. Chain 3 ended
+       on ``u_out_stage.ant_data[62]`` at (106.8, 95.6 um), 143.8 um from
+       ``scan_out[3]``, whose output also feeds the antenna logic, and chain 0
+       started 91.5 um from ``scan_in[0]``. The slice's own timing passed, but
+       the flat run's per-pin budgets put ``scan_out[3]`` of ``u_slice2`` and
+       ``u_slice3`` outside 600 ps by 3.7 and 10.2 ps in mode ``func`` at SS,
+       and by 3.4 and 10.7 ps in mode ``shift``. ``scan_out[3]`` also followed
+       the antenna data in mode ``func``.
+     - high
+     - Each chain runs up its western half and down its eastern half, so it
+       starts and ends near its ports, and each scan output has a port buffer
+       at its pin. The slice built that way ends its chains 11.6 to 73.0 um
+       from their ports.
+     - per-pin budgets of ``make flat-timing`` and ``make flat-timing-eco`` in
+       the release run, not yet run on the mended slice
+   * - Q11
+     - The estimate of 6.95 mW of gated clock power holds only if the sign-off
+       sees the gated clock at the macros. Its power check simulates the
+       workload on the final netlist and annotates all 101,395 pins, clock pins
+       included. In the change's slice run each macro of a weight buffer draws
+       1.095 mW of internal power (2.645 mW x 0.414) and each of the channel
+       buffer 0.127 mW (x 0.048), 6.95 mW in all. The macro part falls from
+       51.99 to 35.16 mW, of which 27.00 mW is the specification's 3 mW for
+       each memory, and the slice from 62.71 to 45.51 mW against its goal of
+       48.0 mW. The gates and the nine macro buffers draw 0.063 mW.
+     - none
+     - none needed
+     - power and goals of the slice's and the ECO slice's release runs (so far
+       the slice's alone)
+   * - Q12
+     - The power figure rests on the workload's enables, 41.4% for each weight
+       buffer and 4.8% for the channel buffer. Precoding in every frame enables
+       the active buffer in every cycle, 7.93 mW against the 6.57 mW that both
+       weight buffers draw on the workload. The slice would then draw about
+       46.9 mW and the die about 382 mW with 7.0 mW of spine, both within their
+       goals. One forming frame in four gives less (about 7.4 mW for all nine
+       macros' clocks).
+     - none
+     - none needed
+     - not covered. Only the workload run is measured.
+   * - Q13
+     - The drop and the power keep 3 mW on each of the nine memories. In the
+       RTL a weight frame writes its two words 10 and 14 cycles after its item,
+       so the second write falls in cycle 6 of the next frame. When that frame
+       is a precode frame with a COEF item in root phase 5, the item writes the
+       channel buffer in the same cycle 6, while the precode reads antenna 6
+       from the active buffer, and all nine macros are accessed in one cycle.
+       The specification gives the precode reads in cycles 0 to 7 (Slice
+       timing) and COEF items in root phases 2 to 6 of precode frames (Frames
+       and the scheduler), but the weight writes only as no later than cycles
+       12 and 16, so it allows the case without showing it.
+     - minor
+     - The 3 mW stays on all nine memories. The exact write cycles are open
+       (README, Open points).
+     - ir of the slice's and the top's release runs, ``make check-ir`` and
+       ``make check-north-edge``. No run holds the write cycles.
+   * - Q14
+     - In the change's slice run the VSS drop rose from 0.499% to 0.628%
+       (3.96 mV at ``clkbuf_leaf_5__04482_``, 101.52, 18.36 um) while its power
+       fell by 27%, and release 2.1 gave 0.22 to 0.30 mV along the same rail.
+       The routing stage's V1 clearance took the grid's V1 arrays at x =
+       100.04, 102.04 and 104.04 um off that VSS rail (553 arrays taken out in
+       all, 523 in release 2.1), so 8 um of rail under MAC unit 3's leaf
+       buffers and clock gates hangs on the arrays at 98.04 and 106.04 um. The
+       drop stays within the slice's 1.0%, and the slice's worst point is no
+       longer at a memory.
+     - minor
+     - Open (README, Open points).
+     - ir of the slice's release run and ``make check-ir``. No check bounds the
+       arrays taken out along one rail.
+   * - Q15
+     - All of the saving, 17.2 mW in each slice and about 138 mW on the die,
+       comes from the one dynamic term of the kit's memory Liberty, 1.345 pJ on
+       each clock edge whatever ``ce_in`` is, and 27.0 mW of the slice's
+       45.51 mW is the specification's 3 mW for each memory, which no activity
+       changes. A compiled memory that stops its own clock when it is not
+       selected would draw little on idle edges with or without the gate, so
+       the goals are met on the kit's model alone.
+     - moderate
+     - None in the design. The power and drop figures of release 3.0 are
+       estimates on the kit's memory model.
+     - reading only. The ``power`` check of every release run notes that the
+       memories' power is an estimate.
+   * - Q16
+     - The plan also moves the load of the ingress item register to the valid
+       bit. The change leaves ``prc_ingress`` as released, and ``item_data``
+       with its group, index and completion flag still loads in every cycle.
+     - minor
+     - Open (README, Open points).
+     - power of the top's release run, which counts the spine either way. No
+       run holds the register's load.

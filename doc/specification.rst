@@ -653,9 +653,17 @@ test enable is ``scan_en``.
 Scan is full, with mux-D scan flops. Each slice has four chains on its
 ``scan_in[3:0]`` and ``scan_out[3:0]``; at the top, chain i of slice n uses
 ``scan_in[4n+i]`` and ``scan_out[4n+i]``, and the top's own four chains use
-``scan_in[35:32]`` and ``scan_out[35:32]``. Chains are stitched by placement
-order after the first global placement. Mode ``func`` holds ``scan_en`` at 0;
-mode ``shift`` holds it at 1 with ``clk`` at 10 ns.
+``scan_in[35:32]`` and ``scan_out[35:32]``. Chains are stitched after the
+first global placement, at both levels by clock net: the flops behind one clock
+gate follow each other in placement order, so only the ends of those runs join
+registers on different branches of the tree. Mode ``func`` holds ``scan_en`` at
+0; mode ``shift`` holds it at 1 with ``clk`` at 10 ns.
+
+Each memory wrapper gates its macros' clock with the buffer's ``ce``. The gate
+taps the slice's tree one level below its root, and each macro has a buffer of
+its own below the gate, so the macros are clocked ahead of the registers that
+launch into them, as their 50 ps input hold needs. The gate's enable is timed
+against the gate's own clock.
 
 Memories
 --------
@@ -663,8 +671,13 @@ Memories
 Each slice holds nine fakeram7_256x32 (8.36 x 42.0 um, single port, pins on the
 west edge on M4) in three ``prc_sram_256x96`` wrappers: weight buffers 0 and 1
 and the channel buffer. A wrapper drives its three macros with one address and
-enables and splits the 96-bit word into bits 31:0, 63:32 and 95:64. Read data
-is registered before any logic. A read and a write never meet on one buffer:
+enables and splits the 96-bit word into bits 31:0, 63:32 and 95:64. The
+wrapper's clock gate, enabled by ``ce`` and opened by ``scan_en``, lets a macro
+see a clock edge only in a cycle that reads or writes it. Read data is
+registered before any logic, one cycle after the read, when the gate may be
+closed again. Without a clock edge the macro keeps ``rd_out``, and no buffer
+is written in the cycle after it is read, so the capture sees the word that
+was read. A read and a write never meet on one buffer:
 weight buffers are read only by precode frames of the active set and written
 only by weight frames of the idle set, and the channel buffer is written only in
 the cycles given above. The macro's only timing view is typical, so its timing
@@ -722,7 +735,20 @@ notes).
 
 Power and static drop are analysed at SS (0.63 V, 100 C), the corner of every
 other target. The static drop limit of 2.5% of 0.63 V per rail is shared as
-1.0% in the slice and 1.5% at the top, at 3 mW for each active SRAM. Each level
+1.0% in the slice and 1.5% at the top, at 3 mW for each active SRAM. Both the
+drop and the power take 3 mW for each of the nine memories at once, because a
+precode read of the active weight buffer, a weight write into the idle buffer
+and a coefficient write into the channel buffer can fall in one cycle: a
+precode frame reads in its cycles 0 to 7, a weight frame writes its words up to
+16 cycles after it starts, into the next frames (section Slice timing), and
+COEF items travel in phases 2 to 6 of precode frames (section Frames and the
+scheduler). The power goals are 48.0 mW for the slice and 391.0 mW for the
+die, at SS on the workload run.
+
+The memories' clock gates save power only because the kit's memory model
+charges a full access on every clock edge, whether the macro is enabled or
+not. A compiled memory that stops its own clock when it is not selected would
+draw little on idle edges, so the gates would save less with it. Each level
 is fed in sign-off only where the chip feeds it: the slice at the M7 landing
 points on its M6 straps, and the top at the M8 crossings. The top's analysis
 draws each slice's current at one node, so the M7 straps between the M8

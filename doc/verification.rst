@@ -801,3 +801,35 @@ The sign-off configuration of the ECO slice runs the patched bench on the
 patched RTL and on the ECO's netlists. The ECO's bench was not run on the
 frozen RTL, where it must fail on every antenna sample that rounds away from
 the truncated value.
+
+Release 3.0 power recovery
+--------------------------
+
+Release 3.0 gates each memory wrapper's clock by the buffer's ``ce``
+(specification, Memories). The testbench, its workload and vectors are those
+of release 2.1 and were not changed. The RTL changed in the wrapper alone,
+for the reason that the power record gives (runs/power_recovery.rst), and the
+bench, mutants, coverage and equivalence of both levels were run again in the
+release run.
+
+A unit bench of the wrapper, ``prc_sram_256x96_tb`` in ``make unit-benches``,
+runs the gated wrapper beside three macros clocked directly by ``clk`` with the
+same inputs, over 4,388 cycles: 256 writes that fill the memory, each
+consecutive case once, 3,000 random cycles with directed bursts and hold
+windows, and 400 cycles with a random ``scan_en``. It checks that
+
+- ``rd`` holds the last word read in every cycle with ``ce`` low (2,993
+  cycles, the longest run 65 cycles, 219 captures one cycle after a read with
+  the gate closed);
+- ``rd`` equals the ungated macros' output after every cycle, with write then
+  read of one address (96 times), read then write (49), write then read of
+  another address (116), back-to-back reads (270) and writes (393);
+- the macros' clock is high in the clock's high phase exactly when ``ce`` or
+  ``scan_en`` is high (378 cycles opened by ``scan_en`` alone), and changes
+  only at an edge of ``clk`` in the same direction.
+
+Each case must occur at least once, or the bench fails. It was seen to fail
+in both simulators on six broken copies of the wrapper, none of them
+committed: the enable stuck at 0, the gate left out, an AND gate with a late
+enable (a glitch), ``ce_in`` tied high, the test enable tied low and the gate
+on the inverted clock.
