@@ -331,16 +331,16 @@ check-north-edge`` and held to the whole 2.5%.
      - top (1.5%)
      - north edge (2.5%)
    * - VDD
-     - 3.24 mV (0.51%)
-     - 7.60 mV (1.21%)
-     - 12.42 mV (1.97%)
+     - 2.18 mV (0.35%)
+     - 5.52 mV (0.88%)
+     - 8.43 mV (1.34%)
    * - VSS
-     - 3.14 mV (0.50%)
-     - 6.03 mV (0.96%)
-     - 13.99 mV (2.22%)
+     - 4.18 mV (0.66%)
+     - 4.38 mV (0.69%)
+     - 9.87 mV (1.57%)
 
-The figures are those of the sign-off runs of each level at SS and of the
-north-edge check on them (integration notes, Power feed points).
+The figures are those of release 3.0's sign-off runs of each level at SS and
+of the north-edge check on them (integration notes, Power feed points).
 
 What is not covered
 -------------------

@@ -936,3 +936,13 @@ release 3.0 when this was written.
      - Open (README, Open points).
      - power of the top's release run, which counts the spine either way. No
        run holds the register's load.
+
+The released layouts differ from the ones read here by the chain ends, the
+scan output buffers (Q10) and the slice's tree skew limit of 55 ps. On them
+every macro is clocked at 134.4 to 152.9 ps at SS and 81.8 to 97.6 ps at FF,
+the registers' mean is 237.5 and 127.3 ps, memory inputs carry 110 hold
+buffers and the slice 1,166 in all, the slice draws 45.49 mW and the die
+370.50 mW, and the slice's worst VSS drop is 4.18 mV (0.66%) at a MAC unit's
+clock gate (85.3, 17.3 um). The flat run on them passes with every slice pin
+within its budget, the top's registers at 536.9 ps (SS) and 298.0 ps (FF)
+(runs/power_recovery.rst).

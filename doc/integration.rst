@@ -63,29 +63,33 @@ of its port, so the chip's clock tree should reach them at about that time.
      - FF (ps)
      - run
    * - mean arrival at the top's registers
-     - 621.9
+     - 536.9
      - not run
-     - 343.6
+     - 298.0
      - ``make flat-timing``, ``runs/flat_timing.txt``
    * - mean arrival at the slices' port registers, flat
-     - 601.3
+     - 535.2
      - not run
-     - 336.5
+     - 301.8
      - ``make flat-timing``, ``runs/flat_timing.txt``
 
-All rows are for the final closed layout of release 2.1's release run, whose
-top was placed and routed again with the second M7 straps; its tree reaches
-the registers about 65 ps later at SS than release 2.0's (557.3 ps at SS,
-398.6 ps at TT and 309.2 ps at FF in release 2.0's top sign-off). After the
-rounding ECO the flat run gives the same means. At every corner the port
-registers lie within 38.0 ps of their mean in the flat run, against a limit
-of 50.9 ps.
+All rows are for the final closed layout of release 3.0's release run. Its top
+was placed and routed again on the slices' new views (memory clock gates,
+chains by clock net), and its tree, built by the same script, reaches the
+registers 85.0 ps earlier at SS and 45.6 ps earlier at FF than release 2.1's
+(621.9 and 343.6 ps). The chip's clock tree must be matched to the new
+arrival. After the rounding ECO the flat run gives the same means. At every
+corner the port registers lie within 22.5 ps of their mean in the flat run,
+against a limit of 50.9 ps.
 
-The top's tree (``make top-cts``) has 1,574 buffers. It balances the top's
-registers against each slice's own insertion delay, which the slice's timing
-views carry, so the slice clock pins are reached early and the slices'
-registers land among the top's. The clock pins' arrival on the routed top was
-measured for release 2.0 (338.2 to 349.0 ps at SS) and not again for 2.1.
+The top's tree (``make top-cts``) has 1,575 buffers (``make top-clock-trace``
+classes them by what they serve). It balances the top's registers against each
+slice's own insertion delay, which the slice's timing views carry, so the
+slice clock pins are reached early and the slices' registers land among the
+top's. Inside the slice the registers are clocked 237.5 ps after its clock pin
+at SS (mean, 231.5 ps in release 2.1) and the memories 134.4 to 152.9 ps after
+it (``make slice-memory-clock``). The clock pins' arrival on the routed top
+was measured for release 2.0 (338.2 to 349.0 ps at SS) and not again since.
 
 Not measured: any corner but SS and FF in the flat run.
 
@@ -167,22 +171,22 @@ the specification's 2.5% of 0.63 V per rail.
      - together
      - north edge
    * - VDD
-     - 0.51%
-     - 1.21%
-     - 1.72%
-     - 1.97%
+     - 0.35%
+     - 0.88%
+     - 1.22%
+     - 1.34%
    * - VSS
-     - 0.50%
-     - 0.96%
-     - 1.46%
-     - 2.22%
+     - 0.66%
+     - 0.69%
+     - 1.36%
+     - 1.57%
 
 The slice and top figures are those of the sign-off runs of each level at SS
 (the slice with the feed points above, the top with each slice counted at the
-62.71 mW of its own run), and ``make check-ir`` adds them. The top's analysis
+45.49 mW of its own run), and ``make check-ir`` adds them. The top's analysis
 draws each slice's current at one node, and that node is the top's worst point
-on both rails (VDD 7.60 mV against 3.00 mV at the top's own worst cell, VSS
-6.03 mV against 5.31 mV). The M7 straps and V6 arrays between the chip's M8
+on both rails (VDD 5.52 mV against 3.35 mV at the top's own worst cell, VSS
+4.38 mV against 3.88 mV). The M7 straps and V6 arrays between the chip's M8
 straps and the slices' landing points are therefore analysed by ``make
 check-north-edge``: it puts the current that the slice's run draws through
 each landing point on those straps, fed at the M8 crossings, and adds the

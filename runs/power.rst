@@ -1,6 +1,10 @@
 Power at the slow corner
 ========================
 
+This is the power record of release 2.1. Release 3.0 gates the memories'
+clock and orders the slice's chains by clock net. Its figures, compared with
+these, are in runs/power_recovery.rst.
+
 The slice holds nine 256 x 32 memories (three 96-bit buffers), four MAC units,
 weight forming, the Gram output, the output stage, control and the coefficient
 store. The sign-off now takes power and the static drop of both levels at SS
