@@ -131,8 +131,8 @@ Notes
 Results
 -------
 
-In the release ``make signoff`` (runs/make_signoff_release.txt, excerpts in
-``runs/own_checks.txt``) all 11 checks passed, before the ECO (``make checks``)
+In release 3.0's ``make signoff`` (runs/make_signoff_release.txt, excerpts in
+``runs/own_checks.txt``) all 12 checks passed, before the ECO (``make checks``)
 and after it (``make checks-eco``). The scan shift passes through the four
 chains of the routed slice (1,046, 1,046, 1,046 and 1,045 flops, chain 3
 inverted; the same after the ECO) and of the routed top (1,984 and three of
@@ -140,7 +140,8 @@ inverted; the same after the ECO) and of the routed top (1,984 and three of
 control outputs are known in all 41 cycles after reset at the top (RTL), in
 the routed slice netlist and in the top's final netlist with the slice's
 netlist in all eight instances, before and after the ECO. The slice fills
-56.8% of its core after placement and 58.6% after routing (58.6% after the
-ECO), with SLVT shares of 9.9% and 10.1%; the top's SLVT share is 8.4% of its
-33,314 cells. The slice row, the antenna pins and the slice frame pass on the
-final layouts, and the static drop adds up to 1.78% on VDD and on VSS.
+66.2% of its core after placement and 67.4% after routing (67.5% after the
+ECO), with SLVT shares of 11.5% and 11.3% (11.4% after the ECO). The top's
+SLVT share is 12.1% of its 29,684 cells. The slice row, the antenna pins and
+the slice frame pass on the final layouts. The static drop adds up to 1.22%
+on VDD and 1.36% on VSS, and the north edge reads 1.34% and 1.57%.

@@ -188,6 +188,17 @@ counts for the pins that its output reaches through logic.
      - 1,166
      -
 
+With the chains by clock net the scan inputs that miss hold are mostly the
+228 run ends: 33 of them carry a hold buffer, against 51 of the 3,951 hops
+behind one gate. The slice's hold repair still pads every endpoint under its
+11 ps margin at the tree and after global route. A trial build of the released slice with
+the top's mode, which pads only the ends that miss the margin
+(``-hold_missed_only``, at the tree, in shift mode and after global route),
+left 781 hold buffers instead of 1,166, with hold at +4.2 ps and setup at
++27.0 ps by the flow's own timer on the final layout. The sign-off reads hold
+on the port paths about 6 ps worse than the flow, so that slice would need a
+sign-off run of its own. It was not signed off and is not released.
+
 The routed utilization fell from 68.7% to 67.4% (design area 7,361 um2 in the
 core of 10,914 um2), inside the target's 65% +/- 4 with 1.6 points to spare.
 
