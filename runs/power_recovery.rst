@@ -325,7 +325,7 @@ placed and routed again on the slices' new views, and its tree, built by the
 same script, is another tree: it reaches the top's registers 85.0 ps earlier
 at SS (536.9 against 621.9 ps, flat) and 45.6 ps earlier at FF (298.0 against
 343.6 ps), with fewer delay cells. The top's timing closes on it (setup
-+27.4 ps, hold +21.3 ps at SS and +8.6 ps at FF in its sign-off, flat timing
++27.4 ps, hold +21.2 ps at SS and +8.6 ps at FF in its sign-off, flat timing
 with every slice pin within its budget), and the new arrivals are in the
 integration notes. The plan had left the tree unchanged (design review, Q1).
 

@@ -35,3 +35,7 @@ prc_slice,release_2_1_signoff,29007,25496,4183,3510,9.4,4305,68.7,35.4,0.0,19.5,
 prc_top,release_2_1_signoff,29828,25269,7933,4555,9.5,5267,,60.9,0.0,10.0,7.2,3395,0,0
 prc_slice_eco,release_2_1_signoff,29101,25590,4183,3510,9.5,4315,68.8,35.5,0.0,19.5,10.0,832,0,0
 prc_top_eco,release_2_1_signoff,29828,25269,7933,4555,9.5,5267,,60.9,0.0,10.0,7.2,3338,0,0
+prc_slice,release_3_0_signoff,27448,25415,4183,2032,11.3,4169,67.4,33.6,0.0,25.8,5.4,804,0,0
+prc_top,release_3_0_signoff,29684,25062,7933,4618,12.1,5312,,27.4,0.0,21.2,8.6,3187,0,0
+prc_slice_eco,release_3_0_signoff,27524,25506,4183,2017,11.4,4178,67.5,34.5,0.0,25.8,5.0,770,0,0
+prc_top_eco,release_3_0_signoff,29684,25062,7933,4618,12.1,5312,,27.4,0.0,21.2,8.6,2930,0,0
