@@ -134,10 +134,12 @@ edge and VSS 12 um above each. On the die of 131.76 um that is six VDD straps
 y = 138 um of the taller die falls off it. The chip's grid must land on these
 points, or the drop must be analysed again with the real ones. From release
 2.1 the chip's grid must also land on the second straps over the slices, 288
-VDD and 320 VSS crossings more than release 2.0. The top's abstract shows its
-straps as M7 obstructions and has no pin shapes at the crossings, so the feed
-points are given by their coordinates in the sign-off configuration
-(``signoff/prc_top.toml``, ``[power]``) and not by the abstract.
+VDD and 320 VSS crossings more than release 2.0. The feed points are listed in
+the sign-off configuration (``signoff/prc_top.toml``, ``[power]``). In the
+top's hand-off abstract every M7 strap of VDD and VSS, the second straps
+included, is a pin shape of its net over its full length and no longer an
+obstruction, so each feed point lies on a pin of its own net (``make
+check-supply-pins``).
 
 - The top's M7 straps run north to south every 12 um for each net, VDD at
   x = 5.704 + 12k um and VSS at x = 11.704 + 12k um. That is 2.728 um (VDD) and

@@ -38,7 +38,32 @@ if {$timing_view} {
   write_timing_model -library_name ${design}_$corner -cell_name $design $out/${design}_$corner.lib
   report_checks -path_delay max -format end -group_path_count 3 -digits 1
   report_checks -path_delay min -format end -group_path_count 3 -digits 1
-  if {$corner eq "slow"} {
+  if {$corner eq "slow" && $design ne "prc_top"} {
     write_abstract_lef $out/$design.lef
   }
+}
+
+# SUPPLY PINS OF THE TOP
+# The writer gives VDD and VSS pins only at the straps' ends on the die edge
+# and writes the straps as obstructions, so the chip grid's M8 crossings would
+# land on no pin. Every M7 strap of the special wiring, the second straps over
+# the slices included, becomes a pin of its net and leaves the M7 obstructions.
+if {$timing_view && $corner eq "slow" && $design eq "prc_top"} {
+  set raw_lef $out/$design.raw.lef
+  write_abstract_lef $raw_lef
+  set block [ord::get_db_block]
+  set straps {}
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] eq "M7"} {
+          lappend straps "$net_name [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+        }
+      }
+    }
+  }
+  set python [expr {[info exists ::env(PYTHON)] ? $::env(PYTHON) : "python3"}]
+  puts [exec $python [file join [file dirname [info script]] supply_pins.py] --lef $raw_lef --out $out/$design.lef \
+    --dbu [$block getDbUnitsPerMicron] --layer M7 << [join $straps \n]]
+  file delete $raw_lef
 }

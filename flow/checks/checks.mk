@@ -3,12 +3,13 @@
 
 CHECKS_DIR := build/checks
 CHECKS_LIST := check-scan-slice check-scan-top check-reset-top check-reset-slice check-reset-top-netlist \
-	check-slice-area check-top-slvt check-slice-row check-ir check-north-edge check-antenna-pins check-slice-frame
+	check-slice-area check-top-slvt check-slice-row check-ir check-north-edge check-antenna-pins check-slice-frame \
+	check-supply-pins
 CHECKS_NEGATIVE_LIST := negative-scan-length negative-scan-link negative-reset-short negative-reset-broken \
 	negative-reset-netlist negative-slice-area negative-top-slvt negative-slice-row negative-ir negative-north-edge \
 	negative-antenna-pins negative-slice-frame
 
-.PHONY: checks checks-negative $(CHECKS_LIST) $(CHECKS_NEGATIVE_LIST) check-models check-slice-netlist
+.PHONY: checks checks-negative $(CHECKS_LIST) $(CHECKS_NEGATIVE_LIST) negative-supply-pins check-models check-slice-netlist
 
 checks:
 	$(PYTHON) flow/run_steps.py $(CHECKS_LIST)
@@ -24,7 +25,8 @@ CHECKS_ECO_VARS := CHECKS_DIR=build/checks_eco CHECK_SLICE_DB=build/eco/slice/fi
 	CHECK_SLICE_OWN_DEF=build/eco/slice/final/prc_slice.def CHECK_SLICE_LEF=build/eco/slice/views/prc_slice.lef \
 	CHECK_FRAME_LEF=build/eco/slice/views/prc_slice.lef \
 	CHECK_REPORTS="build/signoff/prc_slice_eco/report.json build/signoff/prc_top_eco/report.json" \
-	CHECK_SLICE_RUN=build/signoff/prc_slice_eco CHECK_TOP_RUN=build/signoff/prc_top_eco
+	CHECK_SLICE_RUN=build/signoff/prc_slice_eco CHECK_TOP_RUN=build/signoff/prc_top_eco \
+	CHECK_SUPPLY_TOP_LEF=build/handoff/top/eco/prc_top.lef CHECK_SUPPLY_SLICE_LEF=build/handoff/slice/eco/prc_slice.lef
 
 .PHONY: checks-eco
 checks-eco:
@@ -51,6 +53,8 @@ CHECK_SLICE_NETLIST = $(CHECKS_DIR)/slice/prc_slice.v
 CHECK_MODELS := $(CHECKS_DIR)/models/cells.f
 CHECK_AREA_LEFS = $(CELL_LEFS)
 CHECK_CASES := tests/cases/checks
+CHECK_SUPPLY_TOP_LEF := build/handoff/top/closed/prc_top.lef
+CHECK_SUPPLY_SLICE_LEF := build/handoff/slice/closed/prc_slice.lef
 
 check_need = @for file in $(2); do test -f $$file || { echo "FAIL  $(1): no $$file yet"; exit 1; }; done
 
@@ -175,6 +179,17 @@ CHECK_FRAME_LEF = build/slice/views/prc_slice.lef
 check-slice-frame:
 	$(CHECK_FRAME) $(CHECK_FRAME_LEF)
 
+# SUPPLY PINS
+# The feed points of the top's sign-off runs and the landing points of the
+# slice's, each on a pin shape of its own net in the hand-off abstract of the
+# same state. The abstracts are written by the hand-off rules when missing.
+SUPPLY_PINS = $(PYTHON) flow/checks/supply_pins.py
+SUPPLY_TOP_CONFIG := signoff/prc_top.toml
+SUPPLY_SLICE_CONFIG := signoff/prc_slice.toml
+
+check-supply-pins: $(CHECK_SUPPLY_TOP_LEF) $(CHECK_SUPPLY_SLICE_LEF)
+	$(SUPPLY_PINS) --top $(SUPPLY_TOP_CONFIG) $(CHECK_SUPPLY_TOP_LEF) --slice $(SUPPLY_SLICE_CONFIG) $(CHECK_SUPPLY_SLICE_LEF)
+
 # NEGATIVE TESTS
 # Each feeds a check one bad input, and passes only if the check fails on it
 # for the expected reason. The layout checks first pass a good small case.
@@ -297,3 +312,28 @@ negative-slice-frame:
 		$(SLICE_FRAME) > $(CHECK_NEGATIVE)/frame_moved.lef
 	! cmp -s $(SLICE_FRAME) $(CHECK_NEGATIVE)/frame_moved.lef
 	@$(call check_fails,$(CHECK_FRAME) $(CHECK_NEGATIVE)/frame_moved.lef,frame_moved,^FAIL  PIN )
+
+# The closed top's abstract passes, and must fail with its first VDD strap
+# written back as an obstruction, and with the first VDD feed point moved half
+# a strap pitch (6 um) east onto a VSS strap.
+# It needs the top's hand-off abstract, which CI does not build, so it runs
+# in the whole sign-off and not in checks-negative.
+SUPPLY_CASE = $(CHECK_NEGATIVE)/supply_pins
+SUPPLY_TOP_CASE = $(SUPPLY_PINS) --top $(1) $(2)
+SUPPLY_OBS_FAIL := ^FAIL  prc_top VDD: .* not: M7 .* on an obstruction only
+SUPPLY_MOVED_FAIL := ^FAIL  prc_top VDD: .* 1 not: M7 .* on PIN VSS
+
+negative-supply-pins:
+	$(call check_need,supply pins,$(CHECK_SUPPLY_TOP_LEF))
+	mkdir -p $(SUPPLY_CASE)
+	$(call SUPPLY_TOP_CASE,$(SUPPLY_TOP_CONFIG),$(CHECK_SUPPLY_TOP_LEF)) > $(CHECK_NEGATIVE)/supply_good.log
+	awk '$$1 == "PIN" && $$2 == "VDD" {pin = 1} $$1 == "END" && $$2 == "VDD" {pin = 0} \
+		pin && $$1 == "RECT" && $$3 == 0 && $$5 > 1 && !strap {strap = $$0; next} {print} \
+		$$1 == "OBS" && strap {print "     LAYER M7 ;"; print strap}' $(CHECK_SUPPLY_TOP_LEF) > $(SUPPLY_CASE)/strap_obs.lef
+	! cmp -s $(CHECK_SUPPLY_TOP_LEF) $(SUPPLY_CASE)/strap_obs.lef
+	@$(call check_fails,$(call SUPPLY_TOP_CASE,$(SUPPLY_TOP_CONFIG),$(SUPPLY_CASE)/strap_obs.lef),supply_strap_obs,$(SUPPLY_OBS_FAIL))
+	awk '/^sources\.VDD/ && match($$0, /\[\["M7", [0-9.]+/) {x = substr($$0, RSTART + 8, RLENGTH - 8); \
+		$$0 = substr($$0, 1, RSTART + 7) sprintf("%.3f", x + 6) substr($$0, RSTART + RLENGTH)} {print}' \
+		$(SUPPLY_TOP_CONFIG) > $(SUPPLY_CASE)/point_moved.toml
+	! cmp -s $(SUPPLY_TOP_CONFIG) $(SUPPLY_CASE)/point_moved.toml
+	@$(call check_fails,$(call SUPPLY_TOP_CASE,$(SUPPLY_CASE)/point_moved.toml,$(CHECK_SUPPLY_TOP_LEF)),supply_point_moved,$(SUPPLY_MOVED_FAIL))
