@@ -7,7 +7,7 @@ HANDOFF_LOGS := build/handoff_logs
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift func_undriven
 
-.PHONY: handoff handoff-closed pin-order pin-order-check pin-order-negative
+.PHONY: handoff handoff-closed handoff-record pictures-record pin-order pin-order-check pin-order-negative
 
 # INPUTS
 # Inputs are named by absolute path, so that make only looks for them here and
@@ -120,18 +120,19 @@ top_sessions = $(call handoff_sessions,prc_top,$(1),$(call top_session_lefs,$(2)
 
 $(H)/top/closed/prc_top.lef $(foreach corner,$(HANDOFF_CORNERS),$(H)/top/closed/prc_top_$(corner).lib \
 		$(H)/top/closed/prc_top_$(corner).spef) &: $(filter %.odb,$(TOP_INPUTS)) \
-		$(call slice_views,$(SLICE_VIEWS_DIR)) $(H)/top/closed/prc_top.func_undriven.sdc flow/handoff_views.tcl
+		$(call slice_views,$(SLICE_VIEWS_DIR)) $(H)/top/closed/prc_top.func_undriven.sdc flow/handoff_views.tcl flow/supply_pins.py
 	@$(call top_sessions,$<,$(SLICE_VIEWS_DIR),top_closed_libs,closed)
 
 $(H)/top/eco/prc_top.lef $(foreach corner,$(HANDOFF_CORNERS),$(H)/top/eco/prc_top_$(corner).lib \
 		$(H)/top/eco/prc_top_$(corner).spef) &: $(abspath $(HANDOFF_ECO_TOP_FINAL)/prc_top.odb) \
-		$(call slice_views,$(HANDOFF_ECO_SLICE_VIEWS)) $(H)/top/eco/prc_top.func_undriven.sdc flow/handoff_views.tcl
+		$(call slice_views,$(HANDOFF_ECO_SLICE_VIEWS)) $(H)/top/eco/prc_top.func_undriven.sdc flow/handoff_views.tcl flow/supply_pins.py
 	@$(call top_sessions,$<,$(HANDOFF_ECO_SLICE_VIEWS),top_eco_libs,eco)
 
 # MANIFEST
 HANDOFF_CLOSED := $(call slice_files,closed) $(call top_files,closed)
 HANDOFF_ECO := $(call slice_files,eco) $(call top_files,eco)
-handoff_manifest = $(PYTHON) flow/handoff_manifest.py --root $(H) --out $(H)/MANIFEST.txt $(1)
+handoff_manifest = $(PYTHON) flow/handoff_manifest.py --root $(H) --out $(H)/MANIFEST.txt --checkout $(CURDIR) \
+	--command "make $@" $(1)
 
 # The inputs after the ECO are looked for first, so that a missing one stops
 # the hand-off before any session runs.
@@ -140,6 +141,44 @@ handoff: $(HANDOFF_ECO_SLICE_INPUTS) $(HANDOFF_ECO_TOP_INPUTS) $(HANDOFF_CLOSED)
 
 handoff-closed: $(HANDOFF_CLOSED)
 	$(call handoff_manifest,$(HANDOFF_CLOSED))
+
+# MANIFEST RECORD
+# Copied unchanged, and only when its header names the commit checked out
+# here, so that a manifest left by another build is never recorded.
+HANDOFF_MANIFEST ?= $(H)/MANIFEST.txt
+HANDOFF_RECORD ?= runs/handoff_manifest.txt
+
+handoff-record:
+	@test -s $(HANDOFF_MANIFEST) || { echo "$(HANDOFF_MANIFEST) is missing: make handoff writes it" >&2; exit 1; }
+	@head=$$(git rev-parse --verify HEAD) || { echo "no commit is checked out, so $(HANDOFF_MANIFEST) cannot be matched" >&2; exit 1; }; \
+	written=$$(sed -n '/^# commit: /{s///;s/ .*//;p;q}' $(HANDOFF_MANIFEST)); \
+	test "$$written" = "$$head" \
+		|| { echo "$(HANDOFF_MANIFEST) names commit $${written:-none}, and HEAD is $$head: make handoff writes it again" >&2; exit 1; }
+	cp $(HANDOFF_MANIFEST) $(HANDOFF_RECORD)
+
+# PICTURE RECORD
+# The four pictures are drawn again by their own rules and copied to
+# RECORD_DIR with the list of the layouts they show. Their databases are
+# marked old for make, so that a stage that make takes for out of date is
+# never built again here.
+RECORD_DIR ?= runs
+RECORD_PICTURES := $(PLACED).png $(FINAL).png $(T)/placed/prc_top.png $(T)/final/prc_top.png
+RECORD_NAMES := slice_placed slice_final top_placed top_final
+RECORD_LAYOUTS := $(RECORD_PICTURES:.png=.def) $(RECORD_PICTURES:.png=.odb)
+record_entries = $(foreach index,1 2 3 4,--picture $(RECORD_DIR)/$(word $(index),$(RECORD_NAMES)).png \
+	$(word $(index),$(RECORD_PICTURES)) $(basename $(word $(index),$(RECORD_PICTURES))).def)
+
+# The slice's placed picture has no pin of its own, so the drawing runs
+# under the flow's.
+pictures-record:
+	@for file in $(RECORD_LAYOUTS); do test -s $$file || { echo "layout missing: $$file" >&2; exit 1; }; done
+	rm -f $(RECORD_PICTURES)
+	$(PIN) $(MAKE) --no-print-directory $(addprefix -o ,$(filter %.odb,$(RECORD_LAYOUTS))) \
+		slice-picture $(filter-out $(PLACED).png,$(RECORD_PICTURES))
+	mkdir -p $(RECORD_DIR)
+	$(foreach index,1 2 3 4,cp $(word $(index),$(RECORD_PICTURES)) $(RECORD_DIR)/$(word $(index),$(RECORD_NAMES)).png && ) true
+	$(PYTHON) flow/picture_record.py --build build --checkout $(CURDIR) --command "make $@" \
+		--out $(RECORD_DIR)/pictures.txt $(record_entries)
 
 # ANTENNA PIN ORDER
 # Generated from the final layouts. The ECO keeps every pin, so its slice DEF
