@@ -396,7 +396,21 @@ top-clock-trace-negative:
 	! $(call clock_trace,$(TOP_TRACE_NEGATIVE)/cut) --source "a slice pin cut" \
 		--out $(TOP_TRACE_NEGATIVE)/cut/clock.rst > $(TOP_TRACE_NEGATIVE)/cut.log 2>&1
 	grep -q "^FAIL  the walk from clk does not reach u_slice3$$" $(TOP_TRACE_NEGATIVE)/cut.log
+	$(BREAK_TRACE) delay --run $(TOP_TRACE_RUN) --out $(TOP_TRACE_NEGATIVE)/delay
+	! $(call clock_trace,$(TOP_TRACE_NEGATIVE)/delay) --source "a delay cell without its root" \
+		--out $(TOP_TRACE_NEGATIVE)/delay/clock.rst > $(TOP_TRACE_NEGATIVE)/delay.log 2>&1
+	grep -q "^FAIL  clk_delay_spare_1_0 is a delay cell of spare but hangs from the port, not from clk_local_spare$$" \
+		$(TOP_TRACE_NEGATIVE)/delay.log
 	@echo "negative clock trace: failed as it should"
+
+# SPINE CLOCK FIGURES
+# Trunk, taps, local trees and the paths between them on the routed top, one
+# session a corner.
+.PHONY: top-spine-clock
+top-spine-clock: $(T)/final/prc_top.odb
+	$(foreach corner,ss ff,($(TOP_ENV) SPINE_CLOCK_CORNER=$(corner) \
+		$(call run_pnr,flow/spine_clock.tcl,$(T)/logs/spine_clock_$(corner).log)) &&) true
+	@cat $(T)/final/spine_clock_ss.txt $(T)/final/spine_clock_ff.txt
 
 # FLAT TIMING
 include flow/flat.mk
@@ -437,7 +451,7 @@ signoff-prereq: tools-present
 	@echo "PASS  pytest, the signoff command and the platform are present"
 
 signoff: signoff-prereq
-	$(PYTHON) flow/run_steps.py signoff-slice signoff-top signoff-slice-eco signoff-top-eco checks flat-timing \
-		checks-eco flat-timing-eco
+	$(PYTHON) flow/run_steps.py signoff-slice signoff-top signoff-slice-eco signoff-top-eco checks \
+		negative-supply-pins flat-timing checks-eco flat-timing-eco
 include flow/eco.mk
 include flow/handoff.mk

@@ -101,6 +101,33 @@ Checks
      - the top's final DEF, else its placed one, the slice LEF and the slice's
        own DEF
      - a small top DEF with ``ant5_data[1]`` moved 0.288 um east
+   * - supply pins (``check-supply-pins``)
+     - the chip grid can land on the top's abstract at every feed point, and
+       the top on the slice's at every landing point (specification, Power)
+     - ``supply_pins.py``
+     - the feed points of the top's sign-off configuration and the landing
+       points of the slice's, and both levels' hand-off abstracts of the same
+       state
+     - release 3.0's top abstract as the router wrote it (0 of 768 VDD and 0
+       of 715 VSS feed points on a pin), a copy of the fixed one with its
+       first VDD strap written as an obstruction (6 feed points off their
+       pin), and a configuration with the first VDD feed point moved 6 um east
+       onto a VSS strap
+   * - clock trunk (``check-trunk``, ``check-trunk-negative``)
+     - the clock from ``clk`` at the middle of the south edge reaches every
+       slice over a balanced trunk (specification, Clocking, clock gating and
+       test). The 25 trunk cells are fixed and dont_touch, with the settings'
+       size for each level. Each stands within 2 um of its H-tree node
+       between the slices' clock pins, in its level's row, with the root
+       under ``clk``. The wire from ``clk`` to the eight taps, summed from pin
+       to pin, differs by at most 1 um, and the 18 trunk nets carry the
+       trunk's rule
+     - ``flow/check_trunk.tcl`` in the router, ``flow/tests/break_trunk.tcl``
+     - the placed top's database of ``TRUNK_CHECK_BUILD`` (``build/top`` by
+       default) and the top's settings
+     - copies of the placed top with eighth node 1 moved 5 um east, with half
+       node 0 on a ``BUFx8``, and with tap 5 lacking its second buffer, and a
+       build folder without a placed top
 
 The scripts are in ``flow/checks``, and the small bad inputs in
 ``tests/cases/checks``.
@@ -127,6 +154,12 @@ Notes
   counts only cells, taps and macros.
 * The pin checks take the positions within 0.02 um, which keeps both pins of a
   pair on one M5 track.
+* A feed or landing point passes the supply pin check only if it lies inside
+  or on the edge of a pin rectangle of its own net on its own layer. A point
+  on the other net's pin or on an obstruction alone fails. The check reads the
+  abstracts in ``build/handoff``, and ``make checks`` writes them with the
+  hand-off rules when they are missing (three router sessions for the top,
+  about 25 s).
 
 Results
 -------

@@ -639,9 +639,37 @@ the one before had ``rst_n`` low. Both rise no later than 16 cycles after
 Clocking, clock gating and test
 -------------------------------
 
-The only clock is ``clk``, entering at the middle of the die's south edge. The
-top's tree balances its registers against each slice's insertion delay taken
-from the slice's timing views. There is nothing asynchronous.
+The only clock is ``clk``, entering at the middle of the die's south edge.
+There is nothing asynchronous.
+
+At the top the clock is built from the data flow. A trunk of fixed buffers
+forms an H-tree from ``clk`` to one tap under each slice's clock pin, with
+branch points at the root (x = 480 um), the quarter points (240 and 720 um)
+and the eighth points (120, 360, 600 and 840 um). Each level has buffers of
+one size in a row of its own, and the east cell of every pair mirrors the
+west one, so every tap lies at the same wire length from ``clk``. The root
+and the half-way buffers run along one row near the spine's top, a drop
+buffer above each quarter point takes the clock down to it, and a riser under
+each tap takes it up from the eighth points' row. The trunk's nets carry a
+non-default rule (double width and spacing on M5 and M6), are routed first
+and have their tracks kept by a cut in routing capacity around them. Each tap
+is two buffers of one size: one drives the slice's clock pin alone, the other
+roots the tap's local tree.
+
+The top's registers and clock gates are grouped by unit, and each group has
+a local tree of its own that hangs from the trunk node nearest it through a
+root buffer: each slice's leaf broadcast stage and Gram register from that
+slice's tap, the first Gram adders from the eighth points, the quarter-point
+broadcast stages and second adders from the quarter points, and the broadcast
+root, the inversion engine, the last adder and the reset register from the
+root. The ingress and the scheduler share one tree from the root, the one
+node whose load reaches every slice pin alike. A chain of delay cells right
+below each local root balances its group against the slices' registers (the
+slice pin's arrival plus the insertion delay of the slice's timing view),
+first on global routes and again on the extracted routed design, where the
+last cell of each chain takes the size that brings its group nearest. Paths
+inside a unit share their clock down to the unit's own tree, and only
+registered hops between units cross from one local tree to another.
 
 Clock gates are instantiated through ``prc_clock_gate`` on register groups that
 share an enable, and synthesis infers more from enables. A pipeline stage's

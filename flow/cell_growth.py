@@ -10,7 +10,7 @@ KINDS = [
     ("port buffers", re.compile(r"^(input|output)\d+$|^scan_en_port|^scan_enable_port|^scan_out_port")),
     ("design repair", re.compile(r"^(load_slew|wire|max_cap|max_length|fanout)\d+")),
     ("timing repair", re.compile(r"^(rebuffer|split|clone|remap|gate_clone)\d+")),
-    ("clock tree", re.compile(r"^(clkbuf|clkload|clkinv|cts_|memory_clock)")),
+    ("clock tree", re.compile(r"^(clkbuf|clkload|clkinv|cts_|memory_clock|clk_trunk_|clk_tap_|clk_local_|clk_delay_)")),
     ("hold", re.compile(r"^hold\d+")),
     ("taps", re.compile(r"^(TAP|PHY)_")),
     ("fill", re.compile(r"^(FILLER|DECAP|ECO_FILLER)")),

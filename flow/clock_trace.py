@@ -1,16 +1,18 @@
 #!/usr/bin/env python3
-"""Walk a layout's clock network from its clock port and class each tree buffer by the sinks that it serves."""
+"""Walk a layout's clock network from its clock port and class each tree buffer by the sinks that it serves and by
+the part of the clock structure that it belongs to."""
 
 import argparse
 import collections
 import os
+import re
 import sys
 
 from cell_growth import kind_of as step_of
 from power_breakdown import fail, list_table, mw, read_instances_tsv, read_lef, read_netlist, share
 
 CLASSES = [
-    ("trunk", "slice clock pins and spine sinks below"),
+    ("shared", "slice clock pins and spine sinks below"),
     ("slice branch", "slice clock pins alone below"),
     ("delay", "drives one tree cell and nothing else, spine sinks alone below"),
     ("spine branch", "drives more than one tree cell and no register or gate, spine sinks alone below"),
@@ -19,6 +21,16 @@ CLASSES = [
     ("no load", "nothing below"),
     ("off the network", "named as a tree cell but not reached from the port"),
 ]
+
+# Names that the trunk and local root scripts give their cells
+STRUCTURE = [
+    ("trunk", "H-tree buffers from the port to the taps", re.compile(r"^clk_trunk_")),
+    ("slice pin buffer", "first buffer of a tap, drives the slice's clock pin alone", re.compile(r"^clk_tap_pin_\d+$")),
+    ("tap root", "second buffer of a tap, root of the tap's local tree", re.compile(r"^clk_tap_root_(\d+)$")),
+    ("local root", "root of a local tree beside its trunk node", re.compile(r"^clk_local_(\w+)$")),
+    ("balancing delay", "delay chain right below a local root", re.compile(r"^clk_delay_(\w+?)_(?:\d+|eco)_\d+$")),
+]
+OTHER = ("other", "no structure name and outside the local trees")
 
 
 def unescape(name):
@@ -165,7 +177,7 @@ def class_of(name, below, children, sinks, network):
     direct = [kind for kind, _, _ in sinks[name]]
     gates = [child for child in children[name] if network.role[child][0] == "gate"]
     if kinds == {"slice", "spine"}:
-        return "trunk"
+        return "shared"
     if kinds == {"slice"}:
         return "slice branch"
     if kinds == {"spine"}:
@@ -175,6 +187,40 @@ def class_of(name, below, children, sinks, network):
             return "delay"
         return "spine branch"
     return "other pins" if below[name] else "no load"
+
+
+def structure_of(name):
+    for kind, _, pattern in STRUCTURE:
+        if pattern.match(name):
+            return kind
+    return None
+
+
+def local_group(name):
+    """The local tree that a root buffer or a delay cell names, or None."""
+    for kind, _, pattern in STRUCTURE:
+        match = pattern.match(name)
+        if match and kind == "tap root":
+            return f"tap_{match.group(1)}"
+        if match and kind in ("local root", "balancing delay"):
+            return match.group(1)
+    return None
+
+
+def root_name(group):
+    match = re.match(r"^tap_(\d+)$", group)
+    return f"clk_tap_root_{match.group(1)}" if match else f"clk_local_{group}"
+
+
+def trees_below(order, parent_of, network):
+    """Local tree of every cell and gate below a local root, keyed by the tree's group."""
+    group = {}
+    for name in order:
+        if structure_of(name) in ("tap root", "local root") and network.role[name][0] == "tree":
+            group[name] = local_group(name)
+        elif parent_of[name] in group:
+            group[name] = group[parent_of[name]]
+    return group
 
 
 def driver_class(parent, class_of_cell):
@@ -242,13 +288,34 @@ def main():
         faults.append(f"the walk from {args.port} reaches no slice pin")
     for name in sorted(slices - reached):
         faults.append(f"the walk from {args.port} does not reach {name}")
+
+    # A delay cell must hang from the root of the tree that it names through
+    # delay cells alone, and no trunk, tap or root cell may sit inside a local
+    # tree, or the rows by local tree would mix two trees.
+    parent_of = {child: parent for parent, names in children.items() for child in names}
+    group_of = trees_below(order, parent_of, network)
+    for name in tree:
+        kind = structure_of(name)
+        if kind == "balancing delay":
+            above = parent_of[name]
+            while above is not None and structure_of(above) == "balancing delay":
+                above = parent_of[above]
+            if above != root_name(local_group(name)):
+                faults.append(f"{name} is a delay cell of {local_group(name)} but hangs from {above or 'the port'}, "
+                              f"not from {root_name(local_group(name))}")
+        elif kind and parent_of[name] in group_of:
+            faults.append(f"{name} lies inside the local tree of {group_of[parent_of[name]]}")
+        loads = [sink for sink, _, _ in sinks[name]]
+        if kind == "slice pin buffer" and (children[name] or loads != ["slice"]):
+            faults.append(f"{name} drives {len(sinks[name])} pins and {len(children[name])} cells, "
+                          f"not one slice clock pin alone")
     if faults:
         for fault in faults:
             print(f"FAIL  {fault}")
         sys.exit(1)
 
     # CLASSES
-    named = {name for name in power if step_of(name) == "clock tree"}
+    named = {name for name in power if step_of(name) == "clock tree" or structure_of(name)}
     class_of_cell = {name: class_of(name, below, children, sinks, network) for name in tree}
     class_of_cell.update({name: "off the network" for name in named - set(tree)})
     leaf_sinks = {name: len(sinks[name]) + sum(network.role[child][0] == "gate" for child in children[name])
@@ -262,12 +329,48 @@ def main():
     cells = sum(entry[0] for entry in table.values())
     total = sum(entry[2] for entry in table.values())
     on_tree = set(tree)
-    expected = [total_w for name, _, _, _, _, total_w in rows if name in on_tree or step_of(name) == "clock tree"]
+    expected = [total_w for name, _, _, _, _, total_w in rows if name in on_tree or name in named]
     if cells != len(expected) or abs(total - sum(expected)) > 1e-9 * sum(expected):
         fail(f"the classes hold {cells} cells and {mw(total)} mW, the instance power {len(expected)} tree cells "
              f"and {mw(sum(expected))} mW")
     named_power = sum(power[name][1] for name in named)
     unnamed = sorted(on_tree - named)
+
+    # STRUCTURE
+    roots = [name for name in tree if structure_of(name) in ("tap root", "local root")]
+    roots.sort(key=lambda name: (structure_of(name) != "tap root", depth[name][0],
+                                 [int(word) if word.isdigit() else word for word in re.split(r"(\d+)", name)]))
+    trees = {group_of[name]: name for name in roots}
+    part_of_cell = {}
+    for name, kind in class_of_cell.items():
+        if kind == "off the network":
+            part_of_cell[name] = kind
+        else:
+            part_of_cell[name] = structure_of(name) or (f"local tree {group_of[name]}" if name in group_of
+                                                        else OTHER[0])
+    parts = {kind: [0, collections.Counter(), 0.0] for kind in part_of_cell.values()}
+    for name, kind in part_of_cell.items():
+        entry = parts[kind]
+        entry[0] += 1
+        entry[1][power[name][0].split("_ASAP7")[0]] += 1
+        entry[2] += power[name][1]
+    structured = any(structure_of(name) for name in class_of_cell)
+    local = {group: {"delay": [0, 0.0], "tree": [0, 0.0], "gates": 0, "registers": 0, "depth": []}
+             for group in trees}
+    for name, group in group_of.items():
+        if name in trees.values():
+            continue
+        if network.role[name][0] == "gate":
+            local[group]["gates"] += 1
+            continue
+        entry = local[group]["delay" if structure_of(name) == "balancing delay" else "tree"]
+        entry[0] += 1
+        entry[1] += power[name][1]
+    for parent, loads in sinks.items():
+        if parent in group_of:
+            registers = [load for kind, load, _ in loads if kind == "register"]
+            local[group_of[parent]]["registers"] += len(registers)
+            local[group_of[parent]]["depth"] += [depth[parent][0] - depth[trees[group_of[parent]]][0]] * len(registers)
 
     # DEPTH
     slice_depth = {}
@@ -293,7 +396,24 @@ def main():
             sizes = f"{min(values)} / {sum(values) / len(values):.1f} / {max(values)}"
         class_rows.append([kind, meaning, f"{count:,}", by_master, mw(watts), share(watts, total), sizes])
     class_rows.append(["total", "", f"{cells:,}", "", mw(total), share(total, total), ""])
-    parent_of = {child: parent for parent, names in children.items() for child in names}
+    part_rows = []
+    meanings = [(kind, meaning) for kind, meaning, _ in STRUCTURE]
+    meanings += [(f"local tree {group}", f"below {root} and its delay cells") for group, root in trees.items()]
+    meanings += [OTHER, CLASSES[-1]]
+    for kind, meaning in meanings:
+        if kind not in parts:
+            continue
+        count, masters, watts = parts[kind]
+        by_master = ", ".join(f"{master} {number:,}" for master, number in sorted(masters.items()))
+        part_rows.append([kind, meaning, f"{count:,}", by_master, mw(watts), share(watts, total)])
+    part_rows.append(["total", "", f"{sum(entry[0] for entry in parts.values()):,}", "",
+                      mw(sum(entry[2] for entry in parts.values())), share(total, total)])
+    tree_rows = []
+    for group, root in trees.items():
+        entry = local[group]
+        tree_rows.append([group, root, f"{entry['delay'][0]:,}", mw(entry["delay"][1]), f"{entry['tree'][0]:,}",
+                          mw(entry["tree"][1]), f"{entry['gates']:,}", f"{entry['registers']:,}",
+                          span(entry["depth"])])
     drivers = collections.Counter()
     others = []
     for parent, loads in sinks.items():
@@ -321,11 +441,13 @@ def main():
     note = (f"Sinks per leaf count the register and clock gate clock pins that it drives (least / mean / most). "
             f"The tree cells of the run's instance power draw {mw(named_power)} mW in {len(named):,} cells.")
     if chains:
-        note += (f" The delay cells make {sum(chains.values()):,} chains of {min(chains)} to {max(chains)} cells, "
-                 f"and {gated_delays:,} of the cells lie below a clock gate.")
+        note += (f" The cells of class delay make {sum(chains.values()):,} chains of {min(chains)} to "
+                 f"{max(chains)} cells, and {gated_delays:,} of the cells lie below a clock gate.")
     if unnamed:
         note += (f" The walk also passes {len(unnamed):,} buffers or inverters not named as tree cells "
                  f"(such as {unnamed[0]}), which count in their class.")
+    note += (" Class shared is the one that earlier traces called trunk, renamed because trunk now names the "
+             "H-tree buffers in the table by structure.")
     lines += list_table(args.title, ["class", "serves", "cells", "masters", "mW", "share", "sinks per leaf"],
                         class_rows, note)
     labels = {"slice": "slice clock pins", "register": "register clock pins", "gate": "clock gates",
@@ -349,6 +471,22 @@ def main():
     lines += list_table(f"Depth from the port {args.port} in tree cells", ["pin", "tree cells"], depth_rows,
                         "Depth counts the buffers and inverters from the port down to the cell that drives the pin. "
                         "Clock gates on the way are not counted.")
+    if structured:
+        note = (f"The {cells:,} cells of the first table, classed by name and by the local root above them. A local "
+                f"tree's row holds the tree cells below its root other than its delay cells.")
+    else:
+        note = ("No tree cell carries a structure name (clk_trunk_*, clk_tap_pin_*, clk_tap_root_*, "
+                f"clk_local_* or clk_delay_*), so the structure classes are empty and all {cells:,} cells count as "
+                f"other.")
+    lines += list_table(f"Clock tree from the port {args.port} by structure, in mW",
+                        ["class", "holds", "cells", "masters", "mW", "share"], part_rows, note)
+    if tree_rows:
+        lines += list_table("Local trees below their root buffers, in mW",
+                            ["local tree", "root", "delay cells", "delay mW", "tree cells", "tree mW", "clock gates",
+                             "register pins", "depth below the root"], tree_rows,
+                            "Depth counts the tree cells from below the root to the cell that drives a register "
+                            "pin, delay cells included. Each root buffer's own power counts under local root or "
+                            "tap root.")
     os.makedirs(os.path.dirname(os.path.abspath(args.out)), exist_ok=True)
     with open(args.out, "w") as out:
         out.write("\n".join(lines))
@@ -357,6 +495,13 @@ def main():
         print(f"{row[0]:16s} {row[2]:>7s} {row[4]:>8s} mW {row[5]:>7s}  {row[3]}")
     for row in sink_rows:
         print(f"{row[0]:20s} {row[1]:14s} {row[2]:>7s} {row[3]}")
+    for row in part_rows:
+        print(f"{row[0]:22s} {row[2]:>7s} {row[4]:>8s} mW {row[5]:>7s}  {row[3]}")
+    for row in tree_rows:
+        print(f"{row[0]:12s} {row[1]:22s} delay {row[2]:>3s} {row[3]:>7s} mW  tree {row[4]:>5s} {row[5]:>7s} mW  "
+              f"gates {row[6]:>4s}  registers {row[7]:>6s}  depth {row[8]}")
+    if not structured:
+        print("no structure cells found, the structure classes are empty")
     print(f"named tree cells {len(named):,} at {mw(named_power)} mW, classed {cells:,} at {mw(total)} mW")
 
 

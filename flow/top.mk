@@ -138,7 +138,8 @@ top-scan: $(T)/scan/prc_top.odb
 
 # GLOBAL PLACEMENT
 $(T)/stamps/global_place: FORCE $(T)/scan/prc_top.odb | $(T)/stamps
-	$(call top_stamp,global_place,$(T)/scan/prc_top.odb $(TOP_SDC) flow/top_place.tcl $(TOP_FLOW_TCL))
+	$(call top_stamp,global_place,$(T)/scan/prc_top.odb $(TOP_SDC) flow/top_place.tcl flow/top_trunk.tcl \
+		flow/top_local_roots.tcl $(TOP_FLOW_TCL))
 
 $(T)/global_place/prc_top.odb: $(T)/stamps/global_place
 	mkdir -p $(T)/global_place
@@ -172,7 +173,8 @@ top-place: $(T)/placed/prc_top.odb
 
 # CLOCK TREE AND REPAIR AT BOTH CORNERS
 $(T)/stamps/cts: FORCE $(T)/placed/prc_top.odb | $(T)/stamps
-	$(call top_stamp,cts,$(T)/placed/prc_top.odb $(TOP_SDC) flow/top_cts.tcl $(TOP_FLOW_TCL))
+	$(call top_stamp,cts,$(T)/placed/prc_top.odb $(TOP_SDC) flow/top_cts.tcl flow/top_trunk_routing.tcl \
+		flow/top_clock_balance.tcl $(TOP_SLICE_LIB) $(TOP_FLOW_TCL))
 
 $(T)/cts/prc_top.odb: $(T)/stamps/cts
 	($(TOP_ENV) $(call run_pnr,flow/top_cts.tcl,$(T)/logs/cts.log)) || { rm -f $@; exit 1; }
@@ -191,7 +193,8 @@ top-shift-hold: $(T)/shift_hold/prc_top.odb
 
 # ROUTING AND FILL
 $(T)/stamps/routed: FORCE $(T)/shift_hold/prc_top.odb | $(T)/stamps
-	$(call top_stamp,routed,$(T)/shift_hold/prc_top.odb $(TOP_SDC) flow/top_route.tcl $(TOP_FLOW_TCL))
+	$(call top_stamp,routed,$(T)/shift_hold/prc_top.odb $(TOP_SDC) flow/top_route.tcl flow/top_trunk_routing.tcl \
+		$(TOP_FLOW_TCL))
 
 $(T)/routed/prc_top.odb: $(T)/stamps/routed
 	($(TOP_ENV) $(call run_pnr,flow/top_route.tcl,$(T)/logs/routed.log)) || { rm -f $@; exit 1; }
@@ -200,7 +203,8 @@ top-route: $(T)/routed/prc_top.odb
 
 # HOLD ECO ON THE ROUTED DESIGN
 $(T)/stamps/repaired: FORCE $(T)/routed/prc_top.odb | $(T)/stamps
-	$(call top_stamp,repaired,$(T)/routed/prc_top.odb $(TOP_SDC) flow/top_hold_eco.tcl $(TOP_FLOW_TCL))
+	$(call top_stamp,repaired,$(T)/routed/prc_top.odb $(TOP_SDC) flow/top_hold_eco.tcl \
+		flow/top_clock_balance.tcl $(TOP_SLICE_LIB) $(TOP_FLOW_TCL))
 
 $(T)/repaired/prc_top.odb: $(T)/stamps/repaired
 	($(TOP_ENV) $(call run_pnr,flow/top_hold_eco.tcl,$(T)/logs/repaired.log)) || { rm -f $@; exit 1; }
@@ -282,3 +286,68 @@ top-layout: top-real-views $(T)/final/prc_top.gds $(T)/final/power_sources.toml 
 .PHONY: top-real-views
 top-real-views:
 	@test -z "$(TOP_STANDIN)" || { echo "the slice's views are missing from $(SLICE_VIEWS): make top, or slice-views first"; exit 1; }
+
+# CLOCK TRUNK CHECK
+# The trunk of a placed top held to its plan. The database is only read, so
+# any build folder can be checked, and the results go to a folder of their own.
+TRUNK_CHECK_BUILD ?= $(T)
+TRUNK_CHECK_OUT ?= $(CHECKS_DIR)/trunk_$(notdir $(TRUNK_CHECK_BUILD))
+# Tolerances in um: a cell's center from its node, and the spread of the
+# wire lengths from the clock pin to the eight taps
+TRUNK_NODE_TOLERANCE ?= 2.0
+TRUNK_LENGTH_TOLERANCE ?= 1.0
+TRUNK_NEGATIVE = $(TRUNK_CHECK_OUT)/negative
+
+# $(call trunk_check,BUILD,LOG): the router's log is kept, and its verdict
+# lines are printed. Only a run that ends with the PASS summary passes.
+trunk_check = { mkdir -p $(dir $(2)) && (TOP_SETTINGS=$(abspath $(TOP_SETTINGS)) TOP_BUILD=$(abspath $(1)) \
+	THREADS=$(THREADS) TRUNK_NODE_TOLERANCE=$(TRUNK_NODE_TOLERANCE) TRUNK_LENGTH_TOLERANCE=$(TRUNK_LENGTH_TOLERANCE) \
+	$(call run_pnr,flow/check_trunk.tcl,$(2))); status=$$?; grep -E '^(PASS|FAIL|TRUNK) ' $(2); \
+	test $$status -eq 0 && grep -q '^PASS  trunk: ' $(2); }
+
+.PHONY: check-trunk check-trunk-negative ci-top-trunk
+check-trunk check-trunk-negative: THREADS = $(CHECK_THREADS)
+
+check-trunk:
+	@$(call trunk_check,$(TRUNK_CHECK_BUILD),$(TRUNK_CHECK_OUT)/check.log)
+
+# Three bad copies of the placed top: eighth node 1 moved 5 um east, half node
+# 0 on a BUFx8 and tap 5 without its second buffer. Each must fail on the
+# rule that the change breaks, which the design itself must pass, and a build
+# folder without a placed top must fail too.
+TRUNK_MOVED_FAIL := ^FAIL  clk_trunk_eighth_1 at
+TRUNK_RESIZED_FAIL := ^FAIL  half level masters
+TRUNK_REMOVED_FAIL := ^FAIL  clk_tap_root_5: missing
+TRUNK_ABSENT_FAIL := ^FAIL  trunk: no
+
+check-trunk-negative: CHECK_NEGATIVE = $(TRUNK_NEGATIVE)
+check-trunk-negative:
+	$(call check_need,trunk,$(TRUNK_CHECK_BUILD)/placed/prc_top.odb)
+	@$(call trunk_check,$(TRUNK_CHECK_BUILD),$(TRUNK_NEGATIVE)/good/check.log) > /dev/null || true
+	@! grep -E "$(TRUNK_MOVED_FAIL)|$(TRUNK_RESIZED_FAIL)|$(TRUNK_REMOVED_FAIL)" $(TRUNK_NEGATIVE)/good/check.log \
+		|| { echo "FAIL  trunk negative: $(TRUNK_CHECK_BUILD) already fails the rules that the copies break"; exit 1; }
+	TRUNK_GOOD_DB=$(abspath $(TRUNK_CHECK_BUILD)/placed/prc_top.odb) TRUNK_BAD_DIR=$(abspath $(TRUNK_NEGATIVE)) \
+		$(call run_pnr,flow/tests/break_trunk.tcl,$(TRUNK_NEGATIVE)/break.log)
+	@$(call check_fails,$(call trunk_check,$(TRUNK_NEGATIVE)/moved,$(TRUNK_NEGATIVE)/moved/check.log),trunk_moved,$(TRUNK_MOVED_FAIL))
+	@$(call check_fails,$(call trunk_check,$(TRUNK_NEGATIVE)/resized,$(TRUNK_NEGATIVE)/resized/check.log),trunk_resized,$(TRUNK_RESIZED_FAIL))
+	@$(call check_fails,$(call trunk_check,$(TRUNK_NEGATIVE)/removed,$(TRUNK_NEGATIVE)/removed/check.log),trunk_removed,$(TRUNK_REMOVED_FAIL))
+	@$(call check_fails,$(call trunk_check,$(TRUNK_NEGATIVE)/absent,$(TRUNK_NEGATIVE)/absent/check.log),trunk_absent,$(TRUNK_ABSENT_FAIL))
+
+# The top placed in a folder of its own, on the slice's stand-in views where
+# the slice has none, then both checks. The negative test runs first, so that
+# its result is seen even when the trunk itself fails.
+ci-top-trunk:
+	$(MAKE) --no-print-directory T=build/ci/top top-place
+	$(MAKE) --no-print-directory TRUNK_CHECK_BUILD=build/ci/top TRUNK_CHECK_OUT=build/ci/top_trunk_check \
+		check-trunk-negative check-trunk
+
+# TRUNK ROWS
+# The M6 use over each trunk level's span in a routed top, from which the
+# trunk's rows in the settings were chosen (release 3.0's routed top).
+TRUNK_ROWS_DEF ?= build/top/final/prc_top.def
+TRUNK_ROWS_OUT ?= build/top/trunk_rows.txt
+.PHONY: trunk-rows
+trunk-rows:
+	$(PYTHON) flow/trunk_rows.py --def $(TRUNK_ROWS_DEF) --low 1.08 --high 30.78 \
+		--level eighth:60-180,300-420,540-660,780-900 --level quarter:120-360,600-840 --level root:240-720 \
+		--apart root:quarter:10 --apart root:eighth:10 --out $(TRUNK_ROWS_OUT)

@@ -62,11 +62,17 @@ def on_track(x):
 def rectangle_view(width, height):
     """Pins spread along their edge in port order, antenna bus from the west."""
     pins = []
+    # The clock pin stands in the middle of the south edge, as the slice's own
+    # pin placement puts it, since the top's clock trunk is built under it.
+    centre = on_track(width / 2)
+    pins.append(Pin("clk", "input", (centre - PIN_WIDTH / 2, 0.0, centre + PIN_WIDTH / 2, PIN_DEPTH)))
     for edge in ("north", "south"):
-        names = [(bit, d) for name, d, w, e in SLICE_PORTS if e == edge for bit in bits(name, w)]
+        names = [(bit, d) for name, d, w, e in SLICE_PORTS if e == edge and name != "clk" for bit in bits(name, w)]
         step = (width - 2.0) / len(names)
         for k, (bit, direction) in enumerate(names):
             x = on_track(1.0 + step * (k + 0.5))
+            if edge == "south" and abs(x - centre) < 2 * TRACK_PITCH:
+                x = on_track(centre + (2 if x >= centre else -2) * TRACK_PITCH)
             y0 = height - PIN_DEPTH if edge == "north" else 0.0
             pins.append(Pin(bit, direction, (x - PIN_WIDTH / 2, y0, x + PIN_WIDTH / 2, y0 + PIN_DEPTH)))
     return pins, planned_straps(width, height)

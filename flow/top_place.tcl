@@ -309,6 +309,8 @@ foreach net {VDD VSS} {
 }
 puts "columns under the M7 straps: [llength $strap_columns]"
 
+source [file join [file dirname [info script]] top_trunk.tcl]
+
 # GLOBAL PLACEMENT
 # The placer's congestion estimate sees the same capacity as the global route.
 dict for {layers share} $route_adjustment {
@@ -331,6 +333,8 @@ foreach name [dict keys $boxes] {
   odb::dbGroup_destroy [$block findGroup $name]
   odb::dbRegion_destroy [$block findRegion $name]
 }
+
+source [file join [file dirname [info script]] top_local_roots.tcl]
 
 # Where the registers of each box ended up
 set summary [open $reports/global_place_summary.txt w]

@@ -72,10 +72,63 @@ set clock_layers M4-M7
 set route_adjustment {M2-M7 0.10}   ;# what the detailed router fills (runs/top_closure.rst)
 # The detailed route took up to 28 ps of hold at SS from the stream input
 # registers, whose ports stand far from them. The routed design's hold ECO
-# pads every end below this slack.
-set eco_hold_margin 10
+# pads every end below this slack. The sign-off reads the trunk's long nets
+# up to 11 ps slower than this flow's timer does, so a hop from a tree that
+# hangs high on the trunk into a tap's tree holds that much less there than
+# here (6.5 against 15.8 ps at FF, from a quarter node's tree into a leaf
+# stage, at a margin of 10 and of 13).
+set eco_hold_margin 20
 set route_slew_margin 10      ;# percent, for the growth from global to detailed routes
 set route_setup_margin 5
 set route_end_iteration 64
+set route_congestion_iterations 100
+set route_reserve_overflow 4     ;# gcell edges, see the global route
 set fill_cells {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_*
   FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+
+# CLOCK TRUNK AND LOCAL TREES
+# Bands of rows with the fewest M6 tracks taken over each level's span in
+# release 3.0's routed top (make trunk-rows, runs/trunk_rows.txt), the
+# eighth nodes' band first, then the quarter nodes', then the root's, kept
+# 10 um from both since its span covers only their inner branches. Each
+# level's buffers stand in the lowest row of its band, the half-way and drop
+# buffers in the root's. The kit's M5 and M6 width tables hold no wire twice
+# the least width (M6 goes 0.032, 0.16, 0.288 um), so the router writes the
+# trunk at the least width and spacing (DRT-9973), as it did the tree
+# builder's root rule in release 3.0: the rule stands on the nets but not in
+# the metal.
+set trunk_rows {root 22.68 half 22.68 quarter 1.08 eighth 2.16}
+set trunk_root_tolerance 1.0  ;# um between the clock pin and the root
+set trunk_buffer {root BUFx16f_ASAP7_75t_R half BUFx16f_ASAP7_75t_R drop BUFx16f_ASAP7_75t_R
+  quarter BUFx16f_ASAP7_75t_R eighth BUFx16f_ASAP7_75t_R riser BUFx12f_ASAP7_75t_R tap BUFx12f_ASAP7_75t_R}
+set trunk_ndr clock_trunk
+set trunk_ndr_layers {M5:M6 *2}
+set trunk_layers M5-M6
+# Trunk node of each unit's local tree, and the tree's name where it is not
+# the node's. The ingress and the scheduler share a tree from the root node,
+# the one node whose loads reach every slice pin alike; from the west quarter
+# node their root buffers put the slice pins 5 ps apart. The reset register
+# of the top (prc_top's own) has a tree of its own, since at the edge of the
+# engine's tree it came 57 ps late.
+set local_tree_node [dict create u_bc_root root u_inverse root u_gram_add_l3 root prc_top root:reset \
+  u_bc_west quarter_0 u_gram_add_l2_0 quarter_0 u_bc_east quarter_1 u_gram_add_l2_1 quarter_1 \
+  u_ingress root:front u_scheduler root:front]
+for {set n 0} {$n < 8} {incr n} {
+  dict set local_tree_node u_bc_leaf$n tap_$n
+  dict set local_tree_node u_gram_reg$n tap_$n
+}
+for {set n 0} {$n < 4} {incr n} {
+  dict set local_tree_node u_gram_add_l1_$n eighth_$n
+}
+set trunk_length_margin 0.1
+set trunk_length_match 2.0     ;# um between the nets of one level
+# Delay cells below the local roots, and the delay of one at SS for the
+# first round of balancing
+set delay_cell BUFx4_ASAP7_75t_R
+set delay_cell_estimate 30.0
+# Sizes and threshold voltages that the routed balance may give the last
+# cell of a chain, each some 3 to 19 ps faster than the delay cell
+set delay_cell_variants {BUFx5_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_SL
+  BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_SL}
+set trunk_band_height 1.08     ;# um of rows, and of columns, kept around a trunk run
+set trunk_band_share 0.7       ;# of the global routing capacity there
