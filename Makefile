@@ -345,7 +345,8 @@ ci-early-top: top-synth
 
 # CI
 CI_STEPS := model-check signoff-lock ci-signoff-slice ci-signoff-top slice-ci check-floorplan-negative \
-	slice-equiv ci-early-slice ci-early-top unit-benches check-scan-slice check-reset-top check-reset-slice checks-negative
+	slice-equiv ci-early-slice ci-early-top unit-benches check-scan-slice check-reset-top check-reset-slice checks-negative \
+	ci-top-trunk
 
 ci:
 	$(PYTHON) flow/run_steps.py $(CI_STEPS)

@@ -53,18 +53,30 @@ for {set p 0} {$p < 4} {incr p} {
 for {set k 0} {$k < 8} {incr k} {
   dict set parent tap_$k eighth_[expr {$k / 2}]
 }
-line "trunk"
-foreach node {root half_0 half_1 drop_0 drop_1 quarter_0 quarter_1 eighth_0 eighth_1 eighth_2 eighth_3} {
-  line [format "  node %-10s %7.1f" $node [arrival [get_pins clk_trunk_$node/Y]]]
-}
+# A layout whose tree the builder made alone (release 3.0) has no trunk, and
+# its registers are reported by unit.
+set trunk [expr {[$block findInst clk_trunk_root] ne "NULL"}]
 set slice_arrivals {}
-for {set k 0} {$k < 8} {incr k} {
-  set pin_buffer [arrival [get_pins clk_tap_pin_$k/Y]]
-  set tap_root [arrival [get_pins clk_tap_root_$k/Y]]
-  set slice [arrival [get_pins u_slice$k/clk]]
-  lappend slice_arrivals $slice
-  line [format "  tap %d riser %7.1f, input %7.1f, pin buffer %7.1f, tap root %7.1f, u_slice%d clock pin %7.1f" $k \
-    [arrival [get_pins clk_trunk_riser_$k/Y]] [arrival [get_pins clk_tap_pin_$k/A]] $pin_buffer $tap_root $k $slice]
+if {$trunk} {
+  line "trunk"
+  foreach node {root half_0 half_1 drop_0 drop_1 quarter_0 quarter_1 eighth_0 eighth_1 eighth_2 eighth_3} {
+    line [format "  node %-10s %7.1f" $node [arrival [get_pins clk_trunk_$node/Y]]]
+  }
+  for {set k 0} {$k < 8} {incr k} {
+    set pin_buffer [arrival [get_pins clk_tap_pin_$k/Y]]
+    set tap_root [arrival [get_pins clk_tap_root_$k/Y]]
+    set slice [arrival [get_pins u_slice$k/clk]]
+    lappend slice_arrivals $slice
+    line [format "  tap %d riser %7.1f, input %7.1f, pin buffer %7.1f, tap root %7.1f, u_slice%d clock pin %7.1f" $k \
+      [arrival [get_pins clk_trunk_riser_$k/Y]] [arrival [get_pins clk_tap_pin_$k/A]] $pin_buffer $tap_root $k $slice]
+  }
+} else {
+  line "no trunk: the tree builder's tree alone"
+  for {set k 0} {$k < 8} {incr k} {
+    set slice [arrival [get_pins u_slice$k/clk]]
+    lappend slice_arrivals $slice
+    line [format "  u_slice%d clock pin %7.1f" $k $slice]
+  }
 }
 set spread [expr {[tcl::mathfunc::max {*}$slice_arrivals] - [tcl::mathfunc::min {*}$slice_arrivals]}]
 line [format "slice clock pins: mean %.1f, spread %.1f" [mean $slice_arrivals] $spread]
@@ -96,6 +108,9 @@ proc node_of {group} {
   if {[string match tap_* $group]} {
     return $group
   }
+  if {!$::trunk} {
+    return "-"
+  }
   set net [[[$::block findInst clk_local_$group] findITerm A] getNet]
   set driver [[$net getFirstOutput] getInst]
   if {![regexp {^clk_trunk_(.*)$} [$driver getName] -> node]} {
@@ -106,7 +121,7 @@ proc node_of {group} {
 
 set all {}
 set group_means [dict create]
-line "local trees"
+line [expr {$trunk ? "local trees" : "registers by the local tree that their unit has in release 4.0"}]
 dict for {group pins} [lsort -stride 2 -index 0 $group_pins] {
   set values [lmap pin $pins { arrival $pin }]
   lappend all {*}$values
@@ -177,6 +192,11 @@ proc shared_node {first second} {
   error "no shared node for $first and $second"
 }
 
+if {!$trunk} {
+  line "paths between local trees: none without a trunk"
+  close $out
+  exit 0
+}
 line "paths between local trees: worst setup and hold slack from launch to capture tree"
 set pairs [dict create]
 foreach delay {max min} {

@@ -346,8 +346,9 @@ ci-top-trunk:
 # trunk's rows in the settings were chosen (release 3.0's routed top).
 TRUNK_ROWS_DEF ?= build/top/final/prc_top.def
 TRUNK_ROWS_OUT ?= build/top/trunk_rows.txt
+TRUNK_ROWS_SOURCE ?= $(TRUNK_ROWS_DEF)
 .PHONY: trunk-rows
 trunk-rows:
 	$(PYTHON) flow/trunk_rows.py --def $(TRUNK_ROWS_DEF) --low 1.08 --high 30.78 \
 		--level eighth:60-180,300-420,540-660,780-900 --level quarter:120-360,600-840 --level root:240-720 \
-		--apart root:quarter:10 --apart root:eighth:10 --out $(TRUNK_ROWS_OUT)
+		--apart root:quarter:10 --apart root:eighth:10 --source "$(TRUNK_ROWS_SOURCE)" --out $(TRUNK_ROWS_OUT)
