@@ -376,7 +376,10 @@ TOP_TRACE_NEGATIVE := build/power/clock_trace_negative
 clock_trace = $(PYTHON) flow/clock_trace.py --def $(1)/layout/final.def --netlist $(1)/layout/final.v \
 	--power $(1)/power/instances.tsv --lef $(TOP_CELL_LEFS) $(TOP_SLICE_LEF) \
 	--title "Top clock tree by the sinks that it serves, power at SS in mW"
-BREAK_TRACE := $(PYTHON) flow/tests/break_clock_trace.py
+# The cell that the negative cases break: the trunk's root, right below the port
+TRACE_BREAK_CELL ?= clk_trunk_root
+TRACE_BREAK_MASTER ?= BUFx16f_ASAP7_75t_R
+BREAK_TRACE = $(PYTHON) flow/tests/break_clock_trace.py --cell $(TRACE_BREAK_CELL)
 
 .PHONY: top-clock-trace top-clock-trace-negative
 top-clock-trace:
@@ -387,11 +390,11 @@ top-clock-trace-negative:
 	$(BREAK_TRACE) power --run $(TOP_TRACE_RUN) --out $(TOP_TRACE_NEGATIVE)/power
 	! $(call clock_trace,$(TOP_TRACE_NEGATIVE)/power) --source "a row left out" \
 		--out $(TOP_TRACE_NEGATIVE)/power/clock.rst > $(TOP_TRACE_NEGATIVE)/power.log 2>&1
-	grep -q "^FAIL  clkbuf_0_clk is on the clock network but not in .*instances.tsv" $(TOP_TRACE_NEGATIVE)/power.log
+	grep -q "^FAIL  $(TRACE_BREAK_CELL) is on the clock network but not in .*instances.tsv" $(TOP_TRACE_NEGATIVE)/power.log
 	$(BREAK_TRACE) master --run $(TOP_TRACE_RUN) --out $(TOP_TRACE_NEGATIVE)/master
 	! $(call clock_trace,$(TOP_TRACE_NEGATIVE)/master) --source "another master" \
 		--out $(TOP_TRACE_NEGATIVE)/master/clock.rst > $(TOP_TRACE_NEGATIVE)/master.log 2>&1
-	grep -q "^FAIL  clkbuf_0_clk is BUFx12f_ASAP7_75t_R in .*final.v and BUFx4_ASAP7_75t_R in .*final.def" \
+	grep -q "^FAIL  $(TRACE_BREAK_CELL) is $(TRACE_BREAK_MASTER) in .*final.v and BUFx4_ASAP7_75t_R in .*final.def" \
 		$(TOP_TRACE_NEGATIVE)/master.log
 	$(BREAK_TRACE) cut --run $(TOP_TRACE_RUN) --out $(TOP_TRACE_NEGATIVE)/cut
 	! $(call clock_trace,$(TOP_TRACE_NEGATIVE)/cut) --source "a slice pin cut" \

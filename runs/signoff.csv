@@ -35,31 +35,31 @@ prc_top,bench_forming_cycles,698
 prc_top,bench_latency_cycles,21
 prc_top,bench_loaded_msps,96.35
 prc_top,bench_subcarrier_cycles,8
-prc_top,cell_area_um2,5311.87
+prc_top,cell_area_um2,5254.81
 prc_top,core_area_um2,124648
 prc_top,die_area_um2,126490
 prc_top,excepted_endpoints,0
 prc_top,exceptions,2
-prc_top,hold_slack_ns,0.00859
+prc_top,hold_slack_ns,0.010646
 prc_top,period_ns,1.01725
-prc_top,power_mw,370.496
-prc_top,setup_slack_ns,0.027384
+prc_top,power_mw,370.793
+prc_top,setup_slack_ns,0.032425
 prc_top,synth_cells,21214
 prc_top,timed_endpoints,36856
-prc_top,wire_length_um,558962
+prc_top,wire_length_um,558392
 prc_top_eco,bench_forming_cycles,698
 prc_top_eco,bench_latency_cycles,21
 prc_top_eco,bench_loaded_msps,96.35
 prc_top_eco,bench_subcarrier_cycles,8
-prc_top_eco,cell_area_um2,5311.87
+prc_top_eco,cell_area_um2,5254.81
 prc_top_eco,core_area_um2,124648
 prc_top_eco,die_area_um2,126490
 prc_top_eco,excepted_endpoints,0
 prc_top_eco,exceptions,2
-prc_top_eco,hold_slack_ns,0.00859
+prc_top_eco,hold_slack_ns,0.010646
 prc_top_eco,period_ns,1.01725
-prc_top_eco,power_mw,370.652
-prc_top_eco,setup_slack_ns,0.027384
+prc_top_eco,power_mw,370.949
+prc_top_eco,setup_slack_ns,0.032425
 prc_top_eco,synth_cells,21214
 prc_top_eco,timed_endpoints,36856
-prc_top_eco,wire_length_um,558962
+prc_top_eco,wire_length_um,558392
