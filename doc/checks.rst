@@ -116,11 +116,11 @@ Checks
    * - clock trunk (``check-trunk``, ``check-trunk-negative``)
      - the clock from ``clk`` at the middle of the south edge reaches every
        slice over a balanced trunk (specification, Clocking, clock gating and
-       test). The 25 trunk cells are fixed and dont_touch, with the settings'
-       size for each level. Each stands within 2 um of its H-tree node
-       between the slices' clock pins, in its level's row, with the root
+       test). The 35 trunk cells are fixed and untouchable, with the
+       settings' cell for each level. Each stands within 2 um of its H-tree
+       node between the slices' clock pins, in its level's row, with the root
        under ``clk``. The wire from ``clk`` to the eight taps, summed from pin
-       to pin, differs by at most 1 um, and the 18 trunk nets carry the
+       to pin, differs by at most 1 um, and the 28 trunk nets carry the
        trunk's rule
      - ``flow/check_trunk.tcl`` in the router, ``flow/tests/break_trunk.tcl``
      - the placed top's database of ``TRUNK_CHECK_BUILD`` (``build/top`` by
@@ -164,17 +164,21 @@ Notes
 Results
 -------
 
-In release 3.0's ``make signoff`` (runs/make_signoff_release.txt, excerpts in
-``runs/own_checks.txt``) all 12 checks passed, before the ECO (``make checks``)
-and after it (``make checks-eco``). The scan shift passes through the four
-chains of the routed slice (1,046, 1,046, 1,046 and 1,045 flops, chain 3
-inverted; the same after the ECO) and of the routed top (1,984 and three of
-1,983 flops, chains 1 to 3 inverted), from X and from a random start. The
-control outputs are known in all 41 cycles after reset at the top (RTL), in
-the routed slice netlist and in the top's final netlist with the slice's
-netlist in all eight instances, before and after the ECO. The slice fills
-66.2% of its core after placement and 67.4% after routing (67.5% after the
-ECO), with SLVT shares of 11.5% and 11.3% (11.4% after the ECO). The top's
-SLVT share is 12.1% of its 29,684 cells. The slice row, the antenna pins and
-the slice frame pass on the final layouts. The static drop adds up to 1.22%
-on VDD and 1.36% on VSS, and the north edge reads 1.34% and 1.57%.
+In release 4.0's ``make signoff`` (runs/make_signoff_release.txt, excerpts in
+``runs/own_checks.txt``) all 13 checks passed, before the ECO (``make checks``)
+and after it (``make checks-eco``), and the supply pins' negative test failed
+as it should. The scan shift passes through the four chains of the routed
+slice (1,046, 1,046, 1,046 and 1,045 flops, chain 3 inverted; the same after
+the ECO) and of the routed top, from X and from a random start. The control
+outputs are known in all 41 cycles after reset at the top (RTL), in the
+routed slice netlist and in the top's final netlist with the slice's netlist
+in all eight instances, before and after the ECO. The slice fills 66.2% of
+its core after placement and 67.4% after routing (67.5% after the ECO), with
+SLVT shares of 11.5% and 11.3% (11.4% after the ECO). The top's SLVT share is
+11.2% of its 29,937 cells. The slice row, the antenna pins and the slice frame
+pass on the final layouts. The static drop adds up to 1.22% on VDD and 1.36%
+on VSS, and the north edge reads 1.34% and 1.57%. The hand-off abstracts put
+all 1,483 feed points of the top and 608 landing points of the slice on pins
+of their own nets. ``make check-trunk`` is not part of ``make checks``; CI
+runs it on a top placed on the stand-in views, and it passed 153 rules on the
+release build's placed top, with the trunk's lengths 0.09 um apart.

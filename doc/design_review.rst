@@ -946,3 +946,135 @@ buffers and the slice 1,166 in all, the slice draws 45.49 mW and the die
 clock gate (85.3, 17.3 um). The flat run on them passes with every slice pin
 within its budget, the top's registers at 536.9 ps (SS) and 298.0 ps (FF)
 (runs/power_recovery.rst).
+
+Spine clock structure
+---------------------
+
+The top's clock now runs on a trunk of fixed buffers from ``clk`` to two tap
+buffers under each slice's clock pin. Each unit has a local tree from its
+trunk node through a root buffer of its own, and a chain of delay cells below
+each root balances the group against the slices' registers at SS. We read the
+flow's scripts and settings for the trunk, the local trees, their balance, the
+trunk's routing and the routed hold repair, and on the final layout that they
+build its ``make top-spine-clock`` figures, ``make check-trunk`` on its placed
+stage (153 rules pass), the router's log and DEF, and a sign-off slack and
+electrical check (both pass). We also ran timing sessions of our own on this
+layout and release 3.0's at SS and FF. K1 to K4 are the plan review's
+findings, judged on the built tree, and K5 to K11 the cases that we worked
+through it. After this reading the hold ECO's margin went from 10 to 20 ps
+(K7, K10), which puts the sign-off's hold at +27.5 ps at SS and +10.6 ps at
+FF with 1,279 hold buffers, and the settings' note on the rule was corrected
+(K6). K3 is answered by the integration notes' clock table from the release
+run. The rest stays open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - K1
+     - Fixed-x columns split units across trees. The flow groups by unit into
+       17 trees, an inferred clock gate going with the unit that it clocks.
+       Each of the 951 clock nets at stitching clocks one tree only.
+     - high
+     - Built as planned.
+     - ``make top-spine-clock`` (62 pairs of trees)
+   * - K2
+     - A tap net shared by slice pin and local tree. Each pin buffer drives its
+       slice pin alone, yet the pins spread by 10.2 ps at SS and 7.2 ps at FF
+       against 5 ps (3.9 and 4.4 ps within each half, K5). Release 3.0 gave
+       17.7 and 12.5 ps.
+     - moderate
+     - Built as planned.
+     - ``make check-trunk``, ``make top-spine-clock`` (no limit held)
+   * - K3
+     - The chip's target. The integration notes (Clock arrival at the ports)
+       still give release 3.0's 536.9 and 298.0 ps. The top's registers are
+       now at 557.0 ps (SS) and 305.0 ps (FF), its port registers 0.9 and
+       0.6 ps later. The tap inputs are reached at 309.8 ps (SS), the pin
+       buffer adds 25.2 to 26.2 ps, and the slice's view gives 226.9 ps (SS)
+       and 125.8 ps (FF) of insertion.
+     - moderate
+     - Mended after this reading: the integration notes (Clock arrival at
+       the ports) give the release run's mean arrival at the top's port
+       registers by corner, with the trunk, the pin buffer and the slice's
+       insertion.
+     - ``make top-spine-clock`` and ``make flat-timing`` in the release run
+   * - K4
+     - No free layer for the trunk. It routes first on M6 in bands with spare
+       tracks, but eighth net 3 runs 49.2 um beside quarter net 1 in one band
+       at a 96 nm edge gap, and the west half has no such run.
+     - low
+     - Partly built (see K6).
+     - not covered. No check reads the routed trunk.
+   * - K5
+     - The west half is late. The quarter nodes are 7.1 ps apart at SS. The
+       half-way nets are 124.1 and 123.0 um long but carry 17.07 and 14.69 fF,
+       since signal wires lie on the next M6 track (32 nm edge gap) at eleven
+       places along the west net and two along the east one.
+     - moderate
+     - Open. Prerouted mirrored trunk wires with blocked neighbouring tracks.
+     - ``make top-spine-clock``. No check holds the 5 ps.
+   * - K6
+     - The rule is not in the metal. All 28 trunk nets (1,828 um) are tapered
+       to the layers' least width over 93% to 100% of their length, and the
+       router's log says that the rule's spacing goes too, although the
+       settings say that it is kept. ``make check-trunk`` reads only the
+       rule's assignment in the placed stage.
+     - moderate
+     - Open. Try a rule of the layers' own width with double spacing, and
+       fail the check on tapered trunk wire.
+     - not covered. The figures are on the tapered wires.
+   * - K7
+     - FF is not balanced. At SS every group lies within -5.9 and +8.2 ps of
+       the mean (557.0 ps), at FF the taps' groups +12.5 to +19.2 ps (mean
+       305.0 ps), as they are clocked mostly through trunk wire and the others
+       through cells. A late tap capturing from an early tree costs hold. The
+       sign-off's worst hold, +6.5 ps at FF, runs from ``u_bc_east`` to
+       ``u_bc_leaf5``.
+     - moderate
+     - Open. Balance at both corners, or raise the FF hold margin between
+       trees.
+     - the top's sign-off slack check (hold at FF)
+   * - K8
+     - The front tree hangs from the root node (x = 477.9 um), while the
+       ingress spans x = 56 to 431 um. Its registers arrive from 534.1 to
+       592.1 ps at SS, and its paths to other trees share only the root
+       buffer (8.6 ps of reconvergence credit in our session). The figures'
+       tightest hold between trees, 12.4 ps at SS and FF, is into the front.
+     - moderate
+     - Open. A dummy load on quarter node 1 would let the front hang from
+       quarter node 0, which the settings turn down for slice pin skew.
+     - ``make top-spine-clock`` (pairs), our session at SS
+   * - K9
+     - ``rst_q`` stands 265 um west of its root buffer, 24 um from quarter
+       node 0, behind 11 delay cells and 3 tree buffers. It lies +8.2 ps from
+       the mean at SS and -8.7 ps at FF.
+     - minor
+     - Open. Hang it from quarter node 0.
+     - ``make top-spine-clock``
+   * - K10
+     - Scan chains cross trees 86 times, because the runs of each clock net
+       follow location, not tree. The netlist has 78 scan hop and 831 hold buffers (58
+       and 816 in release 3.0). The sign-off's worst hold at SS, +9.5 ps in
+       both modes, is such a hop (``u_gram_reg6`` into ``u_inverse`` on SI).
+     - moderate
+     - Open. Chain each tree's flops in one run.
+     - the top's sign-off slack check (mode ``shift``)
+   * - K11
+     - All 82 delay cells survive to the final netlist and are untouchable, but
+       are placed, not fixed. The routed balance sized the last cells on an
+       extraction in which 17 changed nets were open. Routed again, every
+       group lies within -8.0 and +3.8 ps of the slices' late target at SS.
+     - minor
+     - None needed here. No check reads the chains.
+     - our session at SS
+
+The figures' hold lies about 9 ps above the sign-off's on the same pairs of
+trees (18.7 against 9.5 ps at SS, 15.8 against 6.5 ps at FF). Not checked: TT,
+paths between the top's trees and the slices (flat run), drc and lvs of the
+routed trunk, and the power of the deeper trees.

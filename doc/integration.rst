@@ -52,46 +52,61 @@ Clock arrival at the ports
 domain and nothing asynchronous. Every port delay of the top counts from the
 mean clock arrival at the top's port registers, not from the ``clk`` pin. A
 stream source or IFFT chain that is clocked at that mean has the full budget
-of its port, so the chip's clock tree should reach them at about that time.
+of its port, so the chip's clock tree should reach them at that time.
+
+The top's clock is a trunk from ``clk`` to a tap under each slice and local
+trees by unit below it (specification, Clocking, clock gating and test). The
+chip's target is the measured mean arrival at the top's port registers,
+made up as follows.
 
 .. list-table::
    :header-rows: 1
 
-   * - figure
+   * - part
      - SS (ps)
-     - TT (ps)
      - FF (ps)
      - run
-   * - mean arrival at the top's registers
-     - 536.9
-     - not run
-     - 298.0
+   * - trunk: ``clk`` to the taps' inputs, mean of eight
+     - 309.8
+     - 188.8
+     - ``make top-spine-clock``
+   * - pin buffer: tap input to the slice's clock pin, mean
+     - 26.3
+     - 14.8
+     - ``make top-spine-clock``
+   * - slice: clock pin to the slice's port registers, mean, flat
+     - 212.7
+     - 120.3
+     - ``make flat-timing``
+   * - the slices' port registers, flat
+     - 548.8
+     - 323.9
      - ``make flat-timing``, ``runs/flat_timing.txt``
-   * - mean arrival at the slices' port registers, flat
-     - 535.2
-     - not run
-     - 301.8
-     - ``make flat-timing``, ``runs/flat_timing.txt``
+   * - the top's registers, flat
+     - 565.2
+     - 310.7
+     - ``make flat-timing``
+   * - the top's port registers, against the top's registers
+     - +0.9
+     - +0.6
+     - ``make top-spine-clock``
 
-All rows are for the final closed layout of release 3.0's release run. Its top
-was placed and routed again on the slices' new views (memory clock gates,
-chains by clock net), and its tree, built by the same script, reaches the
-registers 85.0 ps earlier at SS and 45.6 ps earlier at FF than release 2.1's
-(621.9 and 343.6 ps). The chip's clock tree must be matched to the new
-arrival. After the rounding ECO the flat run gives the same means. At every
-corner the port registers lie within 22.5 ps of their mean in the flat run,
-against a limit of 50.9 ps.
+The chip's tree should reach the top's port registers at 565.2 ps at SS and
+310.7 ps at FF after ``clk``: the top's registers' mean in the flat run, from
+which the port budgets count, with the port registers within a picosecond of
+it. All rows are for the final closed layout of release 4.0's release run,
+times midway between early and late; the trunk and pin buffer rows come from
+the top's own session on its extracted parasitics, the others from the flat
+run across both levels. TT was not run. The local trees are balanced at SS
+against the slice view's latest register, so the top's registers come 16.4 ps
+after the slices' port registers at SS, and 13.2 ps before them at FF, where
+the taps' groups come 12 to 19 ps after the other trees. After the rounding ECO the
+flat run gives means within 0.2 ps of these. At every corner the slices' port registers lie
+within 18.1 ps of their mean in the flat run, against a limit of 50.9 ps.
+Release 3.0's tree reached the top's registers at 536.9 ps at SS and
+298.0 ps at FF, so the chip's tree must be matched to the new arrival.
 
-The top's tree (``make top-cts``) has 1,575 buffers (``make top-clock-trace``
-classes them by what they serve). It balances the top's registers against each
-slice's own insertion delay, which the slice's timing views carry, so the
-slice clock pins are reached early and the slices' registers land among the
-top's. Inside the slice the registers are clocked 237.5 ps after its clock pin
-at SS (mean, 231.5 ps in release 2.1) and the memories 134.4 to 152.9 ps after
-it (``make slice-memory-clock``). The clock pins' arrival on the routed top
-was measured for release 2.0 (338.2 to 349.0 ps at SS) and not again since.
-
-Not measured: any corner but SS and FF in the flat run.
+Not measured: any corner but SS and FF.
 
 Reset length
 ------------

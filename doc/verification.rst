@@ -833,3 +833,37 @@ in both simulators on six broken copies of the wrapper, none of them
 committed: the enable stuck at 0, the gate left out, an AND gate with a late
 enable (a glitch), ``ce_in`` tied high, the test enable tied low and the gate
 on the inverted clock.
+
+Release 4.0 spine clock
+-----------------------
+
+Release 4.0 changes the top's clock and its hand-off abstract and nothing
+that the testbench sees: the RTL of both levels, the testbench, its workload
+and its vectors are release 3.0's. The bench, mutants, coverage, gate-level
+simulation and equivalence of both levels ran again in the release run on
+the new layouts.
+
+The trunk is held to the plan by ``make check-trunk`` on the placed top (153
+rules: every trunk cell present, fixed, untouchable and of its level's
+master, every node where the plan puts it, each level in its row, equal
+wire length from ``clk`` to every tap within 1 um, the rule on every trunk
+net). CI runs it on a top placed on the slice's stand-in views
+(``ci-top-trunk``), with its negative test, which must see it fail on a moved,
+a resized and a missing trunk buffer and on a missing placement. The check
+reads the placed stage only, so it does not see the router taper the trunk's
+wires (design review, K6).
+
+The clock's balance is a figure, not a check: ``make top-spine-clock``
+reports each local tree's mean register arrival at SS and FF, which the
+sign-off's slack check and flat timing judge through the timing of every
+path. The clock trace (``make top-clock-trace``) fails on a tree cell missing
+from the power table, a master that differs between netlist and layout, a
+slice pin that the walk does not reach and a delay cell that hangs from no
+root of its group (``make top-clock-trace-negative``).
+
+``make check-supply-pins`` holds every feed point of the top's sign-off
+configuration and every landing point of the slice's to a pin shape of its
+own net in the hand-off abstracts, before and after the ECO.
+``negative-supply-pins`` sees it fail on a strap written back as an
+obstruction and on a feed point moved onto the other net; it needs the top's
+hand-off abstract, which CI does not build, so it runs in the whole sign-off.
