@@ -39,3 +39,7 @@ prc_slice,release_3_0_signoff,27448,25415,4183,2032,11.3,4169,67.4,33.6,0.0,25.8
 prc_top,release_3_0_signoff,29684,25062,7933,4618,12.1,5312,,27.4,0.0,21.2,8.6,3187,0,0
 prc_slice_eco,release_3_0_signoff,27524,25506,4183,2017,11.4,4178,67.5,34.5,0.0,25.8,5.0,770,0,0
 prc_top_eco,release_3_0_signoff,29684,25062,7933,4618,12.1,5312,,27.4,0.0,21.2,8.6,2930,0,0
+prc_slice,release_4_0_signoff,27448,25415,4183,2032,11.3,4169,67.4,33.6,0.0,25.8,5.4,707,0,0
+prc_top,release_4_0_signoff,29937,24846,7933,5087,11.2,5255,,32.4,0.0,27.5,10.6,2733,0,0
+prc_slice_eco,release_4_0_signoff,27524,25506,4183,2017,11.4,4178,67.5,34.5,0.0,25.8,5.0,655,0,0
+prc_top_eco,release_4_0_signoff,29937,24846,7933,5087,11.2,5255,,32.4,0.0,27.5,10.6,2645,0,0
