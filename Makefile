@@ -34,13 +34,13 @@ export SDC_FILE := $(abspath $(SDC_FUNC))
 PLATFORM_WORDS := $(LIB_FILES) $(FAST_LIB_FILES) $(MACRO_LIBS) $(TECH_LEF) $(CELL_LEFS)
 FLOW_TCL := flow/common.tcl flow/settings.tcl
 
-.PHONY: help slice-synth slice-floorplan slice-pdn slice-scan slice-place slice-stitch slice-detail \
+.PHONY: help slice-synth slice-floorplan slice-pdn slice-scan slice-place slice-spares slice-stitch slice-detail \
 	slice-ci slice-def slice-equiv slice-picture check-floorplan check-floorplan-negative FORCE \
 	slice-cts slice-shift-hold slice-route slice-final slice-views slice-final-picture slice-ir-estimate \
 	check-power-sources
 
 help:
-	@echo "slice-synth slice-floorplan slice-pdn slice-scan slice-place slice-stitch slice-detail"
+	@echo "slice-synth slice-floorplan slice-pdn slice-scan slice-place slice-spares slice-stitch slice-detail"
 	@echo "slice-ci slice-def slice-equiv slice-picture check-floorplan check-floorplan-negative"
 	@echo "slice-cts slice-shift-hold slice-route slice-final slice-views slice-final-picture"
 	@echo "slice-ir-estimate check-power-sources"
@@ -116,14 +116,24 @@ $(B)/global_place/$(DESIGN).odb: $(B)/stamps/global_place
 
 slice-place: $(B)/global_place/$(DESIGN).odb
 
+# SPARE CELLS
+$(B)/stamps/spares: FORCE $(B)/global_place/$(DESIGN).odb
+	@$(STAMP) $@ $(B)/global_place/$(DESIGN).odb $(SDC_FUNC) flow/spares.tcl flow/spare_cells.tcl $(FLOW_TCL) \
+		--settings $(SETTINGS) floorplan,scan,clock,spares -- $(TOOL_VERSIONS) $(PLATFORM_WORDS)
+
+$(B)/spares/$(DESIGN).odb: $(B)/stamps/spares
+	$(call run_pnr,flow/spares.tcl,$(B)/logs/spares.log)
+
+slice-spares: $(B)/spares/$(DESIGN).odb
+
 # SCAN STITCHING
-$(B)/stamps/stitched: FORCE $(B)/global_place/$(DESIGN).odb
-	@$(STAMP) $@ $(B)/global_place/$(DESIGN).odb $(B)/global_place/scan_cells.txt $(SDC_FUNC) flow/stitch.tcl \
+$(B)/stamps/stitched: FORCE $(B)/spares/$(DESIGN).odb
+	@$(STAMP) $@ $(B)/spares/$(DESIGN).odb $(B)/spares/scan_cells.txt $(SDC_FUNC) flow/stitch.tcl \
 		flow/scan_chains.py $(FLOW_TCL) --settings $(SETTINGS) scan,placement -- $(TOOL_VERSIONS) $(PLATFORM_WORDS)
 
 $(B)/stitched/$(DESIGN).odb: $(B)/stamps/stitched
 	mkdir -p $(B)/stitched
-	$(PYTHON) flow/scan_chains.py --cells $(B)/global_place/scan_cells.txt --settings $(SETTINGS) \
+	$(PYTHON) flow/scan_chains.py --cells $(B)/spares/scan_cells.txt --settings $(SETTINGS) \
 		--tcl $(B)/stitched/scan_chains.tcl --json $(B)/stitched/scan_chains.json
 	$(call run_pnr,flow/stitch.tcl,$(B)/logs/stitched.log)
 
@@ -201,7 +211,7 @@ slice-final: $(FINAL).gds
 # CELLS BY STEP
 # Every stage writes a DEF beside its database. The memories are left out, as
 # the sign-off's cell count leaves them out.
-SLICE_GROWTH_STAGES := floorplan pdn scan global_place stitched placed cts shift_hold routed final
+SLICE_GROWTH_STAGES := floorplan pdn scan global_place spares stitched placed cts shift_hold routed final
 SLICE_GROWTH_SOURCE ?= the build in $(B)
 
 .PHONY: slice-cell-growth slice-power-breakdown top-power-breakdown
@@ -275,6 +285,7 @@ CHECK_FLOORPLAN = $(PYTHON) flow/check_floorplan.py --plan $(FP)/plan.json --set
 	--chains $(B)/stitched/scan_chains.json --def
 
 slice-ci: $(PLACED).odb
+	$(MAKE) --no-print-directory check-spares-negative check-spares
 	SDC_FILE=$(abspath $(SDC_FUNC)) CHECK_MODE=func $(call run_pnr,flow/check_placed.tcl,$(B)/logs/check_func.log)
 	SDC_FILE=$(abspath $(SDC_SHIFT)) CHECK_MODE=shift $(call run_pnr,flow/check_placed.tcl,$(B)/logs/check_shift.log)
 	$(CHECK_FLOORPLAN) $(PLACED).def
@@ -288,6 +299,38 @@ check-floorplan-negative: $(PLACED).odb
 	! $(CHECK_FLOORPLAN) $(B)/negative/$(DESIGN).def > $(B)/negative/check.log 2>&1
 	grep -q "^FAIL  macro orientation" $(B)/negative/check.log
 	@echo "negative floorplan check: failed as it should"
+
+# SPARE CELLS HELD TO THEIR PLAN
+# The placed slice's clusters against the plan that the spare stage wrote:
+# 16 over the logic, 15 at each group of conversion input registers and 2 at
+# each group of output registers.
+SPARE_EXPECT_SLICE := grid 16 re_in 15 im_in 15 re_out 2 im_out 2
+SPARE_REACH := $(call setting,spares,island_reach)
+# $(call spare_check,DATABASE,PLAN,EXPECT,CLOCK,LOG)
+spare_check = { mkdir -p $(dir $(5)) && (SPARE_CHECK_DB=$(abspath $(1)) SPARE_PLAN=$(abspath $(2)) SPARE_EXPECT="$(3)" \
+	SPARE_CLOCK_PORT=$(4) SPARE_REACH=$(SPARE_REACH) THREADS=$(THREADS) \
+	$(call run_pnr,flow/check_spares.tcl,$(5))); status=$$?; grep -E '^FAIL ' $(5); grep -E '^(PASS|FAIL)  spares: ' $(5); \
+	test $$status -eq 0 && grep -q '^PASS  spares: ' $(5); }
+SPARE_NEGATIVE := $(B)/negative/spares
+SPARE_MOVED_FAIL := ^FAIL  spare_grid_00 (grid): .* outside the cluster
+SPARE_REMOVED_FAIL := ^FAIL  spare_re_in_3 (re_in): .*missing
+
+.PHONY: check-spares check-spares-negative
+check-spares check-spares-negative: THREADS = $(CHECK_THREADS)
+check-spares: $(PLACED).odb
+	@$(call spare_check,$(PLACED).odb,$(B)/spares/spares.txt,$(SPARE_EXPECT_SLICE),$(call setting,clock,port),$(B)/checks/spares.log)
+
+# A spare moved out of its cluster and one taken out must each fail, and so
+# must a missing database.
+check-spares-negative: CHECK_NEGATIVE = $(SPARE_NEGATIVE)
+check-spares-negative: $(PLACED).odb
+	mkdir -p $(SPARE_NEGATIVE)
+	SPARE_GOOD_DB=$(abspath $(PLACED).odb) SPARE_BAD_DIR=$(abspath $(SPARE_NEGATIVE)) \
+		SPARE_MOVED=spare_grid_00_nand2xp5_0 SPARE_REMOVED=spare_re_in_3_nor2xp33_1 \
+		$(call run_pnr,flow/tests/break_spares.tcl,$(SPARE_NEGATIVE)/break.log)
+	@$(call check_fails,$(call spare_check,$(SPARE_NEGATIVE)/moved/spares.odb,$(B)/spares/spares.txt,$(SPARE_EXPECT_SLICE),$(call setting,clock,port),$(SPARE_NEGATIVE)/moved/check.log),spares_moved,$(SPARE_MOVED_FAIL))
+	@$(call check_fails,$(call spare_check,$(SPARE_NEGATIVE)/removed/spares.odb,$(B)/spares/spares.txt,$(SPARE_EXPECT_SLICE),$(call setting,clock,port),$(SPARE_NEGATIVE)/removed/check.log),spares_removed,$(SPARE_REMOVED_FAIL))
+	@$(call check_fails,$(call spare_check,$(SPARE_NEGATIVE)/absent/spares.odb,$(B)/spares/spares.txt,$(SPARE_EXPECT_SLICE),$(call setting,clock,port),$(SPARE_NEGATIVE)/absent/check.log),spares_absent,^FAIL  spares: no)
 
 # OUTPUTS
 slice-def: $(PLACED).odb

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 
-load_stage global_place
+load_stage spares
 source $build/stitched/scan_chains.tcl
 
 set block [ord::get_db_block]

@@ -76,7 +76,7 @@ TOP_FLOW_TCL := flow/top_read.tcl $(TOP_SETTINGS) $(TOP_REPAIR_SETTINGS)
 TOP_WORDS := -- $(TOOL_VERSIONS) $(TOP_LIBS) $(TOP_FAST_LIBS) $(TECH_LEF) $(TOP_CELL_LEFS)
 top_stamp = @$(STAMP) $(T)/stamps/$(1) $(2) $(TOP_VIEWS) $(TOP_WORDS)
 
-.PHONY: top-abstract top-synth top-floorplan top-scan top-global-place top-stitch top-place top-picture \
+.PHONY: top-abstract top-synth top-floorplan top-scan top-global-place top-spares top-stitch top-place top-picture \
 	top-cts top-shift-hold top-route top-hold-eco top-final top-gds top-final-picture top-power-sources top
 
 $(T)/logs $(T)/stamps:
@@ -147,15 +147,25 @@ $(T)/global_place/prc_top.odb: $(T)/stamps/global_place
 
 top-global-place: $(T)/global_place/prc_top.odb
 
+# SPARE CELLS
+$(T)/stamps/spares: FORCE $(T)/global_place/prc_top.odb | $(T)/stamps
+	$(call top_stamp,spares,$(T)/global_place/prc_top.odb $(TOP_SDC) flow/top_spares.tcl flow/spare_cells.tcl \
+		$(TOP_FLOW_TCL))
+
+$(T)/spares/prc_top.odb: $(T)/stamps/spares
+	($(TOP_ENV) $(call run_pnr,flow/top_spares.tcl,$(T)/logs/spares.log)) || { rm -f $@; exit 1; }
+
+top-spares: $(T)/spares/prc_top.odb
+
 # SCAN STITCHING
-$(T)/stamps/stitched: FORCE $(T)/global_place/prc_top.odb | $(T)/stamps
-	$(call top_stamp,stitched,$(T)/global_place/prc_top.odb $(T)/global_place/scan_cells.txt $(TOP_SDC) \
+$(T)/stamps/stitched: FORCE $(T)/spares/prc_top.odb | $(T)/stamps
+	$(call top_stamp,stitched,$(T)/spares/prc_top.odb $(T)/spares/scan_cells.txt $(TOP_SDC) \
 		$(TOP_SCAN_SETTINGS) flow/top_scan_chains.py flow/scan_chains.py flow/settings.py flow/stitch.tcl \
 		flow/common.tcl flow/settings.tcl)
 
 $(T)/stitched/prc_top.odb: $(T)/stamps/stitched
 	mkdir -p $(T)/stitched
-	$(PYTHON) flow/top_scan_chains.py --cells $(T)/global_place/scan_cells.txt --settings $(TOP_SCAN_SETTINGS) \
+	$(PYTHON) flow/top_scan_chains.py --cells $(T)/spares/scan_cells.txt --settings $(TOP_SCAN_SETTINGS) \
 		--tcl $(T)/stitched/scan_chains.tcl --json $(T)/stitched/scan_chains.json
 	($(TOP_SCAN_ENV) $(call run_pnr,flow/stitch.tcl,$(T)/logs/stitched.log)) || { rm -f $@; exit 1; }
 
@@ -333,13 +343,39 @@ check-trunk-negative:
 	@$(call check_fails,$(call trunk_check,$(TRUNK_NEGATIVE)/removed,$(TRUNK_NEGATIVE)/removed/check.log),trunk_removed,$(TRUNK_REMOVED_FAIL))
 	@$(call check_fails,$(call trunk_check,$(TRUNK_NEGATIVE)/absent,$(TRUNK_NEGATIVE)/absent/check.log),trunk_absent,$(TRUNK_ABSENT_FAIL))
 
+# SPARE CELLS HELD TO THEIR PLAN
+# 24 clusters along the spine and one beside each of two units
+SPARE_EXPECT_TOP := spine 24 engine 1 scheduler 1
+SPARE_TOP_BUILD ?= $(T)
+SPARE_TOP_OUT ?= $(CHECKS_DIR)/spares_$(notdir $(SPARE_TOP_BUILD))
+SPARE_TOP_NEGATIVE = $(SPARE_TOP_OUT)/negative
+top_spare_check = $(call spare_check,$(1),$(SPARE_TOP_BUILD)/spares/spares.txt,$(SPARE_EXPECT_TOP),$(clock_port),$(2))
+clock_port := clk
+
+.PHONY: check-spares-top check-spares-top-negative
+check-spares-top check-spares-top-negative: THREADS = $(CHECK_THREADS)
+check-spares-top:
+	@$(call top_spare_check,$(SPARE_TOP_BUILD)/placed/prc_top.odb,$(SPARE_TOP_OUT)/check.log)
+
+check-spares-top-negative: CHECK_NEGATIVE = $(SPARE_TOP_NEGATIVE)
+check-spares-top-negative:
+	$(call check_need,spares,$(SPARE_TOP_BUILD)/placed/prc_top.odb)
+	mkdir -p $(SPARE_TOP_NEGATIVE)
+	SPARE_GOOD_DB=$(abspath $(SPARE_TOP_BUILD)/placed/prc_top.odb) SPARE_BAD_DIR=$(abspath $(SPARE_TOP_NEGATIVE)) \
+		SPARE_MOVED=spare_spine_0_nand2xp5_0 SPARE_REMOVED=spare_engine_nor2xp33_1 \
+		$(call run_pnr,flow/tests/break_spares.tcl,$(SPARE_TOP_NEGATIVE)/break.log)
+	@$(call check_fails,$(call top_spare_check,$(SPARE_TOP_NEGATIVE)/moved/spares.odb,$(SPARE_TOP_NEGATIVE)/moved/check.log),spares_top_moved,^FAIL  spare_spine_0 (spine): .* outside the cluster)
+	@$(call check_fails,$(call top_spare_check,$(SPARE_TOP_NEGATIVE)/removed/spares.odb,$(SPARE_TOP_NEGATIVE)/removed/check.log),spares_top_removed,^FAIL  spare_engine (engine): .*missing)
+
 # The top placed in a folder of its own, on the slice's stand-in views where
-# the slice has none, then both checks. The negative test runs first, so that
-# its result is seen even when the trunk itself fails.
+# the slice has none, then the trunk's and the spares' checks. The negative
+# tests run first, so that their results are seen even when the design fails.
 ci-top-trunk:
 	$(MAKE) --no-print-directory T=build/ci/top top-place
 	$(MAKE) --no-print-directory TRUNK_CHECK_BUILD=build/ci/top TRUNK_CHECK_OUT=build/ci/top_trunk_check \
 		check-trunk-negative check-trunk
+	$(MAKE) --no-print-directory SPARE_TOP_BUILD=build/ci/top SPARE_TOP_OUT=build/ci/top_spare_check \
+		check-spares-top-negative check-spares-top
 
 # TRUNK ROWS
 # The M6 use over each trunk level's span in a routed top, from which the

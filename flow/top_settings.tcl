@@ -55,6 +55,10 @@ set scan_hop_reach 10.0       ;# um from a leaf register to the next flop of its
 set scan_hop_buffer BUFx2_ASAP7_75t_R
 set setup_goal -51.0
 
+# SPARE CELLS
+set spare_spine_pitch 40.0
+set spare_units {engine u_inverse scheduler u_scheduler}
+
 # CLOCK TREE
 set clock_port clk
 # The platform's clock wire value is that of a thin layer; the tree is routed
