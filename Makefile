@@ -487,6 +487,19 @@ signoff-top-eco: top
 	$(MAKE) eco-top
 	signoff run signoff/prc_top_eco.toml -j 4 --release
 
+# The metal-only ECO on the rounding ECO's slice, and the top with it merged
+# in, released as the rounding ECO is. The layer comparison holds both GDS
+# files to the routing metals and their vias.
+.PHONY: signoff-slice-metal-eco signoff-top-metal-eco
+signoff-slice-metal-eco: slice-final top
+	$(MAKE) eco-tree eco-slice eco-views metal-eco-tree metal-eco-synth metal-eco-slice metal-eco-equiv \
+		metal-eco-unit-benches metal-eco-unit-negative metal-eco-record metal-eco-layers-slice metal-eco-layers-negative
+	signoff run signoff/prc_slice_metal_eco.toml -j $(THREADS) --release
+
+signoff-top-metal-eco: top
+	$(MAKE) eco-top metal-eco-top metal-eco-layers-top
+	signoff run signoff/prc_top_metal_eco.toml -j 4 --release
+
 # What a whole sign-off needs before it starts, so that a missing piece stops it
 # at once and not an hour in: the build's tools, pytest for the ECO's model
 # tests, the sign-off command and the platform.
@@ -498,7 +511,9 @@ signoff-prereq: tools-present
 	@echo "PASS  pytest, the signoff command and the platform are present"
 
 signoff: signoff-prereq
-	$(PYTHON) flow/run_steps.py signoff-slice signoff-top signoff-slice-eco signoff-top-eco checks \
-		negative-supply-pins flat-timing checks-eco flat-timing-eco
+	$(PYTHON) flow/run_steps.py signoff-slice signoff-top signoff-slice-eco signoff-top-eco signoff-slice-metal-eco \
+		signoff-top-metal-eco checks negative-supply-pins flat-timing checks-eco flat-timing-eco checks-metal-eco \
+		flat-timing-metal-eco
 include flow/eco.mk
+include flow/metal_eco.mk
 include flow/handoff.mk

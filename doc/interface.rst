@@ -77,6 +77,22 @@ Top level ports
      - 36, 36
      - scan chains: 4n+i is chain i of slice n, 32 to 35 the top's own
 
+Each antenna sample on ``antN_data`` (and on the slice's ``ant_data``) is a
+16-bit I and Q pair, whose range depends on the state of the slice
+(specification, Scales and rounding):
+
+.. list-table::
+   :header-rows: 1
+
+   * - slice
+     - I and Q of an antenna sample
+   * - frozen design
+     - P[26:11] truncated, any 16-bit value
+   * - after the rounding ECO
+     - rounded and saturated, -32768 to 32767
+   * - after the metal-only ECO
+     - rounded and saturated, -32767 to 32767; 8000 never appears
+
 Slice ports
 -----------
 

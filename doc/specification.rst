@@ -447,6 +447,8 @@ Output conversion (``prc_out_stage``)
    P >> 11 (no saturation). The frozen design truncates until the rounding
    ECO, which replaces only the logic between the conversion input register
    and the conversion output register (see Output rounding after the ECO).
+   The metal-only ECO then makes the saturation symmetric (see Symmetric
+   saturation after the metal-only ECO).
 
 Output rounding after the ECO
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -562,6 +564,54 @@ within about 2^28 in magnitude, and only the rows with P[30:28] = 000 or 111
 occur in the full chain: the whole first table and the rows 00000 to 00011
 and 11100 to 11111 of the second. The other 26 rows are checked on the RTL
 only by the out stage's own testbench, which is one of the ECO's checks.
+
+Symmetric saturation after the metal-only ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The IFFT chains negate Q, and -32768 has no positive counterpart. A second,
+metal-only ECO therefore moves the lower rail of the output conversion to
+-32767, for I and Q alike:
+
+   y = max(sat16(q + u), -32767)
+
+with q, u and sat16 as in Output rounding after the ECO. Every q + u at or
+below -32768 gives -32767 (8001), and every other value is unchanged. In both
+tables of that section a rounded result of -32768 therefore becomes -32767.
+Only bit 0 of the rounded word changes: it becomes bit 0 OR (bit 15 AND none
+of bits 14 to 1), which sets it on 8000 alone.
+
+The change sits between the conversion input register (cycle 12) and the
+conversion output register (cycle 13), like the rounding. The latency, the
+antenna beat timing and the zero subcarrier are unchanged.
+
+In the worked cases below, rounded is the result of the rounding ECO and
+output the result after the metal-only ECO.
+
+========  ========  =======  ======  ============
+P / 2^11  P (hex)   rounded  output  output (hex)
+========  ========  =======  ======  ============
+-32769    7BFFF800  -32768   -32767  8001
+-32768.5  7BFFFC00  -32768   -32767  8001
+-32768    7C000000  -32768   -32767  8001
+-32767.5  7C000400  -32768   -32767  8001
+-32767    7C000800  -32767   -32767  8001
+32767     03FFF800  32767    32767   7FFF
+32767.5   03FFFC00  32767    32767   7FFF
+========  ========  =======  ======  ============
+
+The tie at -32768.5 rounds to the even -32768 and the tie at -32767.5 rounds
+to -32768, so both leave as -32767. All seven sums lie within the chain's
+reach.
+
+The layout cannot build the change behind the rounded word, whose bits reach
+the conversion output registers with about 50 ps to spare at SS. Its detect
+reads the conversion input register instead: a rounded result of -32768 or
+below is exactly P at most -2^26 + 2^10, which is P[30] set and either not
+all of P[29:26] set, or P[25:11] clear with P[10] clear or P[9:0] clear. The
+detect is ready long before the rounding, and only its last gate, an OAI21
+that takes the place of bit 0's last inverter, stands on the rounding path.
+It takes 30 spare cells for each of I and Q (15 NAND2, 9 NOR2, 3 AND2, 2
+OAI21 and an inverter).
 
 Pipeline and latency
 --------------------

@@ -5,7 +5,9 @@ The rounding ECO changes the slice's output conversion from truncation to
 convergent rounding with saturation (specification, Output rounding after the
 ECO). The frozen RTL, bench, model and vectors stay as they are. The patches
 here go into a copy of ``rtl``, ``tb``, ``model``, ``tests`` and ``designs``,
-and everything that the ECO builds or checks reads that copy.
+and everything that the ECO builds or checks reads that copy. A metal-only ECO
+on top of it makes the saturation symmetric, from the patches in ``metal/``
+(section Metal-only ECO).
 
 Order
 -----
@@ -145,3 +147,124 @@ each step to stop with its own message:
 The sign-off configuration adds a fault that takes one inverter of the closed
 slice outside the set out of the ECO's final DEF. The frozen check must fail
 on it (``frozen:placement``).
+
+Metal-only ECO
+--------------
+
+After the rounding ECO the antenna samples saturate at -32768 and 32767. The
+IFFT chains negate Q, and -32768 has no positive counterpart, so a second ECO
+moves the lower rail to -32767 (specification, Symmetric saturation after the
+metal-only ECO). It changes only bit 0 of each rounded component and will be
+made in metal on the routed slice, from spare cells. The patches in ``metal/``
+carry the function: RTL, model, vectors and benches.
+
+Order
+~~~~~
+
+``make metal-eco-tree`` copies the rounding ECO's copy (``build/eco/tree``,
+made first by ``make eco-tree``) into ``build/metal_eco/tree`` and applies
+there, with ``patch -p1`` and no fuzz:
+
+1. ``metal/rtl.patch``, the output stage
+2. ``metal/model_tests.patch``, the model, the vectors and the benches
+
+The generator then writes the vectors of every run in the copy in its new
+default mode, ``symmetric``, and the model's tests and ``gen_vectors.py
+--check`` must pass. The design descriptions in ``build/metal_eco/designs``
+name the copy's RTL, bench and vectors, with ``+cases=`` as for the rounding
+ECO.
+
+Patches
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - file
+     - change
+   * - ``rtl/prc_out_stage.sv``
+     - ``symmetric_sample``, which sets bit 0 of a rounded word that is 8000,
+       between the rounding and the conversion output registers
+   * - ``model/prc_model.py``
+     - conversion mode ``symmetric``; ``convert`` still truncates by default
+   * - ``model/gen_vectors.py``
+     - ``symmetric`` as the default of ``--conversion``, and the sums at the
+       rails in the directed part of ``idle_latency``
+   * - ``model/test_model.py``
+     - the worked cases in both modes, every rounding row in the symmetric
+       mode, the generator's rows and default mode, and the sums that the
+       directed subcarriers give
+   * - ``tests/unit/prc_out_stage_tb.sv``
+     - the table's results with the lower rail at -32767, three more rows
+       (sums of -32769, -32767 and 32767, so that every worked case is
+       driven in I and in Q), and the reference's lower rail
+   * - ``tests/unit/prc_slice_tb.sv``
+     - the reference's lower rail at -32767
+
+Synthesis of the patched RTL is the reference of the equivalence check, and
+its gates are not the ones that the layout takes. The layout's change is
+built from spare cells by ``flow/metal_eco.tcl`` as a detect on the
+conversion input registers (specification, Symmetric saturation after the
+metal-only ECO), and the check compares the two register by register.
+
+Directed cases
+~~~~~~~~~~~~~~
+
+The directed part of ``idle_latency`` places every row of the rounding tables
+and every worked case that the chain can reach on one antenna, once in I and
+once in Q. Four worked cases were rows already (-32768.5, -32768, -32767.5 and
+32767.5), and the sums -32769, -32767 and 32767 (P = 7BFFF800, 7C000800 and
+03FFF800) are new. All seven are within the chain's reach and go to antenna 0.
+The part grows from 60 to 66 directed subcarriers, in six PRBs instead of
+five. The vectors of every other run are those of the rounding ECO byte for
+byte, because no sum there reaches the lower rail.
+
+Checks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 35 40
+
+   * - check
+     - command
+     - result
+   * - patched copy
+     - ``make eco-tree metal-eco-tree``
+     - both patches apply; 193 model tests pass, vector check PASS
+   * - synthesis
+     - ``make metal-eco-synth``
+     - ``build/metal_eco/slice/synth/prc_slice.v``
+   * - unit benches
+     - ``make metal-eco-unit-benches``
+     - output stage and slice: BENCH PASS (2,058 antenna beats at the
+       output stage)
+   * - unit bench, negative
+     - ``make metal-eco-unit-negative``
+     - the rounding ECO's output stage on the metal bench: BENCH FAIL, 1,791
+       errors
+   * - top bench
+     - sign-off bench check on a configuration like
+       ``signoff/prc_slice_eco.toml`` without its layout parts, with
+       ``build/metal_eco/designs/prc_slice.json`` as its design
+     - all 12 runs pass, 6.0 s of simulation; latency 21 cycles
+   * - top bench, negative
+     - the same with the rounding ECO's ``prc_out_stage.sv``
+     - ``idle_latency`` fails at its first directed sum at the lower rail
+       (8000 where 8001 is expected), the other 11 runs pass
+   * - design, coverage
+     - the same configuration
+     - design passes; lines 288 of 288 and branches 97 of 97 covered
+   * - mutants
+     - the same configuration
+     - 27 of 30 and 19 of 20 caught, with the closed slice's four survivors
+       (verification plan, Mutation results) and none in the output stage
+
+An output stage that gives 8001 only where q + u is below -32768, and so
+keeps 8000 at exactly -32768, fails both benches as well: the top bench on the
+four directed sums with q + u = -32768 in I and in Q (-32768.5, -32768,
+-32767.5 and P = 7BFFFFFF).
+
+Gate-level simulation and equivalence of the metal netlist are not among
+these checks.

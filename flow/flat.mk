@@ -112,6 +112,19 @@ flat-timing-eco-report:
 	$(MAKE) --no-print-directory flat-timing flat-smoke flat-timing-negative flat-budgets-negative flat-timing-report \
 		$(FLAT_ECO_VARS)
 
+# AFTER THE METAL-ONLY ECO
+FLAT_METAL_VARS := F=build/flat_metal_eco FLAT_SLICE_OUT=build/signoff/prc_slice_metal_eco \
+	FLAT_TOP_OUT=build/signoff/prc_top_metal_eco FLAT_TIMING_REPORT=runs/flat_timing_metal_eco.txt \
+	FLAT_BUDGET_RST=doc/budgets_flat_metal_eco.rst FLAT_RUN_NAME="the flat run after the metal-only ECO"
+
+.PHONY: flat-timing-metal-eco flat-timing-metal-eco-report
+flat-timing-metal-eco:
+	$(MAKE) --no-print-directory flat-timing $(FLAT_METAL_VARS)
+
+flat-timing-metal-eco-report:
+	$(MAKE) --no-print-directory flat-timing flat-smoke flat-timing-negative flat-budgets-negative flat-timing-report \
+		$(FLAT_METAL_VARS)
+
 .PHONY: flat-timing-report
 flat-timing-report:
 	@for file in $(F)/top/summary.txt $(F)/top/times.txt $(F)/top/func_SS.log $(F)/top/func_FF.log \

@@ -1,6 +1,6 @@
 # HAND-OFF VIEWS
-# Both levels, closed and after the ECO, in build/handoff/LEVEL/STATE. The
-# layouts are read here and never built.
+# Both levels, closed, after the rounding ECO and after the metal-only ECO, in
+# build/handoff/LEVEL/STATE. The layouts are read here and never built.
 
 H := build/handoff
 HANDOFF_LOGS := build/handoff_logs
@@ -27,6 +27,9 @@ HANDOFF_ECO_TOP_GDS ?= build/eco/top/prc_top.gds
 HANDOFF_ECO_TOP_FINAL ?= $(TOP_FINAL)
 HANDOFF_ECO_SLICE_TARGET ?= eco-slice
 HANDOFF_ECO_TOP_TARGET ?= eco-top
+HANDOFF_METAL_SLICE_FINAL ?= build/metal_eco/slice/final
+HANDOFF_METAL_SLICE_VIEWS ?= build/metal_eco/slice/views
+HANDOFF_METAL_TOP_GDS ?= build/metal_eco/top/prc_top.gds
 
 SLICE_LIB_NAMES := $(foreach corner,$(HANDOFF_CORNERS),prc_slice_$(corner).lib)
 slice_layout = $(abspath $(addprefix $(1)/,prc_slice.odb prc_slice.gds prc_slice.v prc_slice_physical.v))
@@ -38,8 +41,18 @@ HANDOFF_ECO_SLICE_INPUTS := $(call slice_layout,$(HANDOFF_ECO_SLICE_FINAL)) $(ca
 HANDOFF_ECO_TOP_INPUTS := $(abspath $(HANDOFF_ECO_TOP_GDS)) \
 	$(filter-out $(TOP_INPUTS),$(abspath $(addprefix $(HANDOFF_ECO_TOP_FINAL)/,prc_top.odb prc_top.v prc_top_physical.v)))
 
+HANDOFF_METAL_SLICE_INPUTS := $(call slice_layout,$(HANDOFF_METAL_SLICE_FINAL)) \
+	$(call slice_views,$(HANDOFF_METAL_SLICE_VIEWS))
+HANDOFF_METAL_TOP_INPUTS := $(abspath $(HANDOFF_METAL_TOP_GDS))
+
 $(SLICE_INPUTS):
 	@$(call missing_inputs,$(SLICE_INPUTS),slice-final slice-views)
+
+$(HANDOFF_METAL_SLICE_INPUTS):
+	@$(call missing_inputs,$(HANDOFF_METAL_SLICE_INPUTS),metal-eco-slice)
+
+$(HANDOFF_METAL_TOP_INPUTS):
+	@$(call missing_inputs,$(HANDOFF_METAL_TOP_INPUTS),metal-eco-top)
 
 $(TOP_INPUTS):
 	@$(call missing_inputs,$(TOP_INPUTS),top)
@@ -80,11 +93,21 @@ $(addprefix $(H)/slice/eco/,prc_slice.gds prc_slice.v prc_slice_physical.v prc_s
 	mkdir -p $(@D)
 	cp $^ $(@D)/
 
+$(addprefix $(H)/slice/metal_eco/,prc_slice.gds prc_slice.v prc_slice_physical.v prc_slice.lef $(SLICE_LIB_NAMES)) &: \
+		$(filter-out %.odb,$(HANDOFF_METAL_SLICE_INPUTS))
+	mkdir -p $(@D)
+	cp $^ $(@D)/
+
 $(addprefix $(H)/top/closed/,prc_top.gds prc_top.v prc_top_physical.v) &: $(filter-out %.odb,$(TOP_INPUTS))
 	mkdir -p $(@D)
 	cp $^ $(@D)/
 
 $(addprefix $(H)/top/eco/,prc_top.gds prc_top.v prc_top_physical.v) &: $(abspath $(HANDOFF_ECO_TOP_GDS) \
+		$(addprefix $(HANDOFF_ECO_TOP_FINAL)/,prc_top.v prc_top_physical.v))
+	mkdir -p $(@D)
+	cp $^ $(@D)/
+
+$(addprefix $(H)/top/metal_eco/,prc_top.gds prc_top.v prc_top_physical.v) &: $(abspath $(HANDOFF_METAL_TOP_GDS) \
 		$(addprefix $(HANDOFF_ECO_TOP_FINAL)/,prc_top.v prc_top_physical.v))
 	mkdir -p $(@D)
 	cp $^ $(@D)/
@@ -110,10 +133,15 @@ $(foreach corner,$(HANDOFF_CORNERS),$(H)/slice/eco/prc_slice_$(corner).spef) &: 
 		$(filter %.odb,$(HANDOFF_ECO_SLICE_INPUTS)) flow/handoff_views.tcl
 	@$(call slice_sessions,$<,eco)
 
+$(foreach corner,$(HANDOFF_CORNERS),$(H)/slice/metal_eco/prc_slice_$(corner).spef) &: \
+		$(filter %.odb,$(HANDOFF_METAL_SLICE_INPUTS)) flow/handoff_views.tcl
+	@$(call slice_sessions,$<,metal_eco)
+
 # The top is read with the slice views of its state, so that its timing view
 # after the ECO carries the changed slice.
 top_closed_libs = $(call view_libs,$(1)) $(abspath $(SLICE_VIEWS_DIR)/prc_slice_$(1).lib)
 top_eco_libs = $(call view_libs,$(1)) $(abspath $(HANDOFF_ECO_SLICE_VIEWS)/prc_slice_$(1).lib)
+top_metal_libs = $(call view_libs,$(1)) $(abspath $(HANDOFF_METAL_SLICE_VIEWS)/prc_slice_$(1).lib)
 top_session_lefs = $(TECH_LEF) $(TOP_CELL_LEFS) $(abspath $(1)/prc_slice.lef)
 top_session_sdc = $(abspath $(@D)/prc_top.func_undriven.sdc)
 top_sessions = $(call handoff_sessions,prc_top,$(1),$(call top_session_lefs,$(2)),$(3),$(top_session_sdc),$(4))
@@ -128,16 +156,24 @@ $(H)/top/eco/prc_top.lef $(foreach corner,$(HANDOFF_CORNERS),$(H)/top/eco/prc_to
 		$(call slice_views,$(HANDOFF_ECO_SLICE_VIEWS)) $(H)/top/eco/prc_top.func_undriven.sdc flow/handoff_views.tcl flow/supply_pins.py
 	@$(call top_sessions,$<,$(HANDOFF_ECO_SLICE_VIEWS),top_eco_libs,eco)
 
+$(H)/top/metal_eco/prc_top.lef $(foreach corner,$(HANDOFF_CORNERS),$(H)/top/metal_eco/prc_top_$(corner).lib \
+		$(H)/top/metal_eco/prc_top_$(corner).spef) &: $(abspath $(HANDOFF_ECO_TOP_FINAL)/prc_top.odb) \
+		$(call slice_views,$(HANDOFF_METAL_SLICE_VIEWS)) $(H)/top/metal_eco/prc_top.func_undriven.sdc flow/handoff_views.tcl \
+		flow/supply_pins.py
+	@$(call top_sessions,$<,$(HANDOFF_METAL_SLICE_VIEWS),top_metal_libs,metal_eco)
+
 # MANIFEST
 HANDOFF_CLOSED := $(call slice_files,closed) $(call top_files,closed)
 HANDOFF_ECO := $(call slice_files,eco) $(call top_files,eco)
+HANDOFF_METAL := $(call slice_files,metal_eco) $(call top_files,metal_eco)
 handoff_manifest = $(PYTHON) flow/handoff_manifest.py --root $(H) --out $(H)/MANIFEST.txt --checkout $(CURDIR) \
 	--command "make $@" $(1)
 
-# The inputs after the ECO are looked for first, so that a missing one stops
+# The inputs after the ECOs are looked for first, so that a missing one stops
 # the hand-off before any session runs.
-handoff: $(HANDOFF_ECO_SLICE_INPUTS) $(HANDOFF_ECO_TOP_INPUTS) $(HANDOFF_CLOSED) $(HANDOFF_ECO)
-	$(call handoff_manifest,$(HANDOFF_CLOSED) $(HANDOFF_ECO))
+handoff: $(HANDOFF_ECO_SLICE_INPUTS) $(HANDOFF_ECO_TOP_INPUTS) $(HANDOFF_METAL_SLICE_INPUTS) $(HANDOFF_METAL_TOP_INPUTS) \
+		$(HANDOFF_CLOSED) $(HANDOFF_ECO) $(HANDOFF_METAL)
+	$(call handoff_manifest,$(HANDOFF_CLOSED) $(HANDOFF_ECO) $(HANDOFF_METAL))
 
 handoff-closed: $(HANDOFF_CLOSED)
 	$(call handoff_manifest,$(HANDOFF_CLOSED))

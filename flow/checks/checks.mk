@@ -32,6 +32,20 @@ CHECKS_ECO_VARS := CHECKS_DIR=build/checks_eco CHECK_SLICE_DB=build/eco/slice/fi
 checks-eco:
 	$(MAKE) --no-print-directory checks $(CHECKS_ECO_VARS)
 
+# And after the metal-only ECO
+CHECKS_METAL_VARS := CHECKS_DIR=build/checks_metal_eco CHECK_SLICE_DB=build/metal_eco/slice/final/prc_slice.odb \
+	CHECK_SLICE_DEFS="build/slice/placed/prc_slice.def build/metal_eco/slice/final/prc_slice.def" \
+	CHECK_SLICE_OWN_DEF=build/metal_eco/slice/final/prc_slice.def CHECK_SLICE_LEF=build/metal_eco/slice/views/prc_slice.lef \
+	CHECK_FRAME_LEF=build/metal_eco/slice/views/prc_slice.lef \
+	CHECK_REPORTS="build/signoff/prc_slice_metal_eco/report.json build/signoff/prc_top_metal_eco/report.json" \
+	CHECK_SLICE_RUN=build/signoff/prc_slice_metal_eco CHECK_TOP_RUN=build/signoff/prc_top_metal_eco \
+	CHECK_SUPPLY_TOP_LEF=build/handoff/top/metal_eco/prc_top.lef \
+	CHECK_SUPPLY_SLICE_LEF=build/handoff/slice/metal_eco/prc_slice.lef
+
+.PHONY: checks-metal-eco
+checks-metal-eco:
+	$(MAKE) --no-print-directory checks $(CHECKS_METAL_VARS)
+
 # INPUTS
 CHECK_SLICE_DB = $(firstword $(wildcard build/slice/final/prc_slice.odb) build/slice/placed/prc_slice.odb)
 CHECK_SLICE_CHAINS := build/slice/stitched/scan_chains.json
