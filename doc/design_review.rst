@@ -437,7 +437,7 @@ cases that the outline change is judged on.
        analyses the strip as it is fed. A hand estimate gives about 6.5 mV
        on M7 above the strap.
      - moderate
-     - Open (README, Open points). Superseded by P2.
+     - Open (release notes, Release 4.0). Superseded by P2.
      - not covered
    * - S5
      - The committed pin order named the die's north edge at 146.880 um.
@@ -598,7 +598,7 @@ before the release run, and P5 and P6 stay open.
        its whole 1.0% there would give 2.72% while each level's own sign-off
        passed, so the split no longer lets either level be signed off alone.
      - moderate
-     - Open (README, Open points).
+     - Open (release notes, Release 4.0).
      - not covered. ``make check-north-edge`` prints the parts but holds
        none of them to its level's share.
    * - P6
@@ -611,7 +611,7 @@ before the release run, and P5 and P6 stay open.
        chip grid that connects to the abstract's pins lands on none of the
        feed points.
      - high
-     - Open (README, Open points).
+     - Open (release notes, Release 4.0).
      - not covered. ``make top-power-sources`` holds the configurations to
        the top's DEF, not to the abstract.
    * - P7
@@ -713,7 +713,7 @@ release 3.0 when this was written.
        taken from release 2.1's run describes a tree that the release no longer
        has.
      - high
-     - Open (README, Open points). The rebuilt top closes in the flat run
+     - Open (release notes, Release 4.0). The rebuilt top closes in the flat run
        (setup +29.2 ps, hold +22.5 ps at SS and +8.1 ps at FF, port registers
        within 24.2 ps of their mean).
      - ``clocks`` and port checks of the top's release run, ``make
@@ -898,7 +898,7 @@ release 3.0 when this was written.
        12 and 16, so it allows the case without showing it.
      - minor
      - The 3 mW stays on all nine memories. The exact write cycles are open
-       (README, Open points).
+       (release notes, Release 4.0).
      - ir of the slice's and the top's release runs, ``make check-ir`` and
        ``make check-north-edge``. No run holds the write cycles.
    * - Q14
@@ -912,7 +912,7 @@ release 3.0 when this was written.
        drop stays within the slice's 1.0%, and the slice's worst point is no
        longer at a memory.
      - minor
-     - Open (README, Open points).
+     - Open (release notes, Release 4.0).
      - ir of the slice's release run and ``make check-ir``. No check bounds the
        arrays taken out along one rail.
    * - Q15
@@ -933,7 +933,7 @@ release 3.0 when this was written.
        bit. The change leaves ``prc_ingress`` as released, and ``item_data``
        with its group, index and completion flag still loads in every cycle.
      - minor
-     - Open (README, Open points).
+     - Open (release notes, Release 4.0).
      - power of the top's release run, which counts the spine either way. No
        run holds the register's load.
 

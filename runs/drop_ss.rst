@@ -77,7 +77,7 @@ Release 2.0's figures are those of its release run at TT (commit 99db15d).
 Release 2.1's are those of the sign-off runs at SS of the commit that
 changed the grid (907d57b): the slice's whole run, the top's power and drop
 run, and the north-edge check on them. The release run of 2.1 is given in the
-README.
+release notes, section Release 2.1.
 
 .. list-table::
    :header-rows: 1

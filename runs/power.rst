@@ -15,7 +15,7 @@ spine's placement slightly and none of its logic.
 
 The SS figures are from the sign-off runs with ``--record`` of each level at
 commit 36402e0 (both SIGNOFF PASS, workload run ``test=workload``, mode
-func); the release run of 2.1 gives the same (README). The release 2.0 TT
+func); the release run of 2.1 gives the same (release notes, Release 2.1). The release 2.0 TT
 totals are those of its release run of commit 99db15d (runs/signoff.csv at
 commit 978d95e), which records the total alone. The slice's TT parts come from
 the TT run behind the sign-off record of commit d11bd8a, whose final DEF and

@@ -19,7 +19,7 @@ and 391.0 mW for the die, at SS, before and after the rounding ECO.
 Unless a row names another run, the 3.0 figures come from the sign-off runs
 of commit b3addb8 with ``--record`` (slice: SIGNOFF PASS, 28 checks; top:
 SIGNOFF PASS, 29 checks) and the 2.1 figures from the release run of commit 85ee42b. The
-release run of 3.0 (README) gives the same figures.
+release run of 3.0 (release notes, Release 3.0) gives the same figures.
 
 Memory clock gating
 -------------------
