@@ -493,7 +493,7 @@ signoff-top-eco: top
 .PHONY: signoff-slice-metal-eco signoff-top-metal-eco
 signoff-slice-metal-eco: slice-final top
 	$(MAKE) eco-tree eco-slice eco-views metal-eco-tree metal-eco-synth metal-eco-slice metal-eco-equiv \
-		metal-eco-unit-benches metal-eco-unit-negative metal-eco-record metal-eco-layers-slice metal-eco-layers-negative
+		metal-eco-unit-benches metal-eco-unit-negative metal-eco-record metal-eco-layers-slice gds-layers-negative
 	signoff run signoff/prc_slice_metal_eco.toml -j $(THREADS) --release
 
 signoff-top-metal-eco: top
@@ -516,4 +516,5 @@ signoff: signoff-prereq
 		flat-timing-metal-eco
 include flow/eco.mk
 include flow/metal_eco.mk
+include flow/gds_compare.mk
 include flow/handoff.mk

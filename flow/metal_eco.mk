@@ -155,7 +155,7 @@ $(METAL_VIEWS)/$(DESIGN).lef $(METAL_VIEWS)/$(DESIGN).keep_clear &: $(METAL_RAW_
 		--keep-clear $(METAL_VIEWS)/$(DESIGN).keep_clear
 
 .PHONY: metal-eco-slice metal-eco-views metal-eco-frame metal-eco-top metal-eco-equiv metal-eco-record \
-	metal-eco-layers metal-eco-layers-negative
+	metal-eco-layers-slice metal-eco-layers-top
 metal-eco-views: $(METAL_VIEWS)/$(DESIGN).lef $(METAL_VIEWS)/$(DESIGN).keep_clear $(METAL_TIMING)
 
 metal-eco-frame: $(METAL_VIEWS)/$(DESIGN).lef
@@ -196,3 +196,12 @@ metal-eco-record: $(METAL_FINAL).odb
 	$(PYTHON) flow/metal_eco_report.py --before $(ECO_FINAL).def --after $(METAL_FINAL).def \
 		--summary $(METAL_SLICE)/reports/metal_eco_summary.txt --plan $(B)/spares/spares.txt \
 		--source "$(METAL_RECORD_SOURCE)" --out $(METAL)/record.txt
+
+# LAYERS THAT DIFFER
+# Both levels' GDS before and after the change, layer by layer, for the mask
+# order. Only the routing metals and their vias may differ.
+metal-eco-layers-slice: $(METAL_FINAL).gds
+	$(call gds_layers,$(ECO_FINAL).gds,$(METAL_FINAL).gds,$(DESIGN),$(METAL)/layers/slice.txt)
+
+metal-eco-layers-top: $(METAL_TOP)/prc_top.gds
+	$(call gds_layers,$(ECO_TOP)/prc_top.gds,$(METAL_TOP)/prc_top.gds,prc_top,$(METAL)/layers/top.txt)
