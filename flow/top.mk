@@ -377,6 +377,19 @@ ci-top-trunk:
 	$(MAKE) --no-print-directory SPARE_TOP_BUILD=build/ci/top SPARE_TOP_OUT=build/ci/top_spare_check \
 		check-spares-top-negative check-spares-top
 
+# TRUNK PARASITICS
+# The trunk's nets as the flow timed them, against the sign-off's extraction:
+# resistance and wire delay to each load and each net's capacitance. A
+# missing file or net, or a line that the reader does not know, fails.
+TRUNK_RC_FLOW ?= $(T)/final/prc_top.spef
+TRUNK_RC_SIGNOFF ?= build/signoff/prc_top/parasitics/FF.spef
+TRUNK_RC_OUT ?= $(CHECKS_DIR)/trunk_parasitics.txt
+
+.PHONY: trunk-parasitics
+trunk-parasitics:
+	mkdir -p $(dir $(TRUNK_RC_OUT))
+	$(PYTHON) flow/trunk_parasitics.py --flow $(TRUNK_RC_FLOW) --signoff $(TRUNK_RC_SIGNOFF) --out $(TRUNK_RC_OUT)
+
 # TRUNK ROWS
 # The M6 use over each trunk level's span in a routed top, from which the
 # trunk's rows in the settings were chosen (release 3.0's routed top).

@@ -19,9 +19,9 @@ write_verilog -remove_cells $physical $build/final/prc_top.v
 write_verilog $build/final/prc_top_physical.v
 
 # FINAL TIMING
-set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-extract_parasitics -for_timing
-write_spef $build/final/prc_top.spef
+# On the sign-off's own extraction, as the hold ECO times
+read_signoff_parasitics $build/final/prc_top.def final
+file copy -force $build/reports/signoff_rc_final.spef $build/final/prc_top.spef
 report_stage final
 foreach corner {ss ff} {
   report_checks -path_delay min -corner $corner -group_path_count 5 -format end -digits 1

@@ -12,6 +12,7 @@ set block [ord::get_db_block]
 # ROUTED TIMING
 set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 extract_parasitics -for_timing
+read_signoff_parasitics $build/routed/prc_top.def routed
 report_stage hold_eco_before
 
 # HOLD REPAIR ON THE ROUTED DESIGN
@@ -66,6 +67,7 @@ dict for {group mean} $means {
   }
 }
 extract_parasitics -for_timing
+read_signoff_parasitics $build/routed/prc_top.def balanced [dict keys $rebalanced]
 lassign [report_balance "whole cells"] target means
 set probes [group_probes]
 dict for {group mean} $means {
@@ -145,6 +147,7 @@ save_stage repaired
 
 set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 extract_parasitics -for_timing
+read_signoff_parasitics $build/repaired/prc_top.def repaired
 report_stage repaired
 
 set handle [open $reports/route_markers.txt w]

@@ -88,6 +88,80 @@ proc load_built_stage {name} {
   read_constraints
 }
 
+# SIGN-OFF PARASITICS
+# The sign-off's extractor puts all the coupling of a straight run between
+# vias at its far end, where the router's spreads it along the run, and reads
+# the trunk's long M6 runs with 5 to 12% more capacitance, so the long clock
+# nets arrive later at sign-off than here. The routed design is therefore
+# timed on an extraction made as the sign-off makes it, in OpenROAD on the
+# stage's DEF with the kit's rules and the via resistances of setRC.tcl. Nets
+# named in changed have changed since the DEF and keep the router's values.
+proc read_signoff_parasitics {def name {changed {}}} {
+  set reports $::build/reports
+  file mkdir $reports
+  set script $reports/signoff_rc_$name.tcl
+  set spef $reports/signoff_rc_$name.spef
+  file delete $spef
+  set handle [open $script w]
+  puts $handle "read_lef $::env(TECH_LEF)"
+  foreach lef [concat $::env(CELL_LEFS) [list $::env(SLICE_LEF)]] {
+    puts $handle "read_lef $lef"
+  }
+  puts $handle "read_def $def"
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] eq "CUT" && [$layer getResistance] > 0} {
+      puts $handle "\[\[ord::get_db_tech\] findLayer [$layer getName]\] setResistance [$layer getResistance]"
+    }
+  }
+  puts $handle [list foreach name $changed {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+  }]
+  puts $handle "define_process_corner -ext_model_index 0 X"
+  puts $handle "extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules"
+  puts $handle "write_spef $spef"
+  close $handle
+  exec openroad -threads $::env(THREADS) -no_init -no_splash -exit $script > $reports/signoff_rc_$name.log 2>@1
+  read_spef $spef
+}
+
+# REGISTER GROUPS
+# A register belongs to the local tree of its unit, which its name begins
+# with. A spare flop has no unit and belongs to the tree that clocks it,
+# found by walking up its clock net to a local root.
+proc register_group {name} {
+  if {[regexp {^([^./]+)[./]} $name -> unit] && [dict exists $::local_tree_node $unit]} {
+    lassign [split [dict get $::local_tree_node $unit] :] node group
+    return [expr {$group eq "" ? $node : $group}]
+  }
+  if {[string match spare_* $name]} {
+    set net [[[[ord::get_db_block] findInst $name] findITerm CLK] getNet]
+    for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
+      set driver NULL
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "NULL"} {
+        break
+      }
+      if {[regexp {^clk_local_(.+)$} [$driver getName] -> group]} {
+        return $group
+      }
+      if {[regexp {^clk_tap_root_(\d+)$} [$driver getName] -> tap]} {
+        return tap_$tap
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+    error "spare flop $name hangs from no local root"
+  }
+  lassign [split [dict get $::local_tree_node prc_top] :] node group
+  return [expr {$group eq "" ? $node : $group}]
+}
+
 # REPORTS
 proc corner_slack {corner delay} {
   tee -quiet -variable text [list report_checks -path_delay $delay -corner $corner -format slack_only -digits 1]

@@ -76,12 +76,11 @@ set clock_layers M4-M7
 set route_adjustment {M2-M7 0.10}   ;# what the detailed router fills (runs/top_closure.rst)
 # The detailed route took up to 28 ps of hold at SS from the stream input
 # registers, whose ports stand far from them. The routed design's hold ECO
-# pads every end below this slack. The sign-off reads the trunk's long nets
-# up to 11 ps slower than this flow's timer does, so a hop from a tree that
-# hangs high on the trunk into a tap's tree holds that much less there than
-# here (6.5 against 15.8 ps at FF, from a quarter node's tree into a leaf
-# stage, at a margin of 10 and of 13).
-set eco_hold_margin 20
+# pads every end below this slack. It times on the sign-off's own extraction
+# and reads the sign-off's hold on every path between registers, so the
+# margin is a reserve for later changes to the routed top, not for the
+# extraction.
+set eco_hold_margin 10
 set route_slew_margin 10      ;# percent, for the growth from global to detailed routes
 set route_setup_margin 5
 set route_end_iteration 64
