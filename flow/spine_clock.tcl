@@ -82,11 +82,6 @@ set spread [expr {[tcl::mathfunc::max {*}$slice_arrivals] - [tcl::mathfunc::min 
 line [format "slice clock pins: mean %.1f, spread %.1f" [mean $slice_arrivals] $spread]
 
 # LOCAL TREES
-proc group_of {unit} {
-  lassign [split [dict get $::local_tree_node $unit] :] node group
-  expr {$group eq "" ? $node : $group}
-}
-
 set group_pins [dict create]
 set register_group [dict create]
 foreach pin [all_registers -edge_triggered -clock_pins] {
@@ -95,10 +90,7 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
     continue
   }
   set name [get_full_name $inst]
-  if {![regexp {^([^./]+)[./]} $name -> unit] || ![dict exists $local_tree_node $unit]} {
-    set unit prc_top
-  }
-  set group [group_of $unit]
+  set group [register_group $name]
   dict lappend group_pins $group $pin
   dict set register_group $name $group
 }

@@ -26,11 +26,6 @@ proc view_insertion {slew} {
   return [expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}]
 }
 
-proc group_of {unit} {
-  lassign [split [dict get $::local_tree_node $unit] :] node group
-  expr {$group eq "" ? $node : $group}
-}
-
 proc local_root_net {group} {
   set name [expr {[string match tap_* $group] ? "clk_tap_root_[string range $group 4 end]" : "clk_local_$group"}]
   set inst [$::block findInst $name]
@@ -47,11 +42,7 @@ proc group_arrivals {} {
     if {[get_property $inst is_macro]} {
       continue
     }
-    set name [get_full_name $inst]
-    if {![regexp {^([^./]+)[./]} $name -> unit] || ![dict exists $::local_tree_node $unit]} {
-      set unit prc_top
-    }
-    dict lappend found [group_of $unit] [get_property $pin arrival_max_rise]
+    dict lappend found [register_group [get_full_name $inst]] [get_property $pin arrival_max_rise]
   }
   dict map {group values} $found {
     expr {[tcl::mathop::+ {*}$values] / [llength $values]}
@@ -66,10 +57,7 @@ proc group_probes {} {
     if {[get_property $inst is_macro]} {
       continue
     }
-    if {![regexp {^([^./]+)[./]} [get_full_name $inst] -> unit] || ![dict exists $::local_tree_node $unit]} {
-      set unit prc_top
-    }
-    set group [group_of $unit]
+    set group [register_group [get_full_name $inst]]
     if {![dict exists $found $group]} {
       dict set found $group $pin
     }
