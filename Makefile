@@ -302,9 +302,9 @@ check-floorplan-negative: $(PLACED).odb
 
 # SPARE CELLS HELD TO THEIR PLAN
 # The placed slice's clusters against the plan that the spare stage wrote:
-# 16 over the logic, 15 at each group of conversion input registers and 2 at
-# each group of output registers.
-SPARE_EXPECT_SLICE := grid 16 re_in 15 im_in 15 re_out 2 im_out 2
+# 16 over the logic, 15 at each group of conversion input registers and one
+# at each group of output registers.
+SPARE_EXPECT_SLICE := grid 16 re_in 15 im_in 15 re_out 1 im_out 1
 SPARE_REACH := $(call setting,spares,island_reach)
 # $(call spare_check,DATABASE,PLAN,EXPECT,CLOCK,LOG)
 spare_check = { mkdir -p $(dir $(5)) && (SPARE_CHECK_DB=$(abspath $(1)) SPARE_PLAN=$(abspath $(2)) SPARE_EXPECT="$(3)" \

@@ -608,10 +608,12 @@ the conversion output registers with about 50 ps to spare at SS. Its detect
 reads the conversion input register instead: a rounded result of -32768 or
 below is exactly P at most -2^26 + 2^10, which is P[30] set and either not
 all of P[29:26] set, or P[25:11] clear with P[10] clear or P[9:0] clear. The
-detect is ready long before the rounding, and only its last gate, an OAI21
-that takes the place of bit 0's last inverter, stands on the rounding path.
-It takes 30 spare cells for each of I and Q (15 NAND2, 9 NOR2, 3 AND2, 2
-OAI21 and an inverter).
+detect is ready long before the rounding and is merged with P[30] beside the
+input registers, so that one wire reaches the output registers. Only its last
+gate, a NAND2 that takes the place of bit 0's last inverter, stands on the
+rounding path, and each input register's output gains one load. It takes 31
+spare cells for each of I and Q (16 NAND2, 9 NOR2, 3 AND2, an OR2, an OAI21
+and an inverter).
 
 Pipeline and latency
 --------------------

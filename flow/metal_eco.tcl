@@ -77,9 +77,11 @@ global_route -start_incremental
 # the sum P at the input registers is at most -2^26 + 2^10: P[30] set, and
 # either not all of P[29:26] set, or P[25:11] clear with P[10] clear or
 # P[9:0] clear. The detect reads the input registers' QN outputs (nK is NOT
-# P[K]), so that it is ready long before the rounded bits are. Bit 0's last
-# inverter (input x) gives way to an OAI21, the only gate that the change
-# puts on the rounding path. Each entry: name, kind, its inputs by pin.
+# P[K]), so that it is ready long before the rounded bits are, and is merged
+# with P[30] at the input registers, so that one wire reaches the output
+# registers. Bit 0's last inverter (input x) gives way to a NAND2, the only
+# gate that the change puts on the rounding path. Each entry: name, kind, its
+# inputs by pin.
 proc change_gates {} {
   set gates {}
   for {set pair 0} {$pair < 5} {incr pair} {
@@ -105,7 +107,8 @@ proc change_gates {} {
   lappend gates {top_pair1 NOR2xp33 {A n28 B n29}}
   lappend gates {top_set AND2x2 {A top_pair0 B top_pair1}}
   lappend gates {detect_part AND2x2 {A top_set B tail_set_n}}
-  lappend gates {bit0 OAI21xp5 {A1 detect_part A2 n30 B x}}
+  lappend gates {detect_n OR2x2 {A detect_part B n30}}
+  lappend gates {bit0 NAND2xp5 {A detect_n B x}}
   return $gates
 }
 
