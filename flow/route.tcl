@@ -10,7 +10,10 @@ set reports $build/reports
 file mkdir $reports
 
 # GLOBAL ROUTE
-# A route that ends with overflow stops here, before the detailed route.
+# A route that ends with overflow stops here, before the detailed route. The
+# only overflow let through is one that the router finds within the share of
+# tracks that the layer adjustment keeps back, on at most reserve_overflow
+# gcell edges, where every track that it takes is free.
 proc route_globally {report} {
   tee -file $report [list global_route -verbose]
   set handle [open $report]
@@ -19,9 +22,16 @@ proc route_globally {report} {
   if {![regexp {\nTotal\s+\d+\s+\d+\s+[\d.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $text -> horizontal vertical overflow]} {
     error "no congestion table in $report"
   }
-  if {$overflow} {
-    error "global route ends with an overflow of $overflow tracks"
+  if {$overflow == 0} {
+    puts "global route overflow: none"
+    return
   }
+  if {[regexp {GRT-9010\] (\d+) gcell edges? exceeds? the adjusted capacity by (\d+) tracks?; all have free tracks} $text -> edges tracks]
+      && $tracks == $overflow && $edges <= [setting routing.reserve_overflow]} {
+    puts "global route overflow: $overflow tracks on $edges gcell edges, within the tracks kept back"
+    return
+  }
+  error "global route ends with an overflow of $overflow tracks"
 }
 
 route_globally $reports/congestion.rpt
