@@ -190,6 +190,31 @@ foreach cluster $clusters {
     [expr {[llength $problems] ? ", [join [lrange $problems 0 4] {, }]" : ""}]]
 }
 
+# RISER COLUMNS
+# At the top no cluster reaches into the band of columns kept for a trunk
+# riser, from the riser to its tap.
+if {[info exists ::env(SPARE_RISER_BAND)]} {
+  set half [expr {[spare_dbu $::env(SPARE_RISER_BAND)] / 2}]
+  set risers 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^clk_trunk_riser_(\d+)$} [$inst getName] -> tap]} {
+      continue
+    }
+    incr risers
+    set x [[$inst getBBox] xCenter]
+    set tap_inst [$block findInst clk_tap_pin_$tap]
+    set y1 [expr {$tap_inst eq "NULL" ? [[$inst getBBox] yMax] : [[$tap_inst getBBox] yMax]}]
+    set y0 [[$inst getBBox] yMin]
+    foreach cluster $clusters {
+      lassign $cluster name role cx0 cy0 cx1 cy1
+      if {$cx0 < $x + $half && $x - $half < $cx1 && $cy0 < $y1 && $y0 < $cy1} {
+        verdict 0 "$name reaches into the band of clk_trunk_riser_$tap"
+      }
+    }
+  }
+  verdict [expr {$risers > 0}] "$risers trunk risers, no cluster in their bands unless named above"
+}
+
 # ISLAND
 # Every island cluster lies within reach of its registers, and each group
 # holds twice every kind of cell that the change needs there.

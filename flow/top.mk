@@ -350,6 +350,9 @@ SPARE_TOP_BUILD ?= $(T)
 SPARE_TOP_OUT ?= $(CHECKS_DIR)/spares_$(notdir $(SPARE_TOP_BUILD))
 SPARE_TOP_NEGATIVE = $(SPARE_TOP_OUT)/negative
 top_spare_check = $(call spare_check,$(1),$(SPARE_TOP_BUILD)/spares/spares.txt,$(SPARE_EXPECT_TOP),$(clock_port),$(2))
+# The band of columns kept around a trunk riser, as in the top's settings
+check-spares-top check-spares-top-negative: export SPARE_RISER_BAND = \
+	$(shell sed -n 's/^set trunk_band_height \([0-9.]*\).*/\1/p' $(TOP_SETTINGS))
 clock_port := clk
 
 .PHONY: check-spares-top check-spares-top-negative

@@ -57,6 +57,20 @@ proc add_cluster {name role x y} {
   lappend plan [spare_plan_line $name $role $box $flavour]
 }
 
+# RISER COLUMNS
+# Each tap's riser runs up the spine on M5 in a band of columns kept for it.
+# Clusters stay out of that band, so that a later change on them routes clear
+# of the trunk.
+foreach inst [$block getInsts] {
+  if {![regexp {^clk_trunk_riser_(\d+)$} [$inst getName] -> tap]} {
+    continue
+  }
+  set x [[$inst getBBox] xCenter]
+  set top_y [[[$block findInst clk_tap_pin_$tap] getBBox] yMax]
+  set half [spare_dbu [expr {$trunk_band_height / 2.0}]]
+  lappend boxes [list [expr {$x - $half}] [[$inst getBBox] yMin] [expr {$x + $half}] $top_y]
+}
+
 # ALONG THE SPINE
 # One cluster every spare_spine_pitch um, in the middle row of the spine.
 set slice_bottom [[[$block findInst u_slice0] getBBox] yMin]
