@@ -465,7 +465,7 @@ include flow/flat.mk
 # FULL SIGN-OFF
 # Every level from the RTL to GDS, the sign-off command on each (slice first,
 # since the top's levels check reads the slice's run), then the project's own
-# checks and flat timing, before the ECO and after it. It runs outside CI.
+# checks and flat timing, before the ECOs and after each. It runs outside CI.
 # The closed levels record their main figures in runs/signoff.csv.
 .PHONY: signoff signoff-slice signoff-top signoff-slice-eco signoff-top-eco
 

@@ -140,6 +140,11 @@ def main():
     by_cluster = collections.Counter(re.sub(r"_[a-z0-9]+_\d+$", "", cell) for _, _, cell, _ in taken)
     lines.append("taken by cluster: " + ", ".join(f"{c} {n}" for c, n in sorted(by_cluster.items())))
     lines.append("")
+    by_role = collections.Counter()
+    for name, role in clusters:
+        by_role[role] += sum(free.get(name, collections.Counter()).values())
+    lines.append(f"spare gates left: {sum(by_role.values())} in {len(clusters)} clusters ("
+                 + ", ".join(f"{role} {count}" for role, count in by_role.items()) + ")")
     lines.append("spare gates left by cluster:")
     for name, role in clusters:
         counts = free.get(name, collections.Counter())
