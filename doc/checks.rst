@@ -13,8 +13,10 @@ bad input and passes only if the check fails on it for the expected reason.
 Every run writes into ``build/checks``. The simulations use two threads and
 take a few seconds. ``make checks-eco`` runs the same checks on the slice after
 the rounding ECO (its routed database and the netlist written from it, DEF,
-abstract and sign-off reports) into ``build/checks_eco``; the top's database is the same in
-both, since the ECO changes only the slice.
+abstract and sign-off reports) into ``build/checks_eco``, and ``make
+checks-metal-eco`` after the metal-only ECO into ``build/checks_metal_eco``;
+the top's database is the same in all three, since the ECOs change only the
+slice.
 
 Checks
 ------

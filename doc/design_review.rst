@@ -1078,3 +1078,196 @@ The figures' hold lies about 9 ps above the sign-off's on the same pairs of
 trees (18.7 against 9.5 ps at SS, 15.8 against 6.5 ps at FF). Not checked: TT,
 paths between the top's trees and the slices (flat run), drc and lvs of the
 routed trunk, and the power of the deeper trees.
+
+Spare cells and the metal-only ECO
+----------------------------------
+
+Release 5.0 puts spare cells into both base layouts and makes the symmetric
+saturation as a metal-only change of the slice. A stage after global
+placement creates fixed clusters of 18 cells, 48 in the slice (a 4 x 4 grid
+over the logic, 15 at each group of conversion input registers and one at
+each group of conversion output registers) and 26 at the top (24 along the
+spine, one beside the inversion engine and one beside the scheduler). The ECO
+maps a 31-cell detect for each of I and Q onto the nearest free spares of the
+rounding ECO's routed slice. We read the change's scripts, settings and
+patches, and on its build the placed, final and ECO databases of both levels,
+the ECO's record (``make metal-eco-record``), its equivalence proof (``make
+metal-eco-equiv``), the layer comparison (``make metal-eco-layers-slice`` and
+``make metal-eco-layers-top``), ``make check-spares`` and ``make
+check-spares-top``, the logs of the top's clock balance and the sign-off run
+of ``prc_slice`` on this build (SIGNOFF PASS). We also evaluated the mapped
+detect from the final DEF and ran timing sessions of our own on copies of the
+databases of this build and of release 4.0. M1 to M4 are the plan review's
+findings, judged on the built change, and M5 to M10 the cases that we worked
+through it. The reading was made on a build with 50 slice clusters, the
+detect's last gate an OAI21 beside the output register, and the spine's
+clusters placed regardless of the trunk. M5, M6 and M7 were mended after it,
+each by a change whose commit names the finding's case, and the fix and
+covered-by columns give the state of release 5.0; M8 stays open.
+
+The cases that found no fault were the polarity of the QN nets, spare inputs
+(none floats, and the ties hold 10 to 20 loads after the ECO), dont_touch
+(cleared on the 60 taken cells only), the base layers (no cell added,
+removed, moved or resized, and the GDS files differ on M2 to M6 and V1 to V5
+only), antennas on the new nets (none after jumpers, the longest net
+71.6 um), hold at FF on the new paths (+50.0 ps at least), the router's
+neighbours (two nets moved), routing around the islands (the slice's global
+route ends without overflow, although its first pass overflows 1,649 tracks
+against 1,396 in release 4.0) and the top's clusters against its trunk rows
+and pin boxes. Sign-off's frozen base layers compare each cell's master,
+place and orientation, which is all that the layers below M1 hold, so they
+see what the GDS comparison sees there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - q + u = -32768 leaves as 8000 and must give 8001. The new bit 0
+       depends on all 16 rounded bits, which reach the conversion output
+       registers with about 50 ps to spare at SS. With the detect on the
+       output registers' D nets and 7 clusters per group there, the change's
+       trial on this build missed setup by 237.3 ps at SS.
+     - moderate
+     - The detect reads the conversion input registers (P at most
+       -2^26 + 2^10) in 16 NAND2, 9 NOR2, 3 AND2, an OR2, an OAI21 and an
+       inverter for each component, and only its last NAND2 stands beside
+       bit 0's register (M6). Our evaluation of the 60 mapped cells of the
+       OAI21 form from the final DEF
+       matches the specification on about 60,000 sums in each of I and Q:
+       both tables, the seven worked cases, -2^26 + 2^10 and the sums on
+       either side, zero, positive and random sums. A zero subcarrier clears
+       the input register, so the detect stays low.
+     - ``make metal-eco-equiv`` (equivalent), ``make metal-eco-record``
+       (conversion paths' setup and hold before and after), ``make
+       check-spares``, the frozen, slack and equiv checks of
+       ``prc_slice_metal_eco`` in the release run. The trials are in the run
+       record of the spare cells and the metal-only ECO.
+   * - M2
+     - A dont_touch spare flop stops the chain stitcher and the tree
+       builder.
+     - high
+     - Built as planned. Gates and ties are dont_touch and the flops only
+       fixed. In the final layouts all 50 slice and 26 top spare flops hang
+       on ungated leaves and sit in chains with D on their low tie, and
+       shift hold into them is +13.5 ps at FF at least (our session). They
+       have no reset and hold 0 from the first clock edge in functional
+       mode.
+     - ``make check-spares`` and ``make check-spares-top`` in CI, each after
+       its negative test (a moved and a missing spare), sign-off of
+       ``prc_slice`` and ``prc_top`` in the release run (structure,
+       equivalence, clocks).
+   * - M3
+     - Synthesis sweeps clusters written in the RTL, since their outputs are
+       unread.
+     - moderate
+     - Built as planned. The flow creates 864 spare cells in the slice and
+       468 at the top after global placement, and synthesis gives 24,871
+       cells as in release 4.0.
+     - ``make check-spares`` and ``make check-spares-top`` (cells by kind in
+       each cluster), sign-off of ``prc_slice`` (size)
+   * - M4
+     - Bench, model and specification are not patched with the RTL, and a
+       design that keeps 8000 at -32768 survives the bench.
+     - moderate
+     - Patches carry the RTL, model, vectors, benches and specification, and
+       ``idle_latency`` drives the seven worked sums in I and in Q. The ECO
+       patches' notes (section Metal-only ECO) now name the equivalence
+       proof among the checks.
+     - ``make metal-eco-unit-benches`` (BENCH PASS, 2,058 beats), ``make
+       metal-eco-unit-negative`` (1,791 errors), the bench, gate-level and
+       mutation checks of ``prc_slice_metal_eco`` in the release run.
+   * - M5
+     - The top's clock balance and spine clock figures take a register's
+       tree from its unit. A spare flop has no unit, so the settings put all
+       26 in the reset group, although they hang on the front, root and tap
+       trees. The group's first-round mean went from 253.8 ps (``rst_q``
+       alone in release 4.0) to 536.3 ps, its chain from 11 delay cells to
+       3, and the routed balance reports it 2.0 ps from the slices.
+       ``rst_q`` is clocked at 322.3 ps against 597.3 ps for all 7,959
+       registers (late arrival at SS, our session) and at 151.0 ps at FF.
+       Its path from ``rst_n`` keeps 130.7 ps of setup (308.6 ps in release
+       4.0), and six hold buffers were added behind it. It takes a port, so
+       sign-off holds it within 50.9 ps of the mean.
+     - high
+     - Mended. The balance and the spine clock figures class a spare flop
+       with the local tree that clocks it, found by walking up its clock
+       net to a local root. The reset group's first round then sees
+       ``rst_q`` alone again and gets 9 delay cells.
+     - the top's sign-off in the release run (clocks, port registers),
+       ``make top-spine-clock`` on the release build
+   * - M6
+     - The specification has only the last OAI21 on the rounding path. The
+       detect also loads the input registers' QN nets, which start every
+       rounding path, and P[30]'s QN runs on to the OAI21 at the output
+       register. In the ECO's reports ``conv_in_im[11]`` to
+       ``conv_out_im[8]``, whose gates did not change, went from 51.5 to
+       43.8 ps. In our session at SS bit 0 went from 92.5 to 51.1 ps in I and
+       from 81.5 to 46.1 ps in Q, and ``conv_in_im[30]``'s QN net from 29.2
+       to 93.3 um and 6.5 to 18.2 fF, with a slew of 284.8 ps against
+       320 ps.
+     - minor
+     - Mended as proposed. An OR2 at the input registers merges P[30] with
+       the detect and a NAND2 beside the register takes bit 0's last
+       inverter, so one wire crosses and each input register's output gains
+       one load. The specification says so.
+     - ``make metal-eco-record`` (worst conversion path only), the sign-off
+       slack and electrical checks of ``prc_slice_metal_eco`` in the release
+       run. No run reports bit 0 alone.
+   * - M7
+     - The spine's 40 um pitch is a third of the slice pitch, so 8 of the
+       24 spine clusters (``spare_spine_1``, 4, 7 and so on to 22) lie under
+       the M5 riser of a trunk tap. A later change on them routes inside the
+       band kept around the riser, where neighbouring signal wires load
+       trunk nets (K5).
+     - low
+     - Mended. The spare stage keeps every cluster out of the band of
+       columns kept around each riser, from the riser to its tap, so the
+       eight clusters stand beside the band.
+     - ``make check-spares-top`` holds every cluster out of the risers'
+       bands, and failed on the layout read here with all eight named.
+   * - M8
+     - Each island stands at the mean of its register group, while the
+       registers span about 20 um. The mapping took 7 cells from grid
+       clusters 12, 22 and 23 and 3 of Q's from I's island. Left are 15 of
+       30 NAND2, 22 NOR2 and 12 AND2 at I's input registers, 19, 23 and 12
+       at Q's, one OAI21 at each group of output registers and no NAND2 in
+       grid clusters 12 and 23. A second change of this size at the input
+       registers no longer finds twice its cells.
+     - minor
+     - Open (listed only here). A later change is planned against the
+       record's counts.
+     - ``make metal-eco-record`` (spares left by cluster). No check holds
+       what is left.
+   * - M9
+     - The spare flops are clocked in every cycle. The slice's sign-off
+       gives 45.75 mW against 45.49 mW in release 4.0 (clock 1.68 to
+       1.80 mW, sequential 3.57 to 3.66 mW, leakage 1.473 to 1.490 mW),
+       about 2.1 mW for eight slices. Cell area went from 4,168.7 to
+       4,256.8 um2 (80.2 um2 of spares), utilisation from 67.4% to 68.3%,
+       and the tree from 176 to 201 cells. Hold buffers fell from 1,166 to
+       1,144, six of them on scan hops at spare flops. The top holds 41.7 um2
+       of spares and 1,294 hold buffers against 1,279.
+     - minor
+     - None needed. The slice stays below its 48.0 mW goal.
+     - sign-off of ``prc_slice`` on this build (power, size). The top's
+       power has not run on this layout.
+   * - M10
+     - Each tie cell holds a whole cluster's inputs, 20 on a TIEHIx1 and 14
+       on a TIELOx1. The repair steps warn about all 100 slice ties and 52
+       top ties and leave them, since their loads are dont_touch.
+     - none
+     - None needed.
+     - sign-off of ``prc_slice``, electrical (worst capacitance 3.8 fF of
+       23.04 fF, not on a tie), ``make check-spares`` (each input on its tie)
+
+At the time of the reading the sign-off of ``prc_slice_metal_eco``,
+``prc_top`` and ``prc_top_metal_eco``, flat timing and the own checks with
+the spare flops had not run on the build; the release run covers them. The
+figures of M8 to M10 are those of the build that was read, and the run
+record of the change gives the release's.

@@ -256,14 +256,61 @@ the slices' chains through the top's ports, and the top's chains on the routed
 top. Sign-off times mode ``shift`` at both levels (+5.46 ns of setup on the
 final top layout).
 
+Spare cells and metal-only changes
+----------------------------------
+
+Both levels carry spare cells in their base layouts, so that a late change
+can be made in the metal and via layers alone. A cluster holds two INVx1,
+BUFx2, two NAND2xp5, two NOR2xp33, AND2x2, OR2x2, AOI21xp5, OAI21xp5,
+AOI22xp5, OAI22xp5, XOR2xp5, XNOR2xp5, a scan flop SDFHx1 and its own TIELO
+and TIEHI, all of the RVT flavour. Cells are named
+``spare_CLUSTER_KIND_INDEX``, for example ``spare_grid_21_nand2xp5_1``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - clusters
+     - where
+   * - slice
+     - 48
+     - 16 on a 4 x 4 grid under the macro row (``grid_RC``), 15 at each
+       group of conversion input registers (``re_in_N``, ``im_in_N``) and
+       one at each group of conversion output registers (``re_out_0``,
+       ``im_out_0``)
+   * - top
+     - 26
+     - 24 along the spine every 40 um (``spine_N``), one beside the
+       inversion engine (``engine``) and one beside the scheduler
+       (``scheduler``)
+
+The metal-only ECO of release 5.0 takes 62 spare gates of each slice
+(32 NAND2, 18 NOR2, 6 AND2, 2 OR2, 2 OAI21 and 2 inverters, ``make
+metal-eco-record``) and leaves 658 spare gates and all 48 spare flops. Its
+GDS differs from the rounding ECO's on M2 to M6 and V1 to V5 only, at both
+levels (``make metal-eco-layers-slice`` and ``make metal-eco-layers-top``);
+these are the masks that change. The top's spares are untouched.
+
+A later change takes spares as ``flow/metal_eco.tcl`` does. A gate is free
+while every input sits on its cluster's tie (NAND2, AND2, AOI and OAI
+inputs on the high tie, the rest on the low one) and its output is
+unconnected. The change clears dont_touch on the cells that it takes, moves
+their inputs off the ties, routes only the touched nets with the base layers
+frozen, and leaves a gate whose output it frees in place, unread. A spare
+flop is clocked from an ungated leaf and sits in a scan chain with D on the
+low tie, so a change that takes it rewires only its D input and what its
+output drives. Each new configuration needs the sign-off's ``[frozen]`` table
+with ``base_layers`` against the previous layout.
+
 Hand-off files
 --------------
 
-``make handoff`` writes both levels, as closed and after the ECO, to
-``build/handoff/LEVEL/STATE`` and lists every file with its size and SHA-256
-in ``build/handoff/MANIFEST.txt``. ``make handoff-closed`` writes the closed
-state alone. The ECO keeps the top's DEF and netlists, so only the top's GDS
-and timing views change with it.
+``make handoff`` writes both levels in three states, closed
+(``closed``), after the rounding ECO (``eco``) and after the metal-only ECO
+(``metal_eco``), to ``build/handoff/LEVEL/STATE`` and lists every file with
+its size and SHA-256 in ``build/handoff/MANIFEST.txt``. ``make
+handoff-closed`` writes the closed state alone. Both ECOs keep the top's DEF
+and netlists, so only the top's GDS and timing views change with them.
 
 .. list-table::
    :header-rows: 1

@@ -867,3 +867,51 @@ own net in the hand-off abstracts, before and after the ECO.
 ``negative-supply-pins`` sees it fail on a strap written back as an
 obstruction and on a feed point moved onto the other net; it needs the top's
 hand-off abstract, which CI does not build, so it runs in the whole sign-off.
+
+Release 5.0 spare cells and metal-only ECO
+------------------------------------------
+
+Release 5.0 adds spare cells to both base layouts and makes the symmetric
+saturation of the antenna samples (specification, Symmetric saturation after
+the metal-only ECO) as a metal-only change of the rounding ECO's slice. The
+RTL of both levels, the frozen testbench and its vectors are release 4.0's;
+the change's own RTL, model, vectors and benches are patches applied after
+the rounding patches in a copy of the tree (ECO patches, Metal-only ECO).
+
+The function is checked as the rounding ECO's is:
+
+- The model's tests and the generator's check pass in the copy, in the new
+  default mode, and the directed part of ``idle_latency`` drives the seven
+  worked sums in I and in Q.
+- ``make metal-eco-unit-benches`` runs the output stage's and the slice's
+  unit benches on the copy, and ``make metal-eco-unit-negative`` sees the
+  output stage bench fail on the rounding ECO's output stage.
+- The sign-off configuration ``prc_slice_metal_eco`` runs the bench,
+  gate-level simulation, coverage, mutants and equivalence on the copy. A
+  design that keeps 8000 at exactly -32768 fails the top bench on the four
+  directed sums with q + u = -32768 (ECO patches, Checks).
+- ``make metal-eco-equiv`` proves the ECO's final netlist equal to the
+  synthesized patched RTL, register by register. Synthesis builds the change
+  otherwise than the layout does, which the proof does not need.
+
+The layout is checked by the sign-off's ``[frozen]`` table of
+``prc_slice_metal_eco`` (base layers, pins, pin order and outline of the
+rounding ECO's final DEF, with goals of 0 cells added, removed, moved and
+resized and a fault that adds one cell), by the ECO stage itself, which stops
+on any cell that differs from its start, and by ``make
+metal-eco-layers-slice`` and ``make metal-eco-layers-top``, which compare the
+GDS before and after layer by layer and fail when a layer other than M1 to
+M9 and V1 to V8 differs (``make gds-layers-negative`` sees the comparison fail
+on a GDS with one cell moved by a site).
+
+The spare clusters are held to their plan on the placed design by ``make
+check-spares`` and ``make check-spares-top``: the clusters by role, every
+cell by kind, master, place within its cluster and fixed state, every gate
+input on its cluster's tie, dont_touch on gates and ties and not on the flop,
+the flop's D on the low tie, its clock traced through buffers to ``clk`` with
+no gate on the way, its scan input and output on a chain, each island
+cluster within 10 um of a register of its group and each group holding twice
+the cells of every kind that the change needs there. CI runs both, the
+slice's on its placement and the top's in ``ci-top-trunk``, each after a
+negative test that must see the check fail on a spare moved out of its
+cluster and on a missing one.

@@ -266,5 +266,8 @@ keeps 8000 at exactly -32768, fails both benches as well: the top bench on the
 four directed sums with q + u = -32768 in I and in Q (-32768.5, -32768,
 -32767.5 and P = 7BFFFFFF).
 
-Gate-level simulation and equivalence of the metal netlist are not among
-these checks.
+``make metal-eco-equiv`` proves the metal ECO's final netlist equal to the
+synthesized patched RTL, and the sign-off configuration
+``prc_slice_metal_eco`` runs the bench, gate-level simulation, coverage,
+mutants and equivalence on the copy.
+

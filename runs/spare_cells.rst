@@ -1,0 +1,150 @@
+Spare cells and the metal-only ECO for release 5.0
+===================================================
+
+Release 4.0's layouts held no spare cells, so no functional change could be
+made once their base layers were made. Release 5.0 puts spare clusters into
+both levels' base layouts and makes the symmetric saturation of the antenna
+samples (specification, Symmetric saturation after the metal-only ECO) as a
+metal-only change of the rounding ECO's slice. The release 4.0 figures come
+from its release run (commit 6e390bc); the release 5.0 figures come from the
+flow's build of the commits named below, whose final layouts the release run
+rebuilds.
+
+Spare clusters
+--------------
+
+A stage after global placement (``flow/spares.tcl``, ``flow/top_spares.tcl``)
+creates each cluster's 18 cells as fixed cells in two rows at a computed
+point, ties every input, keeps gates and ties dont_touch and hangs the spare
+flop on an ungated leaf of the balanced tree and on the scan enable, so that
+the stitcher puts it in a chain. The flavour is RVT at both levels, the one
+that each level's logic uses most.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - clusters
+     - points
+   * - slice
+     - 48 (864 cells)
+     - 4 x 4 grid over the logic under the macro row; 15 about the mean
+       place of each group of 31 conversion input registers; one about each
+       group of 16 conversion output registers
+   * - top
+     - 26 (468 cells)
+     - every 40 um along the spine's middle row, clear of the trunk risers'
+       bands; beside the mean place of the inversion engine's and the
+       scheduler's registers
+
+``make check-spares`` (103 rules) and ``make check-spares-top`` (30 rules)
+pass on the placed designs and fail on a moved and on a missing spare.
+
+The change's trial (M1)
+-----------------------
+
+The plan put the island at the conversion output registers and built the
+detect on their D nets, bit 0 OR (bit 15 AND NOT bits 14 to 1), about 15
+two-input cells four levels deep for each of I and Q. Before the island was
+fixed, the change was mapped onto the island's spares of the rounding ECO's
+routed slice and timed at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - island
+     - conversion paths' setup at SS
+   * - detect on the rounded bits' D nets
+     - 7 clusters at each group of output registers
+     - 51.3 ps before, -237.3 ps after
+   * - detect on the input registers, last gate pulled to its inputs
+     - 15 at each group of input registers, 2 at each group of output
+       registers
+     - 51.3 ps before, +12.1 ps after
+   * - the same, last gate beside its register
+     - as above
+     - 51.3 ps before, +43.8 ps after
+
+The rounded bits reach the output registers with about 50 ps to spare, and
+four more stages of xp5 gates took 270 ps. The detect therefore reads the
+conversion input registers: a rounded result of -32768 or below is exactly P
+at most -2^26 + 2^10, which is ready some 700 ps before the rounding. The
+island moved to the input registers with 15 clusters for each group, which
+hold twice the 15 NAND2 that the detect needs there. The review of the built
+change (design review, Spare cells and the metal-only ECO, M6) then found
+that P[30]'s wire ran to the last gate at the output registers, 93 um and
+285 ps of slew; an OR2 at the input registers now merges it, and a NAND2
+beside the register takes bit 0's last inverter, so one cluster at each group
+of output registers is enough.
+
+The metal-only ECO
+------------------
+
+``flow/metal_eco.tcl`` starts from the rounding ECO's final slice, maps 31
+gates for each of I and Q onto the nearest free spares, takes their inputs off
+the ties, clears dont_touch on those cells only, and routes the touched nets
+(incremental global route, detailed route, antenna jumpers). It stops on any
+cell that differs from its start. ``make metal-eco-record`` reads the DEF
+before and after:
+
+.. code-block:: text
+
+   cells added 0, removed 0, moved 0, resized 0
+   conversion paths, setup at SS: 37.2 ps before, 32.3 ps after
+   conversion paths, hold at FF: 49.6 ps before, 52.5 ps after
+   spares taken: 62 (6 AND2x2, 2 INVx1, 32 NAND2xp5, 18 NOR2xp33, 2 OAI21xp5, 2 OR2x2)
+   spare gates left: 658 in 48 clusters (grid 231, re_in 198, im_in 201, re_out 14, im_out 14)
+   nets new 62, gone 0, rerouted 112 (touched by the change 106, neighbours moved by the router 6)
+
+Nine of the 62 cells came from grid clusters 12, 22 and 23, which lie nearer
+the detect's inputs than the far end of the island. The router moved six
+neighbouring nets, among them a tie net of the output cluster. The GDS before
+and after differ on M2 to M6 and V1 to V5 only, at both levels (``make
+metal-eco-layers-slice``, ``make metal-eco-layers-top``); M1, the vias below
+it and every base layer are unchanged. ``make metal-eco-equiv`` proves the
+final netlist equal to the synthesized patched RTL.
+
+Cost of the spares
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - slice
+     - release 4.0
+     - release 5.0
+   * - placed cells (sign-off)
+     - 27,448
+     - 28,507
+   * - cell area
+     - 4,168.7 um2
+     - 4,274.0 um2
+   * - utilization
+     - 67.4%
+     - 68.4%
+   * - leakage at SS
+     - 1.473 mW
+     - 1.466 mW
+   * - clock power at SS
+     - 1.681 mW
+     - 2.110 mW
+   * - power at SS
+     - 45.49 mW
+     - 45.95 mW
+   * - setup, hold at SS, hold at FF
+     - +33.6, +25.8, +5.4 ps
+     - +37.3, +21.1, +9.9 ps
+   * - hold buffers
+     - 1,166
+     - 1,253
+   * - global route
+     - no overflow, tightest area 85%
+     - one track over the adjusted capacity on one edge, on a kept-back
+       track; tightest area 90%
+
+The spare flops are clocked in every cycle, which with the tree's 25 more
+cells adds 0.43 mW of clock power in each slice. The slice's global route
+after repair ended one track over on one gcell edge within the share that
+the layer adjustment keeps back, and the route stage now lets such a case
+through, as the top's does; the detailed route is clean.
