@@ -36,7 +36,7 @@ Along the worst branch the wire delays add up. Timed in the flow's timer on
 each SPEF, the taps of slices 4 and 5 arrived 11.8 ps later at FF and 15.8 ps
 later at SS on the sign-off's wires; the same timer on the sign-off's SPEF
 gives the sign-off's own hold report. None of the router's extraction
-options moved a sink by more than 0.3 ps (tool notes, Notes).
+options moved a sink by more than 0.3 ps (tool notes, Notes on the tools).
 
 Fix
 ---
