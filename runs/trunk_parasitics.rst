@@ -11,7 +11,7 @@ Cause
 
 Both readings were compared net by net on release 4.0's routed top, the
 router's SPEF of the final stage against the sign-off's FF SPEF
-(runs/trunk_parasitics_4_0.txt, ``make trunk-parasitics``). The resistance
+(runs/trunk_parasitics_4_0.txt, ``make trunk-parasitics``; release 5.0 in runs/trunk_parasitics_5_0.txt). The resistance
 from each driver to each load agrees within 0.3 to 1.3%, so both see the
 trunk at the least width with the same vias; the sign-off also sets the cut
 layers' resistance, which makes the last percent. The corner plays no part:
@@ -90,9 +90,13 @@ back to 10 ps, kept as a reserve for later changes to the routed top.
 Release 5.0
 -----------
 
-On release 5.0's top the hold ECO added 114 hold buffers, and the top holds
-852 in all against release 4.0's 1,279. The sign-off's slack check on the
-flow's build gave hold +10.2 ps at FF and +16.4 ps at SS, and setup +4.6 ps
-at SS. The worst setup path now runs from ``coef_valid`` into the ingress,
-through two hold buffers at the port and two at the register, which the
-input's hold budget puts there; release 4.0 had +32.4 ps of setup.
+On release 5.0's top (the flow's build of commit ed4fef8) the hold ECO added
+100 hold buffers, and the top holds 975 in all against release 4.0's 1,279.
+``make trunk-parasitics`` on its final SPEF against the sign-off's FF SPEF
+finds 36 nets and 60 loads with no difference (+0.00 ps). The sign-off's
+slack check on that build gave setup +37.8 ps at SS (release 4.0: +32.4 ps),
+hold +10.1 ps at FF (+10.6 ps) and +15.8 ps at SS (+27.5 ps). A build of the
+top before the slice's V1 clearance changed, with the same flow, gave setup
++4.6 ps: its worst path ran from ``coef_valid`` into the ingress through four
+hold buffers that the input's hold budget put there. The top's setup margin
+follows such paths from build to build.
