@@ -7,8 +7,8 @@ both levels' base layouts and makes the symmetric saturation of the antenna
 samples (specification, Symmetric saturation after the metal-only ECO) as a
 metal-only change of the rounding ECO's slice. The release 4.0 figures come
 from its release run (commit 6e390bc); the release 5.0 figures come from the
-flow's build of the commits named below, whose final layouts the release run
-rebuilds.
+flow's build of commit ed4fef8 and the sign-off runs on it, which the release
+run rebuilds from a fresh clone.
 
 Spare clusters
 --------------
@@ -91,14 +91,14 @@ before and after:
 .. code-block:: text
 
    cells added 0, removed 0, moved 0, resized 0
-   conversion paths, setup at SS: 37.2 ps before, 32.3 ps after
-   conversion paths, hold at FF: 49.6 ps before, 52.5 ps after
+   conversion paths, setup at SS: 42.3 ps before, 37.5 ps after
+   conversion paths, hold at FF: 49.1 ps before, 52.3 ps after
    spares taken: 62 (6 AND2x2, 2 INVx1, 32 NAND2xp5, 18 NOR2xp33, 2 OAI21xp5, 2 OR2x2)
    spare gates left: 658 in 48 clusters (grid 231, re_in 198, im_in 201, re_out 14, im_out 14)
-   nets new 62, gone 0, rerouted 112 (touched by the change 106, neighbours moved by the router 6)
+   nets new 62, gone 0, rerouted 110 (touched by the change 106, neighbours moved by the router 4)
 
 Nine of the 62 cells came from grid clusters 12, 22 and 23, which lie nearer
-the detect's inputs than the far end of the island. The router moved six
+the detect's inputs than the far end of the island. The router moved four
 neighbouring nets, among them a tie net of the output cluster. The GDS before
 and after differ on M2 to M6 and V1 to V5 only, at both levels (``make
 metal-eco-layers-slice``, ``make metal-eco-layers-top``); M1, the vias below
@@ -134,7 +134,13 @@ Cost of the spares
      - 45.95 mW
    * - setup, hold at SS, hold at FF
      - +33.6, +25.8, +5.4 ps
-     - +37.3, +21.1, +9.9 ps
+     - +37.0, +21.8, +9.9 ps
+   * - clock latency at SS
+     - 214.0 ps
+     - 238.9 ps
+   * - static drop VDD, VSS
+     - 0.35%, 0.66%
+     - 0.54%, 0.45%
    * - hold buffers
      - 1,166
      - 1,253
@@ -143,8 +149,18 @@ Cost of the spares
      - one track over the adjusted capacity on one edge, on a kept-back
        track; tightest area 90%
 
-The spare flops are clocked in every cycle, which with the tree's 25 more
-cells adds 0.43 mW of clock power in each slice. The slice's global route
-after repair ended one track over on one gcell edge within the share that
-the layer adjustment keeps back, and the route stage now lets such a case
+The slice's figures come from its whole sign-off run with ``--record`` on the
+flow's build of commit ed4fef8 (SIGNOFF PASS). The spare flops are clocked in
+every cycle, which with the tree's larger fan-out adds 0.43 mW of clock power
+in each slice and 25 ps of insertion delay. The slice's global route after
+repair ended one track over on one gcell edge within the share that the
+layer adjustment keeps back, and the route stage now lets such a case
 through, as the top's does; the detailed route is clean.
+
+The first whole sign-off of the slice with its spares failed the drop limit
+on VSS, 1.02% at a clock buffer. Three grid V1 arrays in a row had been taken
+out beside flops' own V1 cuts, which left 8 um of rail without a via under
+four clock buffers. The route stage now moves such a cell up to four sites
+along its row, before fill, and takes an array out only where no free site
+clears it: 435 cells moved, 148 arrays taken out against 569, and the drop
+fell to 0.54% on VDD and 0.45% on VSS.
