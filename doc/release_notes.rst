@@ -55,7 +55,28 @@ Release 5.0 (in work)
 
 Release 5.0 adds spare cells to the base layouts of both the slice and the
 top, and changes the slice by a metal-only ECO that makes the saturation at
-the antenna outputs symmetric. No figures have been made for it yet.
+the antenna outputs symmetric. The top's hold ECO and final timing read an
+extraction made as the sign-off makes it, and its hold margin is back to
+10 ps. The slice's route stage moves a cell off a grid V1 array before it
+takes the array out. The figures so far come from the flow's build of commit
+ed4fef8 and are given in the README; the release run has not been made.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - record
+   * - spare clusters at both levels, placed-design check in CI
+     - run record of the spare cells and the metal-only ECO
+   * - metal-only ECO, its sign-off configurations, GDS layer comparison
+     - the same; ECO patches, section Metal-only ECO
+   * - hold ECO on the sign-off's extraction, ``make trunk-parasitics``
+     - run record of the hold correlation on the clock trunk
+   * - a spare flop in the top's balance belongs to the tree that clocks it;
+       spine clusters clear of the trunk risers
+     - design review, Spare cells and the metal-only ECO (M5, M7)
+   * - short README; the release history moved here
+     - this document
 
 Release 4.0
 -----------

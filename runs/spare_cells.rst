@@ -164,3 +164,50 @@ four clock buffers. The route stage now moves such a cell up to four sites
 along its row, before fill, and takes an array out only where no free site
 clears it: 435 cells moved, 148 arrays taken out against 569, and the drop
 fell to 0.54% on VDD and 0.45% on VSS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - top (its own cells)
+     - release 4.0
+     - release 5.0
+   * - placed cells (sign-off)
+     - 29,937
+     - 30,525
+   * - cell area
+     - 5,254.8 um2
+     - 5,306.2 um2
+   * - utilization
+     - 75.79%
+     - 75.83%
+   * - leakage at SS
+     - 0.381 mW
+     - 0.401 mW
+   * - clock power at SS
+     - 3.754 mW
+     - 3.735 mW
+   * - power at SS, with the slices
+     - 370.79 mW
+     - 374.48 mW
+   * - setup, hold at SS, hold at FF
+     - +32.4, +27.5, +10.6 ps
+     - +37.8, +15.8, +10.1 ps
+   * - mean clock arrival at the port registers, SS
+     - 565.2 ps
+     - 601.1 ps
+   * - hold buffers
+     - 1,279
+     - 975
+   * - global route
+     - no overflow, tightest area 103%
+     - no overflow, tightest area 98%
+
+The top's figures come from its whole sign-off run with ``--record`` on the
+same build (SIGNOFF PASS). Its 468 spare cells take 51 um2 and 0.02 mW of
+leakage; the top's own clock power fell a little with the hold ECO's smaller
+margin (run record of the hold correlation on the clock trunk). The
+registers' mean arrival moved 35.9 ps later: the slice's insertion delay grew
+by 24.9 ps with its spare flops, and the balance aims the top's trees at the
+slices' registers. The chip's clock target moves with it (integration notes,
+Clock arrival at the ports), to be read from the release run's flat timing.
+
