@@ -38,6 +38,12 @@ later at SS on the sign-off's wires; the same timer on the sign-off's SPEF
 gives the sign-off's own hold report. None of the router's extraction
 options moved a sink by more than 0.3 ps (tool notes, Notes on the tools).
 
+``make trunk-parasitics`` (``flow/trunk_parasitics.py``) fails on a missing
+file, a trunk net missing from either SPEF, a net whose driver or loads
+differ between the two, and a line that its reader does not know. It was
+seen failing on the sign-off's SPEF with ``clknet_trunk_eighth_2`` deleted
+(``1 trunk nets missing``) and with a line of garbage in a ``*RES`` section.
+
 Fix
 ---
 
