@@ -43,3 +43,7 @@ prc_slice,release_4_0_signoff,27448,25415,4183,2032,11.3,4169,67.4,33.6,0.0,25.8
 prc_top,release_4_0_signoff,29937,24846,7933,5087,11.2,5255,,32.4,0.0,27.5,10.6,2733,0,0
 prc_slice_eco,release_4_0_signoff,27524,25506,4183,2017,11.4,4178,67.5,34.5,0.0,25.8,5.0,655,0,0
 prc_top_eco,release_4_0_signoff,29937,24846,7933,5087,11.2,5255,,32.4,0.0,27.5,10.6,2645,0,0
+prc_slice,flow_5_0_signoff,28507,26186,4231,2224,10.5,4274,68.4,37.0,0.0,21.8,9.9,724,1,0
+prc_top,flow_5_0_signoff,30525,25644,7959,4825,11.9,5306,,37.8,0.0,15.8,10.1,3127,0,0
+prc_slice_eco,flow_5_0_signoff,28598,26277,4231,2224,10.5,4284,68.5,36.7,0.0,21.8,9.9,757,1,0
+prc_slice_metal_eco,flow_5_0_signoff,28598,26277,4231,2224,10.5,4284,68.5,36.9,0.0,21.8,9.9,823,1,0

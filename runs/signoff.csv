@@ -3,63 +3,95 @@ prc_slice,bench_forming_cycles,698
 prc_slice,bench_latency_cycles,21
 prc_slice,bench_loaded_msps,96.35
 prc_slice,bench_subcarrier_cycles,8
-prc_slice,cell_area_um2,4168.71
+prc_slice,cell_area_um2,4274.04
 prc_slice,core_area_um2,10914.3
 prc_slice,die_area_um2,11142.4
 prc_slice,excepted_endpoints,0
 prc_slice,exceptions,2
-prc_slice,hold_slack_ns,0.005404
+prc_slice,hold_slack_ns,0.009901
 prc_slice,period_ns,1.01725
-prc_slice,power_mw,45.4934
-prc_slice,setup_slack_ns,0.033629
+prc_slice,power_mw,45.9457
+prc_slice,setup_slack_ns,0.036997
 prc_slice,synth_cells,24871
-prc_slice,timed_endpoints,18188
-prc_slice,wire_length_um,160944
+prc_slice,timed_endpoints,18284
+prc_slice,wire_length_um,164502
 prc_slice_eco,bench_forming_cycles,698
 prc_slice_eco,bench_latency_cycles,21
 prc_slice_eco,bench_loaded_msps,96.35
 prc_slice_eco,bench_subcarrier_cycles,8
-prc_slice_eco,cell_area_um2,4177.51
+prc_slice_eco,cell_area_um2,4283.94
 prc_slice_eco,core_area_um2,10914.3
 prc_slice_eco,die_area_um2,11142.4
 prc_slice_eco,excepted_endpoints,0
 prc_slice_eco,exceptions,2
-prc_slice_eco,hold_slack_ns,0.005035
+prc_slice_eco,hold_slack_ns,0.009901
 prc_slice_eco,period_ns,1.01725
-prc_slice_eco,power_mw,45.5129
-prc_slice_eco,setup_slack_ns,0.034485
+prc_slice_eco,power_mw,45.9712
+prc_slice_eco,setup_slack_ns,0.036712
 prc_slice_eco,synth_cells,25017
-prc_slice_eco,timed_endpoints,18188
-prc_slice_eco,wire_length_um,161491
+prc_slice_eco,timed_endpoints,18284
+prc_slice_eco,wire_length_um,165112
+prc_slice_metal_eco,bench_forming_cycles,698
+prc_slice_metal_eco,bench_latency_cycles,21
+prc_slice_metal_eco,bench_loaded_msps,96.35
+prc_slice_metal_eco,bench_subcarrier_cycles,8
+prc_slice_metal_eco,cell_area_um2,4283.94
+prc_slice_metal_eco,core_area_um2,10914.3
+prc_slice_metal_eco,die_area_um2,11142.4
+prc_slice_metal_eco,excepted_endpoints,0
+prc_slice_metal_eco,exceptions,2
+prc_slice_metal_eco,hold_slack_ns,0.009901
+prc_slice_metal_eco,period_ns,1.01725
+prc_slice_metal_eco,power_mw,45.9814
+prc_slice_metal_eco,setup_slack_ns,0.036914
+prc_slice_metal_eco,synth_cells,25187
+prc_slice_metal_eco,timed_endpoints,18284
+prc_slice_metal_eco,wire_length_um,165610
 prc_top,bench_forming_cycles,698
 prc_top,bench_latency_cycles,21
 prc_top,bench_loaded_msps,96.35
 prc_top,bench_subcarrier_cycles,8
-prc_top,cell_area_um2,5254.81
+prc_top,cell_area_um2,5306.17
 prc_top,core_area_um2,124648
 prc_top,die_area_um2,126490
 prc_top,excepted_endpoints,0
 prc_top,exceptions,2
-prc_top,hold_slack_ns,0.010646
+prc_top,hold_slack_ns,0.01014
 prc_top,period_ns,1.01725
-prc_top,power_mw,370.793
-prc_top,setup_slack_ns,0.032425
-prc_top,synth_cells,21214
-prc_top,timed_endpoints,36856
-prc_top,wire_length_um,558392
+prc_top,power_mw,374.48
+prc_top,setup_slack_ns,0.037837
+prc_top,synth_cells,21223
+prc_top,timed_endpoints,36908
+prc_top,wire_length_um,577753
 prc_top_eco,bench_forming_cycles,698
 prc_top_eco,bench_latency_cycles,21
 prc_top_eco,bench_loaded_msps,96.35
 prc_top_eco,bench_subcarrier_cycles,8
-prc_top_eco,cell_area_um2,5254.81
+prc_top_eco,cell_area_um2,5306.17
 prc_top_eco,core_area_um2,124648
 prc_top_eco,die_area_um2,126490
 prc_top_eco,excepted_endpoints,0
 prc_top_eco,exceptions,2
-prc_top_eco,hold_slack_ns,0.010646
+prc_top_eco,hold_slack_ns,0.01014
 prc_top_eco,period_ns,1.01725
-prc_top_eco,power_mw,370.949
-prc_top_eco,setup_slack_ns,0.032425
-prc_top_eco,synth_cells,21214
-prc_top_eco,timed_endpoints,36856
-prc_top_eco,wire_length_um,558392
+prc_top_eco,power_mw,374.684
+prc_top_eco,setup_slack_ns,0.037837
+prc_top_eco,synth_cells,21223
+prc_top_eco,timed_endpoints,36908
+prc_top_eco,wire_length_um,577753
+prc_top_metal_eco,bench_forming_cycles,698
+prc_top_metal_eco,bench_latency_cycles,21
+prc_top_metal_eco,bench_loaded_msps,96.35
+prc_top_metal_eco,bench_subcarrier_cycles,8
+prc_top_metal_eco,cell_area_um2,5306.17
+prc_top_metal_eco,core_area_um2,124648
+prc_top_metal_eco,die_area_um2,126490
+prc_top_metal_eco,excepted_endpoints,0
+prc_top_metal_eco,exceptions,2
+prc_top_metal_eco,hold_slack_ns,0.01014
+prc_top_metal_eco,period_ns,1.01725
+prc_top_metal_eco,power_mw,374.766
+prc_top_metal_eco,setup_slack_ns,0.037837
+prc_top_metal_eco,synth_cells,21223
+prc_top_metal_eco,timed_endpoints,36908
+prc_top_metal_eco,wire_length_um,577753
