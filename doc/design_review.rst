@@ -965,7 +965,9 @@ through it. After this reading the hold ECO's margin went from 10 to 20 ps
 (K7, K10), which puts the sign-off's hold at +27.5 ps at SS and +10.6 ps at
 FF with 1,279 hold buffers, and the settings' note on the rule was corrected
 (K6). K3 is answered by the integration notes' clock table from the release
-run. The rest stays open.
+run. The rest stays open. In release 5.0 the hold ECO times on the sign-off's
+own extraction and its margin is back to 10 ps, with 975 hold buffers (run
+record of the hold correlation on the clock trunk).
 
 .. list-table::
    :header-rows: 1
