@@ -211,3 +211,17 @@ by 24.9 ps with its spare flops, and the balance aims the top's trees at the
 slices' registers. The chip's clock target moves with it (integration notes,
 Clock arrival at the ports), to be read from the release run's flat timing.
 
+Checks on the flow's build
+--------------------------
+
+On the same build the 13 own checks passed before and after each ECO
+(``make checks``, ``make checks-eco``, ``make checks-metal-eco``; for the two
+ECO tops after a sign-off run of their power, drop and slack, since the
+figure runs leave the drop out), and flat timing kept all 4,160 slice pins
+within their budgets before and after each ECO: setup +31.7 ps and hold
++16.0 ps at SS, hold +9.9 ps at FF, port skew 14.9 ps at SS and 15.2 ps at
+FF in all three states. The top's registers are reached at 601.1 ps at SS
+and 326.5 ps at FF in the flat run (release 4.0: 565.2 and 310.7 ps).
+CI passed 15 of 15 steps on commit 8b1c3d0. The release run of release 5.0,
+a ``make signoff`` from a fresh clone, has not been made.
+
