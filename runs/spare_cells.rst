@@ -222,6 +222,11 @@ within their budgets before and after each ECO: setup +31.7 ps and hold
 +16.0 ps at SS, hold +9.9 ps at FF, port skew 14.9 ps at SS and 15.2 ps at
 FF in all three states. The top's registers are reached at 601.1 ps at SS
 and 326.5 ps at FF in the flat run (release 4.0: 565.2 and 310.7 ps).
-CI passed 15 of 15 steps on commit 8b1c3d0. The release run of release 5.0,
-a ``make signoff`` from a fresh clone, has not been made.
+CI passed 15 of 15 steps on commit 8b1c3d0. A fresh clone of commit
+41c07a6 with an empty build folder ran every build step of ``make signoff``
+short of the sign-off runs (598 s), and its final DEFs of the slice, the
+rounding ECO, the metal-only ECO and the top equal this build's, so the
+sign-off runs above judged the layouts that the release run will build. The
+release run of release 5.0, a ``make signoff`` from a fresh clone, has not
+been made.
 
