@@ -15,11 +15,6 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_256x32]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_256x32]
 
-# TEST MODE
-
-# Shift mode holds the scan enable high, so every scan flop takes its scan input.
-set_case_analysis 1 [get_ports scan_en]
-
 # PORT DRIVE AND LOAD
 
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -47,6 +42,8 @@ set_output_delay {*}$outside -max 680 $antenna_outputs
 set_output_delay {*}$outside -min -35 $antenna_outputs
 
 # scan ports
+# The scan enable is timed like the scan inputs, so that its change between
+# shift and capture is checked at the shift clock.
 set scan_inputs [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$outside -max 4130 $scan_inputs
 set_input_delay {*}$outside -min -35 $scan_inputs

@@ -159,8 +159,9 @@ Scan outputs, against the top's 460 ps in ``func`` and 4000 ps in ``shift``:
 - min = 0.95 x 20.5 - 40 - 10 = -35 ps
 
 The budgets of the broadcast, Gram and antenna ports are physical delays, so
-they hold in both modes. ``scan_en`` is held by case analysis in both modes
-and takes the scan inputs' budget only so that every input has one.
+they hold in both modes. ``scan_en`` is held at 0 by case analysis in mode
+``func``. In mode ``shift`` it is timed against the scan inputs' budget, so
+that its change between shift and capture is checked at the shift clock.
 
 Slice budgets
 -------------

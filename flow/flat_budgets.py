@@ -16,8 +16,8 @@ INTERFACES = [
     ("scan out", re.compile(r"^scan_out")),
 ]
 
-# The scan enable is held by case analysis in both modes, so it has no path.
-HELD = {"scan_en"}
+# The scan enable is held by case analysis in mode func, so it has no path there.
+HELD = {("func", "scan_en")}
 
 DELAY = re.compile(r"^set_(input|output)_delay \{\*\}\$outside -(max|min) (-?[\d.]+) (.+)$")
 PORTS = re.compile(r"^set (\w+) \[get_ports \{(.+)\}\]$")
@@ -155,7 +155,7 @@ def main():
                 failures.append(f"{mode} {corner}: {instance}/{pin} has no {side} budget")
                 continue
             if found is None:
-                if base not in HELD:
+                if (mode, base) not in HELD:
                     untimed.append(f"{mode} {corner} {side}: {instance}/{pin}")
                 continue
             value = outside_part(instance, direction, side, period, references[instance], found)
