@@ -546,6 +546,10 @@ def trap(slot):
     return pm.symbol_header(slot, 1, True)
 
 
+def cut_short(packet, beats):
+    return [(data, False) for data, _ in packet[:beats - 1]] + [(packet[beats - 1][0], True)]
+
+
 def workload(run):
     run.reset()
     special = {4: tie_group(run.rng), 11: lambda_group(run.rng),
@@ -832,6 +836,68 @@ def errors(run):
 DEEP_QUEUE_PACKETS = 800
 DEEP_QUEUE_REPEAT = 25
 
+# The SYMBOL beside the second packet in cancelled_third_packet. It ends one subcarrier short
+# before the packet does and is finished after the third header.
+RUNNING_PRBS = 2
+# A CONFIG header 13 cycles after the header of the resend that it cancels
+RESEND_CONFIG_GAP = 12
+CANCELLED_WAIT = 2000
+
+
+def cancelled_third_packet(run, slot, active_slot):
+    # A second packet of group 0 beside a SYMBOL, then the header of a third. A malformed CONFIG
+    # header a few cycles later cancels the third packet, and a well-formed CONFIG follows, which
+    # would take the packet if its header were still undecided. Group 0 is unformed at the slot
+    # start. The first packet forms group 0 before the second, so that the second streams at once.
+    groups = [(0, 0), (1, 2)]
+    run.layer(pm.config_packet(slot, run.groups(groups)))
+    run.sync()
+    run.srs(slot, 0)
+    run.sync(SWAP_WAIT)
+    second = pm.srs_packet(slot, 0, run.channel())
+    third = pm.srs_packet(slot, 0, run.channel())
+    symbol = pm.symbol_packet(active_slot, run.subcarriers(RUNNING_PRBS))
+    run.coef(second[:1])
+    run.sync()
+    run.layer(symbol[:-2])
+    run.coef(second[1:] + third[:1])
+    run.sync()
+    run.layer(symbol[-2:])
+    run.layer(pm.with_last([pm.config_header(slot, 52)]))
+    run.layer(pm.config_packet(slot, run.groups(groups)))
+    run.coef(third[1:])
+    run.sync()
+    run.srs(slot, 1)
+    run.sync(SWAP_WAIT)
+    run.symbol(slot, 3, start=True)
+    run.sync()
+
+
+def cancelled_resend(run, slot, config_slot):
+    # A resend of group 0 right behind its packet, cancelled by a CONFIG header that comes while
+    # the first packet's beats are still on their way to the slices
+    resend = pm.srs_packet(slot, 0, run.channel())
+    run.srs(slot, 0)
+    run.coef(resend[:1])
+    run.sync()
+    run.lgap(RESEND_CONFIG_GAP)
+    run.layer(pm.config_packet(config_slot, run.groups([(0, 2)])))
+    run.coef(resend[1:])
+
+
+def header_before_slot_start(run, slot):
+    # SRS header for a formed group, then a slot start in the next cycle. The header comes first,
+    # so the slot start is stale and the packet forms the group again.
+    run.layer(pm.config_packet(slot, run.groups([(0, 2)])))
+    run.srs(slot, 0)
+    run.sync(SWAP_WAIT)
+    late = pm.srs_packet(slot, 0, run.channel())
+    run.coef(late[:1])
+    run.sync()
+    run.symbol(slot, 3, start=True)
+    run.coef(late[1:])
+    run.sync()
+
 
 def slot_rules(run):
     run.reset()
@@ -902,6 +968,29 @@ def slot_rules(run):
         run.srs(4, g)
     run.sync()
     run.probe_symbol(4, 1, pm.GROUPS)
+
+    cancelled_third_packet(run, 5, 4)
+    run.srs(5, 0)
+    run.sync()
+    run.probe_symbol(5, 3, 2)
+
+    # Resends cancelled by a CONFIG for the next slot, which gives no pulse, and for the same
+    # slot, after which the group is unformed until a packet that follows the CONFIG
+    run.layer(pm.config_packet(6, run.groups([(0, 2)])))
+    run.sync()
+    cancelled_resend(run, 6, 7)
+    run.sync()
+    cancelled_resend(run, 7, 7)
+    run.sync(CANCELLED_WAIT)
+    run.symbol(7, 3, start=True)
+    run.sync()
+    run.srs(7, 0)
+    run.sync()
+    run.probe_symbol(7, 3, 1)
+
+    header_before_slot_start(run, 8)
+    run.probe_symbol(8, 3, 1)
+    run.symbol(8, 3)
     run.end()
 
 
@@ -1038,6 +1127,24 @@ def idle_latency(run):
     run.end()
 
 
+# Long enough for every job that a wrongly queued group could start
+SUPERSEDED_WAIT = 3000
+
+
+def superseded_resend(run, slot):
+    # Group 0's packet, a packet of group 1 that ends early, then a resend of group 0 that also
+    # ends early, each header taken as soon as the port allows. Group 0 stays unformed.
+    run.layer(pm.config_packet(slot, run.groups([(0, 0), (1, 2)])))
+    run.sync()
+    run.srs(slot, 0)
+    run.coef(cut_short(pm.srs_packet(slot, 1, run.channel()), 2))
+    run.coef(cut_short(pm.srs_packet(slot, 0, run.channel()), 3))
+    run.srs(slot, 1)
+    run.sync(SUPERSEDED_WAIT)
+    run.symbol(slot, 3, start=True)
+    run.sync()
+
+
 def truncated_srs(run):
     run.reset()
     run.layer(pm.config_packet(80, run.groups([(0, 0), (1, 1), (2, 2)])))
@@ -1049,6 +1156,12 @@ def truncated_srs(run):
     run.sync()
     run.probe_symbol(80, 3, 3)
     run.symbol(80, 3)
+
+    superseded_resend(run, 81)
+    run.srs(81, 0)
+    run.sync()
+    run.probe_symbol(81, 3, 2)
+    run.symbol(81, 3)
     run.end()
 
 

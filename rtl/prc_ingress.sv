@@ -41,7 +41,6 @@ module prc_ingress (
   output logic        srs_accept,
   output logic [4:0]  srs_group,
   input  logic        srs_group_busy,
-  input  logic        enqueue_pending,
   input  logic [31:0] formed,
   input  logic [4:0]  lambda_group,
   output logic [15:0] lambda
@@ -111,6 +110,7 @@ module prc_ingress (
   logic        symbol_ok;
   logic        symbol_good;
   logic        all_formed;
+  logic [31:0] accept_mask;
   logic        can_swap;
   logic        stale_event;
   logic        layer_error;
@@ -134,7 +134,9 @@ module prc_ingress (
   assign config_size_ok = head_count != 6'd0 && head_count <= 6'd32;
   assign symbol_ok = head_first_prb == 9'd0 && head_prb_count != 9'd0 && head_prb_count <= 9'd273;
   assign symbol_good = decode && head_type == TYPE_SYMBOL && symbol_ok;
-  assign all_formed = &(formed | ~idle_mask);
+  // An acceptance clears its group's flag a cycle after it is decided, so a
+  // swap decoded in that cycle must not count the group as formed.
+  assign all_formed = &((formed & ~accept_mask) | ~idle_mask);
   assign can_swap = idle_configured && idle_slot == head_slot && all_formed;
   assign config_start = decode && head_type == TYPE_CONFIG;
   assign swap = symbol_good && head_start && can_swap;
@@ -390,7 +392,7 @@ module prc_ingress (
   logic [7:0]  slot_distance;
   logic        reference_known;
   logic        hold_is_srs;
-  logic        hold_stall;
+  logic        hold_new;
   logic        hold_accept;
   logic        hold_drop;
   logic        cancel;
@@ -409,14 +411,6 @@ module prc_ingress (
   assign hold_accept = idle_configured && slot_distance == 8'd0 && {1'b0, hold_group} < idle_count;
   assign hold_drop = reference_known && !hold_accept && (slot_distance == 8'd0 || slot_distance[7]);
 
-  // A header waits while a layer header is decoded, so that a set change and
-  // an acceptance never meet in one cycle. It also waits while beats of an
-  // earlier packet for the same group are still on their way to the slices,
-  // so that the old packet can never queue the group again.
-  assign hold_stall = decode
-                      || (hold_group == stream_group
-                          && (coef_head_valid || cin_beat || enqueue_pending));
-
   // A CONFIG header cancels the packet in flight, with its beats still here
   assign cancel = config_start;
   assign push = cin_beat && !cancel;
@@ -431,16 +425,21 @@ module prc_ingress (
           cmode_next = C_HOLD;
         end
       end
+      // A header waits while a layer header is decoded, so that a set change
+      // and an acceptance never meet in one cycle. A header with last shows its
+      // fault when it is taken, and gives no second pulse when it is decided.
       C_HOLD: begin
         if (!hold_is_srs) begin
           cmode_next = cin_last ? C_HEADER : C_DROP;
           coef_error = 1'b1;
-        end else if (!hold_stall && hold_accept) begin
-          cmode_next = cin_last ? C_HEADER : C_WAIT;
-          coef_error = cin_last;
-        end else if (!hold_stall && hold_drop) begin
-          cmode_next = cin_last ? C_HEADER : C_DROP;
-          coef_error = 1'b1;
+        end else begin
+          coef_error = hold_new && cin_last;
+          if (!decode && hold_accept) begin
+            cmode_next = cin_last ? C_HEADER : C_WAIT;
+          end else if (!decode && hold_drop) begin
+            cmode_next = cin_last ? C_HEADER : C_DROP;
+            coef_error = hold_new || !cin_last;
+          end
         end
       end
       C_WAIT: begin
@@ -483,11 +482,14 @@ module prc_ingress (
   // Counts the beat in the holding stage and one more that may arrive now
   assign room = {1'b0, queue_count} + {4'd0, cin_beat} + {4'd0, coef_ready} < 5'(QUEUE_DEPTH);
 
+  // Decoded from the present mode, so that coef_valid, a late input, passes
+  // only the gates of a header's acceptance on its way to coef_ready.
   always_comb begin
-    case (cmode_next)
-      C_HOLD,
-      C_WAIT: coef_ready_next = 1'b0;
-      default: coef_ready_next = room;
+    case (cmode)
+      C_HEADER: coef_ready_next = room && !coef_xfer;
+      C_STREAM,
+      C_DROP: coef_ready_next = room;
+      default: coef_ready_next = room && cmode_next != C_HOLD && cmode_next != C_WAIT;
     endcase
   end
 
@@ -495,6 +497,7 @@ module prc_ingress (
     if (!rst_n) begin
       cmode <= C_HEADER;
       cin_beat <= 1'b0;
+      hold_new <= 1'b0;
       srs_accept <= 1'b0;
       read_pointer <= 3'd0;
       write_pointer <= 3'd0;
@@ -502,7 +505,8 @@ module prc_ingress (
     end else begin
       cmode <= cmode_next;
       cin_beat <= cmode == C_STREAM && coef_xfer && !cancel;
-      srs_accept <= cmode == C_HOLD && hold_is_srs && !hold_stall && hold_accept;
+      hold_new <= cmode != C_HOLD;
+      srs_accept <= cmode == C_HOLD && hold_is_srs && !decode && hold_accept;
       if (cancel) begin
         read_pointer <= write_pointer;
         queue_count <= 4'd0;
@@ -530,8 +534,17 @@ module prc_ingress (
     if (cmode == C_WAIT) begin
       beat_count <= 7'd0;
     end
-    if (cmode == C_HOLD && hold_is_srs && !hold_stall && hold_accept) begin
+    if (cmode == C_HOLD && hold_is_srs && !decode && hold_accept) begin
       stream_group <= hold_group;
+    end
+
+    // An accepted header keeps every earlier packet of its group from queueing it
+    if (srs_accept) begin
+      for (int i = 0; i < QUEUE_DEPTH; i++) begin
+        if (queue_group[i] == stream_group) begin
+          queue_complete[i] <= 1'b0;
+        end
+      end
     end
     if (push) begin
       queue_data[write_pointer] <= cin_data;
@@ -542,6 +555,7 @@ module prc_ingress (
   end
 
   assign srs_group = stream_group;
+  assign accept_mask = srs_accept ? 32'd1 << stream_group : 32'd0;
 
   // BUS ITEM
   // Picked in the cycle in which the scheduler decides the launch, from the
@@ -563,7 +577,8 @@ module prc_ingress (
     end
     item_group <= queue_group[pick_pointer];
     item_index <= queue_index[pick_pointer];
-    item_complete <= queue_complete[pick_pointer];
+    item_complete <= queue_complete[pick_pointer]
+                     && !(srs_accept && queue_group[pick_pointer] == stream_group);
   end
 
   // READY AND STATUS OUTPUTS

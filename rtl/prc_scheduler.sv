@@ -26,7 +26,6 @@ module prc_scheduler (
   input  logic         srs_accept,
   input  logic [4:0]   srs_group,
   output logic         srs_group_busy,
-  output logic         enqueue_pending,
   output logic [31:0]  formed,
   output logic [4:0]   lambda_group,
   input  logic [15:0]  lambda,
@@ -140,6 +139,8 @@ module prc_scheduler (
   logic [4:0]  enqueue_group;
   logic [2:0]  enqueue_timer;
   logic        enqueue_push;
+  logic        enqueue_drop;
+  logic        item_done;
 
   always_comb begin
     for (int j = 0; j < 2; j++) begin
@@ -188,7 +189,6 @@ module prc_scheduler (
   assign job_end = job_valid[0] && job_stage[0] == JOB_FINISH && job_timer[0] == 5'd0;
 
   assign lambda_group = job_valid[1] ? job_group[1] : job_group[0];
-  assign enqueue_pending = enqueue_valid;
 
   always_comb begin
     srs_group_busy = 1'b0;
@@ -329,6 +329,10 @@ module prc_scheduler (
   end
 
   // ENQUEUE AFTER THE LAST CHANNEL WRITE
+  // An accepted header for the group stops an earlier packet from queueing it,
+  // both the item that leaves now and an enqueue still waiting.
+  assign item_done = coef_pop && item_complete && !(srs_accept && item_group == srs_group);
+  assign enqueue_drop = srs_accept && enqueue_group == srs_group;
   assign enqueue_push = enqueue_valid && enqueue_timer == 3'd0 && !config_start && !srs_accept;
 
   always_ff @(posedge clk) begin
@@ -336,15 +340,15 @@ module prc_scheduler (
       enqueue_valid <= 1'b0;
     end else if (config_start) begin
       enqueue_valid <= 1'b0;
-    end else if (coef_pop && item_complete) begin
+    end else if (item_done) begin
       enqueue_valid <= 1'b1;
-    end else if (enqueue_push) begin
+    end else if (enqueue_push || enqueue_drop) begin
       enqueue_valid <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (coef_pop && item_complete) begin
+    if (item_done) begin
       enqueue_group <= item_group;
       enqueue_timer <= ENQUEUE_CYCLES;
     end else if (enqueue_timer != 3'd0) begin
@@ -551,12 +555,12 @@ module prc_scheduler (
   always_ff @(posedge clk) begin
     if (!rst_n || config_start) begin
       complete_wait <= 1'b0;
-    end else if (select_coef && item_complete) begin
+    end else if (item_done) begin
       complete_wait <= 1'b1;
-    end else if (enqueue_push) begin
+    end else if (enqueue_push || enqueue_drop) begin
       complete_wait <= 1'b0;
     end
-    if (select_coef && item_complete) begin
+    if (item_done) begin
       complete_group <= item_group;
       complete_age <= 4'd0;
     end else if (complete_wait) begin
@@ -605,7 +609,7 @@ module prc_scheduler (
       if (complete_wait) begin
         assert (complete_age <= 4'(ENQUEUE_CYCLES) + 4'd1) else $error("completed packet not queued");
       end
-      if (select_coef && item_complete) begin
+      if (item_done) begin
         assert (!complete_wait) else $error("two packets completed before the first was queued");
       end
     end

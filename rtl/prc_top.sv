@@ -80,7 +80,6 @@ module prc_top (
   logic        srs_accept;
   logic [4:0]  srs_group;
   logic        srs_group_busy;
-  logic        enqueue_pending;
   logic [31:0] formed;
   logic [4:0]  lambda_group;
   logic [15:0] lambda;
@@ -134,7 +133,6 @@ module prc_top (
     .srs_accept         (srs_accept),
     .srs_group          (srs_group),
     .srs_group_busy     (srs_group_busy),
-    .enqueue_pending    (enqueue_pending),
     .formed             (formed),
     .lambda_group       (lambda_group),
     .lambda             (lambda)
@@ -162,7 +160,6 @@ module prc_top (
     .srs_accept         (srs_accept),
     .srs_group          (srs_group),
     .srs_group_busy     (srs_group_busy),
-    .enqueue_pending    (enqueue_pending),
     .formed             (formed),
     .lambda_group       (lambda_group),
     .lambda             (lambda),
