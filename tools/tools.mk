@@ -38,9 +38,9 @@ run_pnr = $(call timed,$(2)) $(PIN) laypnr -threads $(THREADS) -no_init -no_spla
 run_equivalence = SYNTH_DIR=$(abspath $(3)) CPUS=$(CPUS) tools/eqcheck.sh $(1) $(2) $(4)
 
 # SIMULATION
-# Unit benches of the inversion engine, the memory wrapper and the slice, in the simulator's
-# four-state mode. Each must exit 0, with no failed assertion, and end with BENCH
-# PASS.
+# Unit benches of the inversion engine, the memory wrapper, the slice and the top's SRS
+# error pulses, in the simulator's four-state mode. Each must exit 0, with no failed
+# assertion, and end with BENCH PASS.
 UNIT_SIM_DIR := build/unit
 unit_sim = mkdir -p $(UNIT_SIM_DIR)/$(1) && poppy sim $(2) --top $(1) --seed 1 --threads 4 \
 	--cache $(UNIT_SIM_DIR)/$(1)/cache > $(UNIT_SIM_DIR)/$(1)/sim.log 2>&1 \
@@ -53,6 +53,7 @@ unit-benches:
 	$(call unit_sim,prc_sram_256x96_tb,tests/unit/prc_sram_256x96_tb.sv tb/fakeram7_256x32.sv tb/ICGx1_ASAP7_75t_R.sv \
 		rtl/prc_clock_gate.sv rtl/prc_sram_256x96.sv)
 	$(call unit_sim,prc_slice_tb,tests/unit/prc_slice_tb.sv tb/fakeram7_256x32.sv tb/ICGx1_ASAP7_75t_R.sv $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/prc_slice.json"))["files"]))'))
+	$(call unit_sim,prc_srs_pulse_tb,tests/unit/prc_srs_pulse_tb.sv tb/fakeram7_256x32.sv tb/ICGx1_ASAP7_75t_R.sv $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/prc_top.json"))["files"]))'))
 	@echo "unit benches: pass"
 
 # Unit benches of the rounding ECO, on the patched copy that the ECO flow
