@@ -263,6 +263,11 @@ Where requests meet
 
    * - requests that meet
      - outcome
+   * - requests of the two streams
+     - take effect in the order in which their beats are accepted. The order
+       is free for beats accepted in one cycle, and for a layer header
+       accepted in the cycle after a CONFIG's last beat that releases a
+       waiting SRS header
    * - CONFIG header and an accepted SRS packet, streaming or waiting
      - the SRS packet is cancelled and its group never queued
    * - CONFIG header and an SRS header waiting for a later slot

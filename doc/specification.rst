@@ -112,7 +112,8 @@ Streams and packets
 -------------------
 
 The layer stream (``lyr_``) and the coefficient stream (``coef_``) carry 64-bit
-beats under valid/ready, with ``last`` on the final beat of a packet. The first
+beats under valid/ready, with ``last`` on the final beat of a packet. A source
+must hold valid and the beat unchanged until the beat is accepted. The first
 beat of a packet is its header, with a type and an 8-bit slot number that wraps.
 
 .. list-table::
@@ -193,7 +194,9 @@ and discarded up to and including its ``last`` beat.
 
 A malformed CONFIG has already applied rule 1 at its header. A packet gives one
 pulse, for its first fault, at most 16 cycles after the beat that shows the
-fault is accepted. When faults of both streams fall in the same cycle, the two
+fault is accepted. A waiting SRS header without ``last`` that a set change
+drops pulses at most 16 cycles after the beat that made the change. When
+faults of both streams fall in the same cycle, the two
 pulses leave in different cycles. An SRS packet cancelled by rule 1 gives no
 pulse, whatever its length.
 
@@ -208,11 +211,11 @@ each of its groups is formed or unformed. After reset both sets are unconfigured
 
 1. A CONFIG header for slot s makes the idle set unconfigured, marks every group
    unformed, empties the forming queue, and cancels any SRS packet whose header
-   has been accepted (rule 2), whether it is streaming or waiting. A cancelled
-   packet's remaining beats are accepted and discarded, and its group is never
-   queued. Forming jobs in flight finish but mark nothing formed. When the last
-   beat of a well-formed CONFIG is accepted, the idle set is configured for s
-   with its G groups.
+   has been accepted (rule 2), whether it is streaming, waiting, or complete
+   but not yet written in every slice. A cancelled packet's remaining beats are
+   accepted and discarded, and its group is never queued. Forming jobs in
+   flight finish but mark nothing formed. When the last beat of a well-formed
+   CONFIG is accepted, the idle set is configured for s with its G groups.
 2. An SRS header is taken into a holding register and compared with the
    reference slot r, which is the idle set's slot when it is configured and
    otherwise the active set's. With d = (s - r) mod 256:
@@ -225,7 +228,8 @@ each of its groups is formed or unformed. After reset both sets are unconfigured
    - otherwise (d = 0 with the idle set unconfigured, or d from 128 to 255) the
      packet is dropped.
 
-   An accepted header marks its group unformed and takes it out of the queue.
+   An accepted header marks its group unformed and takes it out of the queue,
+   and no earlier packet of the group queues it afterwards.
    If the group is in forming, the packet waits with ``coef_ready`` low until
    that job ends; the job then marks nothing formed.
 3. Each slice keeps its own 16 beats of an accepted packet in its channel buffer
@@ -285,11 +289,11 @@ written in a cycle that reads it (section Slice timing).
 Layer stream windows
 ~~~~~~~~~~~~~~~~~~~~
 
-The scheduler grants each frame one frame ahead. While the ingress is inside a
-SYMBOL packet with subcarriers to come, the next frame is granted to precoding
-unless forming work waits and the three frames before it were precode frames.
-Sample beats are accepted only in the two cycles that load a granted frame,
-phases 5 and 6 of the frame before it:
+The scheduler grants each frame one frame ahead, in phase 4. While the ingress
+is inside a SYMBOL packet with subcarriers to come, the next frame is granted to
+precoding unless forming work waits and the three frames before it were precode
+frames. Sample beats are accepted only in the two cycles that load a granted
+frame, phases 5 and 6 of the frame before it:
 
 - phase 5: ``lyr_ready`` is high if the ingress waits for beat 0 of a
   subcarrier, or for beat 1 of one whose beat 0 it already holds;
@@ -302,15 +306,22 @@ forming work if any is ready, else it is idle, and a held beat 0 waits for the
 next window, which then opens for beat 1 alone.
 
 Headers and CONFIG beats are accepted in any cycle in which the ingress can take
-them. ``lyr_ready`` is low in the cycle after a header is accepted.
+them. Outside the sample beats of a SYMBOL packet, ``lyr_ready`` is low only in
+the cycle after a header is accepted. The first window after a SYMBOL header is
+in the first phase 5 at least two cycles after the header is accepted, unless
+forming takes that frame.
 
 Coefficient stream
 ~~~~~~~~~~~~~~~~~~
 
-Beats of an accepted SRS packet enter a small queue at the west end and leave
-it into free coefficient slots in order. ``coef_ready`` is a register output. It
-is low in the cycle after a header is accepted, while a header waits (rule 2),
-and while the queue cannot take two more beats.
+Beats of an accepted SRS packet enter a queue of eight beats at the west end
+and leave it into free coefficient slots in order. ``coef_ready`` is a register
+output. It is low only in these cases:
+
+- from the cycle after a header is accepted until rule 2 has decided it;
+- for one cycle more when rule 2 accepts an SRS header without ``last``, and
+  then while its group is in forming;
+- while the queue cannot take two more beats.
 
 Forming
 ~~~~~~~
@@ -436,6 +447,11 @@ Regularization and inversion
 Weight (``prc_weight_form``)
    For antenna a and layer l, S = sum over k of conj(c_a[k]) M[k][l], exact,
    where M[k][l] = conj(M[l][k]) for k > l. Then w = sat12((S + 2^25) >> 26).
+
+   The weights scale with the coefficients, so estimates are expected near
+   the 16-bit full scale. Weaker estimates lose weight precision, and with a
+   small lambda the truncated partials can leave a pivot at or below 0, which
+   gives the group zero weights (inversion engine, Special cases).
 
 Precoding (``prc_cmac``, ``prc_out_stage``)
    For antenna a, P = sum over l of w_a[l] x_l, exact, with
@@ -675,7 +691,8 @@ are lost, and the SRAM contents are kept but unused, because no set is
 configured. Antenna beats of subcarriers already in a slice can leave until the
 reset reaches that slice, so the last subcarrier before a reset may be cut
 short; ``ant_valid`` is low from the fifth cycle after ``rst_n`` is first low
-until the first subcarrier launched after the reset. The status outputs are low
+until the first subcarrier launched after the reset. Every antenna beat due
+before the fifth cycle leaves unchanged. The status outputs are low
 while the top logic is in reset.
 
 The minimum reset is 16 cycles with ``rst_n`` low. That clears the broadcast
@@ -737,7 +754,9 @@ Scan is full, with mux-D scan flops. Each slice has four chains on its
 first global placement, at both levels by clock net: the flops behind one clock
 gate follow each other in placement order, so only the ends of those runs join
 registers on different branches of the tree. Mode ``func`` holds ``scan_en`` at
-0; mode ``shift`` holds it at 1 with ``clk`` at 10 ns.
+0. Mode ``shift`` runs ``clk`` at 10 ns and times ``scan_en`` as an input with
+the scan inputs' delays, so both inputs of every scan flop and the test enable
+of every clock gate are timed at the shift clock.
 
 Each memory wrapper gates its macros' clock with the buffer's ``ce``. The gate
 taps the slice's tree one level below its root, and each macro has a buffer of
@@ -854,8 +873,9 @@ read.
        less one
      - at most 8.0
    * - ``FIGURE loaded_msps X``
-     - subcarriers per microsecond at the run's clock period over the first 512
-       subcarriers of a 273-PRB symbol at full input rate that starts together
+     - 512 divided by the time, at the run's clock period, from the acceptance
+       of the first subcarrier's beat 0 to eight cycles after the acceptance of
+       the 512th, in a 273-PRB symbol at full input rate that starts together
        with the SRS packets of a slot's 32 groups
      - at least 91.7
    * - ``FIGURE latency_cycles N``
