@@ -42,10 +42,15 @@ set_output_delay {*}$outside -max 680 $antenna_outputs
 set_output_delay {*}$outside -min -35 $antenna_outputs
 
 # scan ports
-# The scan enable is timed like the scan inputs, so that its change between
-# shift and capture is checked at the shift clock.
-set scan_inputs [get_ports {scan_en scan_in[*]}]
+set scan_inputs [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -max 4130 $scan_inputs
 set_input_delay {*}$outside -min -35 $scan_inputs
 set_output_delay {*}$outside -max 4140 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min -35 [get_ports {scan_out[*]}]
+
+# The scan enable is timed at the shift clock, so that its change between
+# shift and capture is checked. It crosses half the die from the top's pin,
+# which takes its maximum past the scan inputs'.
+set scan_enable [get_ports {scan_en}]
+set_input_delay {*}$outside -max 4800 $scan_enable
+set_input_delay {*}$outside -min -35 $scan_enable

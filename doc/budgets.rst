@@ -153,6 +153,15 @@ and 4000 ps in mode ``shift``:
 - max = 410 + 1.05 x 63.3 + 40 + 20 = 540 ps in ``func``, 4130 ps in ``shift``
 - min = 0.95 x 18.2 - 40 - 10 = -35 ps
 
+The scan enable runs from the top's pin in the middle of the south edge to
+every slice and to every scan flop of the top, so its wire is far longer than
+a scan input's. The flat run of release 5.0's layouts measured up to 4755.0 ps
+of outside part in mode ``shift``, at ``u_slice0``, and 4273.1 ps at
+``u_slice4`` beside the pin. Its maximum in ``shift`` is that measurement plus
+the 20 ps margin, rounded up, and its minimum is the scan inputs':
+
+- max = 4755.0 + 20 = 4775, taken as 4800 ps in ``shift``
+
 Scan outputs, against the top's 460 ps in ``func`` and 4000 ps in ``shift``:
 
 - max = 460 + 1.05 x 72.1 + 40 + 20 = 600 ps in ``func``, 4140 ps in ``shift``
@@ -160,7 +169,7 @@ Scan outputs, against the top's 460 ps in ``func`` and 4000 ps in ``shift``:
 
 The budgets of the broadcast, Gram and antenna ports are physical delays, so
 they hold in both modes. ``scan_en`` is held at 0 by case analysis in mode
-``func``. In mode ``shift`` it is timed against the scan inputs' budget, so
+``func``. In mode ``shift`` it is timed against its own budget above, so
 that its change between shift and capture is checked at the shift clock.
 
 Slice budgets
@@ -200,10 +209,15 @@ Slice budgets
      - -35
      - 600
    * - scan in, mode ``shift``
-     - ``scan_en``, ``scan_in``
+     - ``scan_in``
      - in
      - -35
      - 4130
+   * - scan enable, mode ``shift``
+     - ``scan_en``
+     - in
+     - -35
+     - 4800
    * - scan out, mode ``shift``
      - ``scan_out``
      - out

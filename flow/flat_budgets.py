@@ -12,7 +12,8 @@ INTERFACES = [
     ("reset", re.compile(r"^rst_n$")),
     ("Gram partial", re.compile(r"^gram_")),
     ("antenna bus", re.compile(r"^ant_")),
-    ("scan in", re.compile(r"^scan_(in|en)")),
+    ("scan enable", re.compile(r"^scan_en$")),
+    ("scan in", re.compile(r"^scan_in")),
     ("scan out", re.compile(r"^scan_out")),
 ]
 

@@ -50,9 +50,14 @@ modes = ["func"]
 output_ns = [-0.035, 0.600]
 
 [[timing.port]]
-name = ["scan_en", "scan_in*"]
+name = ["scan_in*"]
 modes = ["shift"]
 input_ns = [-0.035, 4.130]
+
+[[timing.port]]
+name = ["scan_en"]
+modes = ["shift"]
+input_ns = [-0.035, 4.800]
 
 [[timing.port]]
 name = ["scan_out*"]
