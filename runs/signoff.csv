@@ -51,18 +51,18 @@ prc_top,bench_forming_cycles,698
 prc_top,bench_latency_cycles,21
 prc_top,bench_loaded_msps,96.35
 prc_top,bench_subcarrier_cycles,8
-prc_top,cell_area_um2,5306.17
+prc_top,cell_area_um2,5269.53
 prc_top,core_area_um2,124648
 prc_top,die_area_um2,126490
 prc_top,excepted_endpoints,0
-prc_top,exceptions,2
-prc_top,hold_slack_ns,0.01014
+prc_top,exceptions,1
+prc_top,hold_slack_ns,0.008572
 prc_top,period_ns,1.01725
-prc_top,power_mw,374.48
-prc_top,setup_slack_ns,0.037837
-prc_top,synth_cells,21223
-prc_top,timed_endpoints,36908
-prc_top,wire_length_um,577753
+prc_top,power_mw,374.351
+prc_top,setup_slack_ns,0.042895
+prc_top,synth_cells,21372
+prc_top,timed_endpoints,45806
+prc_top,wire_length_um,551971
 prc_top_eco,bench_forming_cycles,698
 prc_top_eco,bench_latency_cycles,21
 prc_top_eco,bench_loaded_msps,96.35
