@@ -77,8 +77,12 @@ Runs
        group sent twice, slot starts that find the idle set not ready, 32
        groups, then a deep forming queue (801 SRS packets for 32 groups that
        fill the queue to 30 groups, the last one a repeat of a group near the
-       head of the queue)
-     - Weight sets and the slot sequence, rules 1 to 5
+       head of the queue). Then a re-sent group whose header follows the
+       completed packet and which a CONFIG for the next slot, and one for the
+       same slot, cancels 13 cycles later; a third packet of a group accepted
+       while symbols run, 4 cycles before a malformed CONFIG; and a slot
+       start one cycle after an SRS header, which must stale.
+     - Weight sets and the slot sequence, rules 1 to 5; Where requests meet
    * - ``timing_r2``
      - ``+test=timing_r2``
      - the last SRS beat at every frame phase, each followed by a swap as early
@@ -107,8 +111,14 @@ Runs
      - Streams and packets, Clocking, clock gating and test
    * - ``truncated_srs``
      - ``+test=truncated_srs``
-     - an SRS packet cut short, then full packets for the same groups
-     - Malformed and dropped packets, Weight sets and the slot sequence, rule 3
+     - an SRS packet cut short, then full packets for the same groups. Then a
+       complete packet of group 0, a short packet of group 1, a short re-send
+       of group 0 and a complete packet of group 1, 4, 7, 8 and 12 cycles
+       apart, after which a slot start must stale because group 0 is unformed.
+       This runs in eight slots, with group 0's completing beat queued in a
+       different entry of the coefficient queue each time.
+     - Malformed and dropped packets, Weight sets and the slot sequence, rules
+       2 and 3
    * - ``reset_inverse``
      - ``+test=reset_inverse``
      - 27 cases, each from a full reset: two groups formed, a reset of 16
@@ -593,6 +603,15 @@ the top. Before the forming cases and the longer deep queue were added, the
 same draw gave 27 of 30 and 17 of 20 at the top, and the slice's figures
 were the same as now.
 
+On release 5.0's RTL the top's draw (sign-off run of the top with
+``--record``) left 27 of 30 and 19 of 20, and one survivor was in the new
+logic: a constant address bit inverted in the clear of a queue entry's
+completion flag, so that an acceptance clears entry k^2 instead of k. The
+runs then held the superseded packet's completing beat in entry 2 only, and
+copies of the RTL with that fault on each of the eight entries passed all but
+entry 2. ``truncated_srs`` now repeats the case with the beat in every entry,
+and each of the eight copies fails it.
+
 Every check stands at the ports. The sign-off's design check counts a
 ``bind`` in a bench file as reaching inside the design, so the bench has no
 bound checkers.
@@ -756,7 +775,13 @@ Not covered
   are not visible at the top ports and belong to the slice's own assertions.
   GRAM launch timing is checked by a scheduler assertion.
 - ``sts_error`` is counted over the run, not matched to the packet that caused
-  it, and its 16-cycle bound is not checked.
+  it. Its 16-cycle bound is checked only by the unit bench
+  ``prc_srs_pulse_tb`` (``make unit-benches``), for an SRS header dropped
+  right after a completed packet of its group (the last beat held back 0 to
+  3 cycles) and for a waiting SRS header with ``last``.
+- A re-send of a group whose third packet is complete, after a short packet of
+  another group, is not run. The runs hold only the case with a short third
+  packet.
 
 RTL freeze
 ----------
@@ -774,6 +799,13 @@ the layouts). Its review assertions are simulation-only checks in the RTL,
 and the bench, mutants, coverage and both equivalence checks were run again
 in the release run. Coverage there is 98.5% of lines and 97.6% of branches
 at the top (98.7% and 98.1% after the ECO), and 100% in the slice.
+
+A second change mends the SRS header handling at the top, where rule 2 waited
+on an earlier packet of the last accepted group and a swap could meet an
+acceptance (specification, Weight sets and the slot sequence). The cases that
+showed it were added to ``slot_rules`` and ``truncated_srs`` through the
+model, and the pulse times to the unit bench ``prc_srs_pulse_tb``. Each of
+them failed on the RTL before the change and passes after it.
 
 After the rounding ECO
 ----------------------

@@ -1127,8 +1127,13 @@ def idle_latency(run):
     run.end()
 
 
-# Long enough for every job that a wrongly queued group could start
-SUPERSEDED_WAIT = 3000
+QUEUE_DEPTH = 8
+
+
+def queued_beats(records):
+    # every beat but a packet's header is queued, when no packet is dropped or cancelled
+    flags = [flags for op, flags, _ in records if op == COEF]
+    return len(flags) - sum(1 for bits in flags if bits & FLAG_LAST)
 
 
 def superseded_resend(run, slot):
@@ -1136,13 +1141,15 @@ def superseded_resend(run, slot):
     # ends early, each header taken as soon as the port allows. Group 0 stays unformed.
     run.layer(pm.config_packet(slot, run.groups([(0, 0), (1, 2)])))
     run.sync()
+    entry = (queued_beats(run.records) + pm.SRS_BEATS - 2) % QUEUE_DEPTH
     run.srs(slot, 0)
     run.coef(cut_short(pm.srs_packet(slot, 1, run.channel()), 2))
     run.coef(cut_short(pm.srs_packet(slot, 0, run.channel()), 3))
     run.srs(slot, 1)
-    run.sync(SUPERSEDED_WAIT)
-    run.symbol(slot, 3, start=True)
+    run.sync(SWAP_WAIT)
+    run.symbol(slot, 1, start=True)
     run.sync()
+    return entry
 
 
 def truncated_srs(run):
@@ -1157,11 +1164,19 @@ def truncated_srs(run):
     run.probe_symbol(80, 3, 3)
     run.symbol(80, 3)
 
-    superseded_resend(run, 81)
-    run.srs(81, 0)
+    # A repetition queues 259 beats, 3 modulo the depth, so the completing beat of group 0's
+    # first packet sits at a new queue entry each time.
+    entries = [superseded_resend(run, slot) for slot in range(81, 81 + QUEUE_DEPTH)]
+    if sorted(entries) != list(range(QUEUE_DEPTH)):
+        raise GeneratorError("superseded packets do not end on every queue entry: %s" % entries)
+    run.notes.append("// queue entry of each superseded completing beat of group 0, by slot: "
+                     + ", ".join("%d: %d" % (81 + n, entry) for n, entry in enumerate(entries)))
+
+    slot = 80 + QUEUE_DEPTH
+    run.srs(slot, 0)
     run.sync()
-    run.probe_symbol(81, 3, 2)
-    run.symbol(81, 3)
+    run.probe_symbol(slot, 3, 2)
+    run.symbol(slot, 3)
     run.end()
 
 
