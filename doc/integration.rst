@@ -67,44 +67,44 @@ made up as follows.
      - FF (ps)
      - run
    * - trunk: ``clk`` to the taps' inputs, mean of eight
-     - 309.8
-     - 188.8
+     - 318.0
+     - 194.6
      - ``make top-spine-clock``
    * - pin buffer: tap input to the slice's clock pin, mean
-     - 26.3
-     - 14.8
+     - 26.9
+     - 15.1
      - ``make top-spine-clock``
    * - slice: clock pin to the slice's port registers, mean, flat
-     - 212.7
-     - 120.3
+     - 227.7
+     - 126.3
      - ``make flat-timing``
    * - the slices' port registers, flat
-     - 548.8
-     - 323.9
+     - 572.6
+     - 336.0
      - ``make flat-timing``, ``runs/flat_timing.txt``
    * - the top's registers, flat
-     - 565.2
-     - 310.7
+     - 590.3
+     - 322.2
      - ``make flat-timing``
    * - the top's port registers, against the top's registers
-     - +0.9
-     - +0.6
+     - +1.7
+     - +0.1
      - ``make top-spine-clock``
 
-The chip's tree should reach the top's port registers at 565.2 ps at SS and
-310.7 ps at FF after ``clk``: the top's registers' mean in the flat run, from
-which the port budgets count, with the port registers within a picosecond of
-it. All rows are for the final closed layout of release 4.0's release run,
-times midway between early and late; the trunk and pin buffer rows come from
-the top's own session on its extracted parasitics, the others from the flat
-run across both levels. TT was not run. The local trees are balanced at SS
-against the slice view's latest register, so the top's registers come 16.4 ps
-after the slices' port registers at SS, and 13.2 ps before them at FF, where
-the taps' groups come 12 to 19 ps after the other trees. After the rounding ECO the
-flat run gives means within 0.2 ps of these. At every corner the slices' port registers lie
-within 18.1 ps of their mean in the flat run, against a limit of 50.9 ps.
-Release 3.0's tree reached the top's registers at 536.9 ps at SS and
-298.0 ps at FF, so the chip's tree must be matched to the new arrival.
+The chip's tree should reach the top's port registers at 590.3 ps at SS and
+322.2 ps at FF after ``clk``: the top's registers' mean in the flat run, from
+which the port budgets count, with the port registers within 2 ps of it. All
+rows are for release 5.0's closed layouts, times midway between early and
+late; the trunk and pin buffer rows come from the top's own session on its
+extracted parasitics, the others from the flat run across both levels. TT was
+not run. The local trees are balanced at SS against the slice view's latest
+register, so the top's registers come 17.7 ps after the slices' port
+registers at SS, and 13.8 ps before them at FF. At every corner the slices'
+port registers lie within 17.2 ps of their mean in the flat run, against a
+limit of 50.9 ps. Release 4.0's tree reached the top's registers at 565.2 ps
+at SS and 310.7 ps at FF. Release 5.0's slices take longer, because their
+spare flops hang on the slice's tree, so the chip's tree must be matched to
+the new arrival.
 
 Not measured: any corner but SS and FF.
 
@@ -222,7 +222,9 @@ Scan is full, with mux-D scan flops, and there are 36 chains. Chain i of slice
 n runs from ``scan_in[4n+i]`` to ``scan_out[4n+i]``, and the top's own four
 chains from ``scan_in[35:32]`` to ``scan_out[35:32]``. In mode ``shift``
 ``scan_en`` is held high and ``clk`` runs at 10 ns. The clock gates open while
-``scan_en`` is high.
+``scan_en`` is high. Sign-off times ``scan_en`` in mode ``shift`` as an input
+with the scan inputs' delays, so the capture cycle may follow the last shift
+directly.
 
 .. list-table::
    :header-rows: 1
@@ -231,19 +233,17 @@ chains from ``scan_in[35:32]`` to ``scan_out[35:32]``. In mode ``shift``
      - flops each
      - output
    * - slice chain 0, 1, 2 (``scan_in[4n]`` to ``[4n+2]``)
-     - 1046
+     - 1058
      - as shifted in
    * - slice chain 3 (``scan_in[4n+3]``)
-     - 1045
+     - 1057
      - inverted
-   * - top chain 32
-     - 1984
+   * - top chains 32 to 35
+     - 1990
      - as shifted in
-   * - top chains 33, 34, 35
-     - 1983
-     - inverted
 
-A full load takes 1984 shifts, 19.84 us at 10 ns. The lengths and the inverted
+A full load takes 1990 shifts, 19.90 us at 10 ns. Every count includes the
+spare flops. The lengths and the inverted
 outputs come from the stitching stages (``make slice-stitch``, ``make
 top-stitch``), which order each chain by placement and write the cell order
 that test generation needs. The top's chains take the flops of one clock net
