@@ -3,18 +3,18 @@ prc_slice,bench_forming_cycles,698
 prc_slice,bench_latency_cycles,21
 prc_slice,bench_loaded_msps,96.35
 prc_slice,bench_subcarrier_cycles,8
-prc_slice,cell_area_um2,4274.04
+prc_slice,cell_area_um2,4283.17
 prc_slice,core_area_um2,10914.3
 prc_slice,die_area_um2,11142.4
 prc_slice,excepted_endpoints,0
-prc_slice,exceptions,2
-prc_slice,hold_slack_ns,0.009901
+prc_slice,exceptions,1
+prc_slice,hold_slack_ns,0.009977
 prc_slice,period_ns,1.01725
-prc_slice,power_mw,45.9457
-prc_slice,setup_slack_ns,0.036997
+prc_slice,power_mw,45.9436
+prc_slice,setup_slack_ns,0.03517
 prc_slice,synth_cells,24871
-prc_slice,timed_endpoints,18284
-prc_slice,wire_length_um,164502
+prc_slice,timed_endpoints,22746
+prc_slice,wire_length_um,164538
 prc_slice_eco,bench_forming_cycles,698
 prc_slice_eco,bench_latency_cycles,21
 prc_slice_eco,bench_loaded_msps,96.35
