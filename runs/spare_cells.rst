@@ -6,9 +6,11 @@ made once their base layers were made. Release 5.0 puts spare clusters into
 both levels' base layouts and makes the symmetric saturation of the antenna
 samples (specification, Symmetric saturation after the metal-only ECO) as a
 metal-only change of the rounding ECO's slice. The release 4.0 figures come
-from its release run (commit 6e390bc); the release 5.0 figures come from the
-flow's build of commit ed4fef8 and the sign-off runs on it, which the release
-run rebuilds from a fresh clone.
+from its release run (commit 6e390bc); the release 5.0 figures here come from
+the flow's build of commit ed4fef8 and the sign-off runs on it. Release 5.0
+was then laid out again with the SRS header change and the scan enable timed
+in mode ``shift``, and its signed-off figures are in that run record (SRS
+header handling and the scan enable in release 5.0).
 
 Spare clusters
 --------------
@@ -225,8 +227,11 @@ and 326.5 ps at FF in the flat run (release 4.0: 565.2 and 310.7 ps).
 CI passed 15 of 15 steps on commit 8b1c3d0. A fresh clone of commit
 41c07a6 with an empty build folder ran every build step of ``make signoff``
 short of the sign-off runs (598 s), and its final DEFs of the slice, the
-rounding ECO, the metal-only ECO and the top equal this build's, so the
-sign-off runs above judged the layouts that the release run will build. The
-release run of release 5.0, a ``make signoff`` from a fresh clone, has not
-been made.
+rounding ECO, the metal-only ECO and the top equal this build's.
+
+These layouts were replaced before release. On release 5.0's layouts the
+metal-only ECO took the same 62 spares, left the same 658, added, removed,
+moved and resized no cell, and rerouted 110 nets (4 of them neighbours). The
+conversion paths had 50.4 ps of setup at SS before it and 42.5 ps after
+(``make metal-eco-record`` in the fresh clone of commit 1a46a7a).
 
