@@ -250,19 +250,24 @@ in both modes, and counts from the mean clock arrival at that instance's
 registers, early or late as the slice's sign-off counts a port delay. The net
 that crosses the edge is counted wholly on the side that makes the check
 harder, so each figure is a bound by the length of that net. The scan enable
-is held by case analysis in both modes and has no path. The run fails when an
-outside part exceeds its budget or a pin has no path.
+is held by case analysis in mode ``func`` and has no path there. In mode
+``shift`` it is measured against its own budget. The run fails when an outside
+part exceeds its budget or a pin has no path.
 
 The tables give the worst pin of each interface and instance. Every outside
-part lies within its budget. They come from the release run's flat timing on
-the closed layouts and are written again with the run record
-(``make flat-timing-report``).
+part lies within its budget. They come from release 5.0's flat timing on the
+closed layouts and are written again with the run record (``make
+flat-timing-report``).
 
 .. include:: budgets_flat.rst
 
-After the ECO the same measurement gives:
+After the rounding ECO the same measurement gives:
 
 .. include:: budgets_flat_eco.rst
+
+After the metal-only ECO:
+
+.. include:: budgets_flat_metal_eco.rst
 
 Two budgets were exceeded on release 1.0's final layouts, and one more was
 found by the measurement on release 1.1's.

@@ -166,21 +166,23 @@ Notes
 Results
 -------
 
-In release 4.0's ``make signoff`` (runs/make_signoff_release.txt, excerpts in
-``runs/own_checks.txt``) all 13 checks passed, before the ECO (``make checks``)
-and after it (``make checks-eco``), and the supply pins' negative test failed
-as it should. The scan shift passes through the four chains of the routed
-slice (1,046, 1,046, 1,046 and 1,045 flops, chain 3 inverted; the same after
-the ECO) and of the routed top, from X and from a random start. The control
-outputs are known in all 41 cycles after reset at the top (RTL), in the
-routed slice netlist and in the top's final netlist with the slice's netlist
-in all eight instances, before and after the ECO. The slice fills 66.2% of
-its core after placement and 67.4% after routing (67.5% after the ECO), with
-SLVT shares of 11.5% and 11.3% (11.4% after the ECO). The top's SLVT share is
-11.2% of its 29,937 cells. The slice row, the antenna pins and the slice frame
-pass on the final layouts. The static drop adds up to 1.22% on VDD and 1.36%
-on VSS, and the north edge reads 1.34% and 1.57%. The hand-off abstracts put
-all 1,483 feed points of the top and 608 landing points of the slice on pins
-of their own nets. ``make check-trunk`` is not part of ``make checks``; CI
-runs it on a top placed on the stand-in views, and it passed 153 rules on the
-release build's placed top, with the trunk's lengths 0.09 um apart.
+On release 5.0's layouts (runs/own_checks.txt) all 13 checks passed in each
+of the three states: the closed layouts (``make checks``), the slice after the
+rounding ECO (``make checks-eco``) and after the metal-only ECO (``make
+checks-metal-eco``), the first on the flow's build and the
+other two in a fresh clone of commit 0d11399 after the ECO configurations'
+release runs. The supply pins' negative test and the
+other negative tests failed as they should. The scan shift passes through the
+four chains of the routed slice (1,058, 1,058, 1,058 and 1,057 flops, chain 3
+inverted) and the four chains of the routed top (1,990 flops each), from X and
+from a random start. The control outputs are known in all 41 cycles after
+reset at the top (RTL), in the routed slice netlist and in the top's final
+netlist with the slice's netlist in all eight instances. The slice fills
+66.8% of its core after placement and 68.5% after routing, with SLVT shares
+of 11.4% and 10.3%. The top's SLVT share is 9.5% of its 29,841 cells. The
+slice row, the antenna pins and the slice frame pass on the final layouts.
+The static drop adds up to 1.43% on VDD and 1.15% on VSS, and the north edge
+reads 1.34% and 1.57%. The hand-off abstracts put all 1,483 feed points of
+the top and 608 landing points of the slice on pins of their own nets.
+``make check-trunk`` and ``make check-spares`` are not
+part of ``make checks``; CI runs them on placed layouts.

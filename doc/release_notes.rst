@@ -1,12 +1,13 @@
 Release notes
 =============
 
-Each release of Salween-PRC is built and judged by one ``make signoff`` from
-a fresh clone of its commit with an empty build folder, with the locked limits
-compared. Its figures come from that release run unless a row names another
-run. The run's log, sign-off excerpts and runs table rows were committed after
-it, and the release's README gives its targets against results and the points
-that were open at the time.
+Releases 1.0 to 4.0 of Salween-PRC were built and judged by one ``make
+signoff`` from a fresh clone of their commit with an empty build folder, with
+the locked limits compared. Release 5.0's runs were made one at a time
+(section Release 5.0). A release's figures come from those runs, whose logs,
+sign-off excerpts and runs table rows were committed after them, and the
+release's README gives its targets against results and the points that were
+open at the time.
 
 An older release is built from its own commit. Clone the repository, check
 out the commit, link ``build`` to an empty folder and run ``make signoff``.
@@ -19,6 +20,11 @@ out the commit, link ``build`` to an empty folder and run ``make signoff``.
      - records
      - README
      - ``make signoff``
+   * - 5.0
+     - 0d11399
+     - @@RECORDS@@
+     - @@README@@
+     - not run
    * - 4.0
      - 6e390bc
      - 98a68fe
@@ -50,16 +56,19 @@ out the commit, link ``build`` to an empty folder and run ``make signoff``.
      - 1f25dbc
      - 8,653 s
 
-Release 5.0 (in work)
----------------------
+Release 5.0
+-----------
 
 Release 5.0 adds spare cells to the base layouts of both the slice and the
 top, and changes the slice by a metal-only ECO that makes the saturation at
 the antenna outputs symmetric. The top's hold ECO and final timing read an
 extraction made as the sign-off makes it, and its hold margin is back to
 10 ps. The slice's route stage moves a cell off a grid V1 array before it
-takes the array out. The figures so far come from the flow's build of commit
-ed4fef8 and are given in the README; the release run has not been made.
+takes the array out. The top's SRS header handling was mended against rules
+1 to 5 and the pulse rule (run record SRS header handling and the scan enable
+in release 5.0), and mode ``shift`` now times ``scan_en`` at both levels, with
+a slice budget of its own. The specification and the interface say more
+where a reader of the ports had to guess. Both levels were laid out again.
 
 .. list-table::
    :header-rows: 1
@@ -75,8 +84,67 @@ ed4fef8 and are given in the README; the release run has not been made.
    * - a spare flop in the top's balance belongs to the tree that clocks it;
        spine clusters clear of the trunk risers
      - design review, Spare cells and the metal-only ECO (M5, M7)
+   * - SRS headers decided at once; an acceptance stops earlier packets of its
+       group from queueing it; new runs and a pulse bench
+     - run record SRS header handling and the scan enable in release 5.0;
+       verification plan
+   * - ``scan_en`` timed in mode ``shift``; its own slice budget
+     - the same; port budgets, Derivation
    * - short README; the release history moved here
      - this document
+
+Release 5.0 was not judged by one ``make signoff``. Its sign-off runs were
+made one at a time. Every whole run gave SIGNOFF PASS, and the two runs of
+figure checks gave SIGNOFF PARTIAL, as runs of some checks do:
+
+- ``signoff/prc_slice.toml`` with ``--record``: SIGNOFF PASS, 28 checks, in
+  a fresh clone of commit 1a46a7a (runs/signoff_slice.txt)
+- ``signoff/prc_top.toml`` with ``--record``: SIGNOFF PASS, 29 checks, on the
+  flow's build of the same inputs (runs/signoff_top.txt)
+- ``signoff/prc_slice_eco.toml`` and ``signoff/prc_slice_metal_eco.toml``:
+  whole runs with ``--record`` (30 checks each), then with ``--release`` (31
+  checks each, the frozen lists' faults among them), in a fresh clone of
+  commit 0d11399 (runs/signoff_slice_eco.txt,
+  runs/signoff_slice_metal_eco.txt)
+- ``signoff/prc_top_eco.toml`` and ``signoff/prc_top_metal_eco.toml``: runs
+  of the checks behind their figures with ``--record``, then whole runs with
+  ``--release`` (31 checks each) in the same clone (runs/signoff_top_eco.txt,
+  runs/signoff_top_metal_eco.txt)
+
+runs/release_5_0.txt lists the runs with their wall times. The top's record
+run used the bench vectors from before the last change to ``truncated_srs``,
+which the four ECO release runs and CI used.
+
+The fresh clone rebuilt the slice, both slice ECOs and the top, and their
+final DEF, GDS and timing views are equal by hash to those of the flow's build
+in which the top's run was made. The own checks and flat timing passed in
+each of the three states (runs/own_checks.txt, runs/flat_timing.txt,
+runs/flat_timing_eco.txt, runs/flat_timing_metal_eco.txt), with all 4,176
+slice pin paths within their port budgets. ``make handoff`` wrote 78 files
+(runs/handoff_manifest.txt), and the pictures in runs/ were drawn from the
+same layouts. The pending list (``signoff/pending``) was empty.
+
+These points were open at the release:
+
+- The slice clock pins lie 18.6 ps apart at SS and 13.3 ps at FF (10.2 and
+  7.2 ps in release 4.0, 5 ps planned), and the trunk's double-width rule is
+  not drawn in metal (design review, K5 and K6).
+- The top's registers are reached at 590.3 ps at SS and 322.2 ps at FF (565.2
+  and 310.7 ps in release 4.0), because the slices' spare flops hang on their
+  trees. The chip's clock target must follow (integration notes, Clock arrival
+  at the ports).
+- After the metal-only ECO the spares at the conversion input registers no
+  longer hold twice a second change of its size (design review, M8).
+- ``check-spares`` and ``check-trunk`` read the placed stage only.
+- The slice's global route passes overflow within its kept-back tracks.
+- The top's shift hold repair placed 208 buffers for one scan enable end that
+  missed by 7.4 ps, since it pads every end below its margin.
+- A re-send of a group whose third packet is complete is not run, and the
+  16-cycle pulse bound is checked for SRS headers only (verification plan, Not
+  covered).
+- The points of release 4.0 below that concern the top's clock balance at FF,
+  the memory model, the bumps and upper straps, the corners, the DRC windows
+  and the mutants still stand.
 
 Release 4.0
 -----------

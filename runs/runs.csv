@@ -47,3 +47,9 @@ prc_slice,flow_5_0_signoff,28507,26186,4231,2224,10.5,4274,68.4,37.0,0.0,21.8,9.
 prc_top,flow_5_0_signoff,30525,25644,7959,4825,11.9,5306,,37.8,0.0,15.8,10.1,3127,0,0
 prc_slice_eco,flow_5_0_signoff,28598,26277,4231,2224,10.5,4284,68.5,36.7,0.0,21.8,9.9,757,1,0
 prc_slice_metal_eco,flow_5_0_signoff,28598,26277,4231,2224,10.5,4284,68.5,36.9,0.0,21.8,9.9,823,1,0
+prc_slice,release_5_0_signoff,28607,26186,4231,2324,10.3,4283,68.5,35.2,0.0,23.4,10.0,601,1,0
+prc_top,release_5_0_signoff,29841,25194,7960,4591,9.5,5270,,42.9,0.0,17.3,8.6,1728,0,0
+prc_slice_eco,release_5_0_signoff,28698,26277,4231,2324,10.4,4293,68.6,35.2,0.0,23.4,10.0,711,1,0
+prc_slice_metal_eco,release_5_0_signoff,28698,26277,4231,2324,10.4,4293,68.6,35.2,0.0,23.4,10.0,786,1,0
+prc_top_eco,release_5_0_signoff,29841,25194,7960,4591,9.5,5270,,42.9,0.0,17.3,8.6,1661,0,0
+prc_top_metal_eco,release_5_0_signoff,29841,25194,7960,4591,9.5,5270,,42.9,0.0,17.3,8.6,1547,0,0
