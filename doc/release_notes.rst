@@ -22,8 +22,8 @@ out the commit, link ``build`` to an empty folder and run ``make signoff``.
      - ``make signoff``
    * - 5.0
      - 0d11399
-     - @@RECORDS@@
-     - @@README@@
+     - 2975bc6 to 097bec3
+     - 097bec3
      - not run
    * - 4.0
      - 6e390bc
