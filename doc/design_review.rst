@@ -796,8 +796,8 @@ release 3.0 when this was written.
        ``scan_en`` high every gate is open, and the macros take each shift edge
        with the enables, address and data of the shifting flops, so shifting
        overwrites words in all three buffers, as release 2.1's ungated macros
-       did. The step of ``scan_en`` is timed in neither mode, as at the 228
-       other gates.
+       did. The step of ``scan_en`` was timed in neither mode, as at the 228
+       other gates. Release 5.0 times it in mode ``shift``.
      - none
      - none needed
      - bench runs ``reset_mid`` and ``reset_min`` on the RTL and netlists of
