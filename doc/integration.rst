@@ -222,8 +222,9 @@ Scan is full, with mux-D scan flops, and there are 36 chains. Chain i of slice
 n runs from ``scan_in[4n+i]`` to ``scan_out[4n+i]``, and the top's own four
 chains from ``scan_in[35:32]`` to ``scan_out[35:32]``. In mode ``shift``
 ``scan_en`` is held high and ``clk`` runs at 10 ns. The clock gates open while
-``scan_en`` is high. Sign-off times ``scan_en`` in mode ``shift`` as an input
-with the scan inputs' delays, so the capture cycle may follow the last shift
+``scan_en`` is high. Sign-off times ``scan_en`` in mode ``shift`` as an input,
+with the scan inputs' delays at the top and its own budget in the slice (Port
+budgets, Slice budgets), so the capture cycle may follow the last shift
 directly.
 
 .. list-table::
@@ -253,8 +254,8 @@ together, so that chain neighbours share their clock path.
 netlist, and ``make check-scan-top`` through the top's four chains of the placed
 top, from X and from a random start (``runs/own_checks.txt``). Not simulated:
 the slices' chains through the top's ports, and the top's chains on the routed
-top. Sign-off times mode ``shift`` at both levels (+5.46 ns of setup on the
-final top layout).
+top. Sign-off times mode ``shift`` at both levels; the README's Targets and
+results gives the present layout's setup slack in that mode.
 
 Spare cells and metal-only changes
 ----------------------------------

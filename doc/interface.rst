@@ -268,7 +268,8 @@ Where requests meet
        is free for beats accepted in one cycle, and for a layer header
        accepted in the cycle after a CONFIG's last beat that releases a
        waiting SRS header
-   * - CONFIG header and an accepted SRS packet, streaming or waiting
+   * - CONFIG header and an accepted SRS packet, streaming, waiting, or
+       complete but not yet written in every slice
      - the SRS packet is cancelled and its group never queued
    * - CONFIG header and an SRS header waiting for a later slot
      - the waiting header is compared again once the set changes
@@ -276,6 +277,9 @@ Where requests meet
      - the packet waits until the job ends; the job marks nothing formed
    * - accepted SRS header for g and g in the queue
      - g leaves the queue
+   * - accepted SRS header for g and an earlier packet of g not yet written
+       in every slice
+     - that packet never queues g
    * - SYMBOL slot start and forming jobs in flight
      - no swap while any configured group is unformed, so they never meet
    * - coefficient write and channel read in a slice

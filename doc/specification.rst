@@ -754,8 +754,9 @@ Scan is full, with mux-D scan flops. Each slice has four chains on its
 first global placement, at both levels by clock net: the flops behind one clock
 gate follow each other in placement order, so only the ends of those runs join
 registers on different branches of the tree. Mode ``func`` holds ``scan_en`` at
-0. Mode ``shift`` runs ``clk`` at 10 ns and times ``scan_en`` as an input with
-the scan inputs' delays, so both inputs of every scan flop and the test enable
+0. Mode ``shift`` runs ``clk`` at 10 ns and times ``scan_en`` as an input, with
+the scan inputs' delays at the top and its own budget in the slice (Port
+budgets, Slice budgets), so both inputs of every scan flop and the test enable
 of every clock gate are timed at the shift clock.
 
 Each memory wrapper gates its macros' clock with the buffer's ``ce``. The gate
